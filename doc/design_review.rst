@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their plusargs (tb/kt_trg_tb.sv).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Sum, BX and configuration were kept in a context double-buffered by
+       parity. With jets at offset 21 and 2 lanes, event k reads its context
+       74 cycles after its start, after event k+2 has rewritten it (50 and
+       77 cycles), so records carry BX+2.
+     - A four-entry event store indexed by bx[1:0], read at most 82 cycles
+       after its start and rewritten after 100.
+     - ``test=config``: jets at offset 21, a new sum and configuration per
+       event; every record's BX, sum and count checked.
+   * - DR-2
+     - high
+     - Jet offsets 21, 5, 5 in consecutive slots: the middle frame is
+       dropped, and the third overwrites the first event's leading jets and
+       masses before its record is assembled.
+     - Jet frames start at least 25 cycles apart, else they are dropped.
+       The jet-path buffers toggle with each accepted jet frame.
+     - ``test=framing``: offsets 21, 5, 5 and 21, 0, 21 and a missing jet
+       frame.
+   * - DR-3
+     - medium
+     - The vertex of event k arrives in slot k-1, so matching it by slot
+       gave it to event k-1.
+     - A pending vertex register, taken at offset 0 of the event's slot.
+     - ``test=framing``: vertex at every offset of the previous slot and at
+       offset 0, no vertex, two vertices.
+   * - DR-4
+     - low
+     - A request for an event still in flight found the record of 256
+       crossings earlier marked valid.
+     - The SRAM write is no later than ``res_valid``, and the requester
+       reads the outcome from the BX difference.
+     - ``test=readout``: a request in the ``res_valid`` cycle, an in-flight
+       BX and an overwritten BX.
+   * - DR-5
+     - high
+     - A core reset alone left the request toggle at 1 and the acknowledge
+       at 0, so the core copied a shadow that an APB write was changing. An
+       APB reset alone never told the core of the defaults.
+     - A four-phase handshake in which each side resets its own line, the
+       APB side holds the shadow while its request is high and sends the
+       configuration after either reset, and the core takes no event until
+       it has arrived.
+     - ``test=core_reset`` and ``test=apb_reset``: each reset alone in
+       mid-traffic with an APB write during it and in the first cycle after.
+   * - DR-6
+     - high
+     - Slots were opened by track starts, so a missing crossing did not
+       advance BX and every later record was stored one BX low.
+     - A 25-cycle slot grid anchored at the first track start after reset,
+       with BX advancing every slot.
+     - ``test=framing``: gaps of one and two slots, an off-grid track
+       start, and the BX wrap from 4095 to 0 with readout across it.
+   * - DR-7
+     - medium
+     - A core reset during a held readout response lost the remaining beats
+       and ``rdo_rsp_last``.
+     - A core reset ends a response at once, and the requester is in the
+       core's reset domain.
+     - ``test=core_reset``: reset during a held response, then a request in
+       the first cycle after release.
+   * - DR-8
+     - high
+     - A lane stage holding the whole 28x17 product needs about 1.03 ns at
+       SS, and the 14x14 stage 0.91 to 0.99 ns.
+     - Five rebalanced lane stages with carry-save registers.
+     - Placed timing at SS (runs/).
+   * - DR-9
+     - medium
+     - The eastern SRAM column blocks M1 to M4 along most of the east edge,
+       so result pins on M4 had no room, and the readout had no space south
+       of the SRAMs.
+     - Result pins beside the SRAM band on M6, M4 only above it, readout
+       west of the western SRAM column.
+     - The floorplan check in CI and global-route overflow at the band.
+   * - DR-10
+     - medium
+     - A synchronous reset on every register adds a gate on about 8,700
+       flops.
+     - Only control state is reset.
+     - Cell count at the first synthesis (runs/synthesis_lanes.rst).
+   * - DR-11
+     - low
+     - Synthesis removes constant inverted-index key bits of the sorter, so
+       a script placing 5 x 288 stage registers by name finds fewer.
+     - The slice map is built from the netlist, and the count is stated.
+     - The slice placement script's count, and the 1 um check on the routed
+       database.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-12
+     - high
+     - The grid was anchored at the first track start after the
+       configuration arrived, which depends on the ``pclk`` phase, so the
+       first BX after a core reset could fall on either of two crossings
+       and a requester counting crossings read the neighbour's record.
+     - The grid is anchored at the first track start after a core reset,
+       configuration or not, and events are dropped until it arrives.
+     - ``test=core_reset``: BX of the first records after release.
+   * - DR-13
+     - high
+     - A core reset shorter than a ``pclk`` period was not seen by the APB
+       side, so no configuration was sent and every later event was
+       dropped.
+     - The core asks for the configuration with a level that stays high
+       from its reset until a configuration arrives.
+     - ``test=core_reset``: a reset of a few ``clk`` cycles.
+   * - DR-14
+     - high
+     - After a slot lost its track frame and the next vertex, the following
+       event took the vertex of two crossings earlier.
+     - The pending vertex is emptied at offset 0 of every slot.
+     - ``test=framing``: a lost slot, after which the next event must be
+       dropped for lack of a vertex.
+   * - DR-15
+     - medium
+     - The synchronized reset fell with the asynchronous assertion of the
+       raw reset, so control flops near a clock edge could split or go
+       metastable.
+     - Two more flops without reset follow each reset synchronizer, so
+       control state sees a synchronous reset on both edges.
+     - Static timing of the reset paths (constraints) and the crossings
+       check of sign-off.
+   * - DR-16
+     - low
+     - The plan did not say which BX was subtracted from which, so a
+       requester could read an overwritten slot as in flight.
+     - D = (requested BX - record BX) mod 4096 is defined in the interface.
+     - ``test=readout``: an in-flight and an overwritten request.

@@ -1,0 +1,176 @@
+Kecapi-TRG interface
+====================
+
+This document gives what a user of ``kecapi_trg`` sees at its ports and
+registers. Formats and arithmetic are in the specification
+(doc/specification.rst). All stream and readout ports are synchronous to
+``clk``, and all APB ports to ``pclk``. Every input is registered at the
+block boundary and every output leaves a register.
+
+Ports
+-----
+
+======================= ===== ====== ======= ==================================================
+port                    dir   width  clock   function
+======================= ===== ====== ======= ==================================================
+``clk``                 in    1      --      core clock, 1.0 GHz
+``rst_n``               in    1      --      core reset, active low, asynchronous assertion
+``pclk``                in    1      --      APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``             in    1      --      APB reset, active low, asynchronous assertion
+``trk_valid``           in    1      clk     track beat present
+``trk_sof``             in    1      clk     first beat of a track frame
+``trk_data``            in    256    clk     eight 32-bit track words
+``vtx_valid``           in    1      clk     vertex word present
+``vtx_z0``              in    12     clk     vertex z0, two's complement
+``jet_valid``           in    1      clk     jet beat present
+``jet_sof``             in    1      clk     first beat of a jet frame
+``jet_data``            in    144    clk     four 36-bit jet candidates
+``res_valid``           out   1      clk     result record present, for one cycle
+``res_data``            out   384    clk     result record
+``rdo_req_valid``       in    1      clk     readout request
+``rdo_req_ready``       out   1      clk     readout request accepted
+``rdo_req_bx``          in    12     clk     requested bunch-crossing number
+``rdo_rsp_valid``       out   1      clk     response beat present
+``rdo_rsp_ready``       in    1      clk     response beat taken
+``rdo_rsp_last``        out   1      clk     sixth beat of a response
+``rdo_rsp_data``        out   64     clk     response word
+``apb_psel``            in    1      pclk    APB select
+``apb_penable``         in    1      pclk    APB access phase
+``apb_pwrite``          in    1      pclk    APB write
+``apb_paddr``           in    12     pclk    APB byte address
+``apb_pwdata``          in    32     pclk    APB write data
+``apb_prdata``          out   32     pclk    APB read data
+``apb_pready``          out   1      pclk    APB transfer complete
+``apb_pslverr``         out   1      pclk    APB error
+``scan_en``             in    1      --      scan shift enable, 0 in functional operation
+``scan_mode``           in    1      --      scan test mode, 0 in functional operation
+``scan_in``             in    16     --      scan chain inputs, chain 15 on ``pclk``
+``scan_out``            out   16     --      scan chain outputs
+======================= ===== ====== ======= ==================================================
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers.
+
+============================================ ============================ =========
+ports                                        edge                         budget
+============================================ ============================ =========
+``trk_*``, ``vtx_*``, ``jet_*``              west                         input 350 ps
+``res_*``                                    east                         output 400 ps
+``rdo_*``                                    south                        500 ps each way
+``apb_*``                                    south                        4 ns each way on ``pclk``
+``clk``, ``pclk``, resets, ``scan_*``        south                        clocks, asynchronous, test
+============================================ ============================ =========
+
+Streams
+-------
+
+The track, vertex and jet streams have no back-pressure. A frame's beats come
+on consecutive cycles, the first with its start-of-event flag. Track frames
+start at offset 0 of a 25-cycle slot and last 24 beats. The jet frame of the
+same crossing starts at offset 0 to 21 of that slot and lasts 4 beats, and jet
+frames start at least 25 cycles apart. The vertex of a crossing arrives
+between offset 1 of the previous slot and offset 0 of its own. The slot grid
+is anchored by the first track start-of-event after a core reset.
+
+Example: with the grid anchored at cycle 100, crossing 3 occupies cycles 175
+to 199. Its track frame is at cycles 175 to 198, its jet frame may start at
+cycles 175 to 196, and its vertex may arrive at cycles 151 to 175.
+
+A frame or event that breaks these rules is dropped and counted in
+DROP_COUNT, as the specification lists. It gives no record.
+
+Result port
+-----------
+
+``res_valid`` is high for one cycle per record, with the record on
+``res_data``. Records leave in bunch-crossing order. Consecutive records are
+at least 25 cycles apart. The latency from the last jet beat at the input to
+``res_valid`` at the output is a fixed number of cycles, at most 58.
+
+Readout port
+------------
+
+A request is taken in a cycle with ``rdo_req_valid`` and ``rdo_req_ready``
+both high. ``rdo_req_ready`` then stays low until the sixth beat of the
+response has been taken. Response beats are taken in cycles with
+``rdo_rsp_valid`` and ``rdo_rsp_ready`` both high. Word i of the record
+(bits [64i+63:64i]) is beat i, and ``rdo_rsp_last`` is high with beat 5. The
+requester is in the core's clock and reset domain.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================== ===============================================================
+case                                       outcome
+========================================== ===============================================================
+request in the cycle ``res_valid`` is high the response holds that record (the SRAM write is no later)
+read and record write in the same cycle    the write goes first, and the read follows in the next cycle
+                                           with the new data
+record written while a response is held    the response is unchanged, since it was copied whole
+request for an event still in flight       the previous record of that address, or zeros if that address
+                                           is not valid; D = 256 for a valid record
+request for a dropped event                six zero words (record valid bit 0)
+request for a BX never written             six zero words
+request for an overwritten BX              the newer record; D is neither 0 nor 256
+========================================== ===============================================================
+
+D is (requested BX - record BX) mod 4096, and 0 means the requested event.
+For example a request for BX 1000 that returns record BX 1256 gives D = 3840
+(overwritten), and one that returns BX 744 gives D = 256 (not written yet).
+
+APB registers
+-------------
+
+The APB slave follows APB3. Reads complete in the access phase. A write
+waits with ``apb_pready`` low while a configuration transfer to the core is
+in progress, at most about 4 ``pclk`` periods. While the core is in reset,
+writes complete without waiting. Unmapped addresses and writes to read-only
+registers complete with ``apb_pslverr`` high and have no effect, and read
+data is then 0. Unused bits read as 0 and ignore writes.
+
+======= ================= ===== ========== ======================================================
+address name              bits  reset      function
+======= ================= ===== ========== ======================================================
+0x000   Z0_WINDOW         11:0  200        track z0 window half-width around the vertex
+0x004   QUALITY_MIN       3:0   1          lowest accepted track quality
+0x008   PT_MIN            13:0  8          lowest accepted track pt
+0x00C   PT_CLIP           13:0  400        track pt is clipped to this value in the sum
+0x010   JET_THRESHOLD     13:0  120        jets with pt above this are counted
+0x020   RECORD_COUNT      15:0  0          records produced since core reset, read-only
+0x024   DROP_COUNT        15:0  0          drops since core reset, read-only
+0x028   CORE_STATUS       1:0   --         bit 0 core in reset, bit 1 transfer in progress,
+                                           read-only
+======= ================= ===== ========== ======================================================
+
+A value written to a configuration register reaches the core at most 4
+``pclk`` periods plus 4 ``clk`` periods after its write completes, and is
+used from the next track start-of-event after that. RECORD_COUNT and
+DROP_COUNT wrap at 65536 and are copies at most 100 ns old.
+
+Resets
+------
+
+======================================= =======================================================
+case                                    outcome
+======================================= =======================================================
+core reset alone                        event pipeline, grid, BX, slot-valid register and status
+                                        counters cleared; a response in progress ends at once;
+                                        streams ignored and ``rdo_req_ready`` low while asserted;
+                                        SRAM contents kept but not valid
+APB write while the core is in reset    completes without waiting; the shadow takes the value
+first cycle after the core reset ends   ``rdo_req_ready`` is high once the synchronizer has
+                                        released (a request then is taken); stream beats are
+                                        taken, and the first track start-of-event anchors the
+                                        grid; events are dropped until the configuration
+                                        arrives
+APB reset alone                         APB registers back to their defaults, which are sent to
+                                        the core and used from its next track start after they
+                                        arrive; the core keeps running
+first APB cycle after the APB reset     a transfer is taken normally; a write may wait while the
+                                        defaults are being sent
+======================================= =======================================================
+
+A core reset of any width is followed by a new configuration transfer,
+because the core asks for the configuration until it has arrived.
