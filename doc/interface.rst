@@ -123,9 +123,10 @@ For example a request for BX 1000 that returns record BX 1256 gives D = 3840
 APB registers
 -------------
 
-The APB slave follows APB3. Reads complete in the access phase. A write
-waits with ``apb_pready`` low while a configuration transfer to the core is
-in progress, at most about 4 ``pclk`` periods. While the core is in reset,
+The APB slave follows APB3 and registers its response, so every transfer
+has one wait state (``apb_pready`` rises in the second access cycle). A
+configuration write waits longer, with ``apb_pready`` low, while a transfer
+to the core is in progress, at most about 4 ``pclk`` periods. While the core is in reset,
 writes complete without waiting. Unmapped addresses and writes to read-only
 registers complete with ``apb_pslverr`` high and have no effect, and read
 data is then 0. Unused bits read as 0 and ignore writes.

@@ -281,7 +281,8 @@ edge that loads the result register, so a readout request made in the cycle
 in which ``res_valid`` is high, or later, finds it. A 256-bit slot-valid
 register, cleared by a core reset, marks the addresses written since then.
 An address is marked not valid when its slot ends without an accepted jet
-frame (at offset 22) and when its event is dropped at record assembly.
+frame (at offset 22), when its accepted jet frame breaks, and when its event
+is dropped at record assembly.
 
 A readout request (``rdo_req_valid`` with ``rdo_req_ready``) names a 12-bit
 BX. The block reads all six SRAMs at bx[7:0] in one cycle into a response
