@@ -1,0 +1,54 @@
+# Layout through OpenROAD-flow-scripts, with laypnr standing in for openroad
+
+LAYOUT_WORK ?= $(abspath build/flow)
+LAYOUT_CONFIG ?= $(abspath flow/config.mk)
+LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/kecapi_trg.v)
+LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/kecapi_trg_func.sdc)
+LAYOUT_THREADS ?= 6
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/kecapi_trg/base
+LAYOUT_INPUTS = flow/config.mk $(filter-out flow/image.tcl,$(wildcard flow/*.tcl)) tools/orfs.mk
+
+PLACED_ODB = $(LAYOUT_RESULTS)/3_place.odb
+PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
+
+# The platform sets DONT_USE_CELLS itself, so the additions go on the command
+# line. DFFHQx4 has no scan twin.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The netlist comes from synthesis, so make is told never to rebuild the
+# flow's own synthesis results.
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
+	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# The hook scripts are not among the flow's own dependencies, so any change
+# of netlist, constraints or settings starts the layout again from scratch.
+define layout_start
+	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+endef
+
+.PHONY: layout-floorplan layout-place layout-final
+
+layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	$(layout_start)
+	$(ORFS_MAKE) floorplan
+
+layout-place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_INPUTS)
+	$(layout_start)
+	$(ORFS_MAKE) place
+
+$(PLACED_ODB): $(PLACED_DEF)
+
+layout-final: $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_GDS): $(PLACED_DEF)
+	$(ORFS_MAKE) finish
