@@ -1,0 +1,103 @@
+# Kecapi-TRG build, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+BUILD := build
+STAMPS ?= $(BUILD)/stamps
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/kecapi_trg.toml
+SIGNOFF_LIMITS := signoff/kecapi_trg.limits.toml
+FUNC_SDC := constraints/kecapi_trg_func.sdc
+SHIFT_SDC := constraints/kecapi_trg_shift.sdc
+
+# LANES is left to the RTL default unless it is given on the command line.
+LANES ?=
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# content stamps
+# $(call content_stamp,NAME,FILES,WORDS) names a stamp file whose date moves
+# only when the content of FILES or the WORDS change. A stage that depends on
+# it is redone after a real change, and never after a bare touch or checkout.
+define content_stamp
+$(shell mkdir -p $(STAMPS); \
+  { sha256sum $(2) 2>&1; echo '$(3)'; } > $(STAMPS)/$(1).new; \
+  if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).new; \
+  else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; fi)$(STAMPS)/$(1).sum
+endef
+
+# A built file is replaced only when its content differs, so that the stages
+# after it keep their dates.
+define update_if_changed
+cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff clean
+
+# cosh and cos tables
+tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
+
+tables: $(STAMPS)/tables.done
+
+$(STAMPS)/tables.done: $(tables_inputs)
+	tclsh model/gen_tables.tcl $(STAMPS)/kt_tables_pkg.sv
+	$(call update_if_changed,$(STAMPS)/kt_tables_pkg.sv,rtl/kt_tables_pkg.sv)
+	touch $@
+
+# testbench on the RTL
+bench_inputs := $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) design.json \
+  $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) tests/models/fakeram_256x64.sv)
+
+bench: $(STAMPS)/bench.done
+
+$(STAMPS)/bench.done: $(bench_inputs)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+	touch $@
+
+# layout through placement and on to GDS
+-include tools/orfs.mk
+
+# synthesis, and equivalence of the placed netlist with the RTL
+include tools/synth.mk
+
+# constraints and taps on the placed design
+early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
+  $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) design.json)
+
+early: $(STAMPS)/early.done
+
+$(STAMPS)/early.done: $(early_inputs) $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
+	touch $@
+
+# floorplan, pin, SRAM, scan and slice targets on the placed design
+floorplan_inputs := $(call content_stamp,floorplan,flow/config.mk scripts/check_floorplan.tcl)
+
+floorplan-check: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(floorplan_inputs) $(PLACED_DEF) $(SYNTH_NETLIST)
+	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_SLICES=$(LAYOUT_RESULTS)/slices.txt \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	touch $@
+
+# continuous integration
+# Each step is a make of its own, so that the content stamps of a later step
+# are taken after the earlier one has written its files.
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) layout-place
+	$(MAKE) equivalence early floorplan-check
+
+# full sign-off, from synthesis to GDS
+signoff:
+	$(MAKE) synth
+	$(MAKE) layout-final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-*

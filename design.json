@@ -1,0 +1,63 @@
+{
+  "top": "kecapi_trg",
+  "files": [
+    "rtl/kt_pkg.sv",
+    "rtl/kt_tables_pkg.sv",
+    "rtl/kt_clock_gate.sv",
+    "rtl/kt_sync.sv",
+    "rtl/kt_reset_sync.sv",
+    "rtl/kt_apb_regs.sv",
+    "rtl/kt_config_cdc.sv",
+    "rtl/kt_status_cdc.sv",
+    "rtl/kt_event_ctrl.sv",
+    "rtl/kt_track_sum.sv",
+    "rtl/kt_jet_capture.sv",
+    "rtl/kt_bitonic_sorter.sv",
+    "rtl/kt_jet_gather.sv",
+    "rtl/kt_mass_lane.sv",
+    "rtl/kt_mass_unit.sv",
+    "rtl/kt_score_divider.sv",
+    "rtl/kt_pair_scan.sv",
+    "rtl/kt_record.sv",
+    "rtl/kt_sram_256x64.sv",
+    "rtl/kt_event_buffer.sv",
+    "rtl/kecapi_trg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kt_trg_tb",
+    "files": ["model/kt_model_pkg.sv", "tb/kt_trg_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=extremes",
+      "+test=framing",
+      "+test=offset21",
+      "+test=readout",
+      "+test=wrap",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kt_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": ["constraints/kecapi_trg_func.sdc", "constraints/kecapi_trg_shift.sdc"]
+  },
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
