@@ -26,7 +26,7 @@ First review
        77 cycles), so records carry BX+2.
      - A four-entry event store indexed by bx[1:0], read at most 82 cycles
        after its start and rewritten after 100.
-     - ``test=config``: jets at offset 21, a new sum and configuration per
+     - ``test=offset21``: jets at offset 21, a new sum and configuration per
        event; every record's BX, sum and count checked.
    * - DR-2
      - high
@@ -69,8 +69,9 @@ First review
        advance BX and every later record was stored one BX low.
      - A 25-cycle slot grid anchored at the first track start after reset,
        with BX advancing every slot.
-     - ``test=framing``: gaps of one and two slots, an off-grid track
-       start, and the BX wrap from 4095 to 0 with readout across it.
+     - ``test=framing``: gaps of one and two slots and an off-grid track
+       start. ``test=wrap``: the BX wrap from 4095 to 0 with readout across
+       it.
    * - DR-7
      - medium
      - A core reset during a held readout response lost the remaining beats
