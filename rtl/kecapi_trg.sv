@@ -2,7 +2,7 @@
 module kecapi_trg
   import kt_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

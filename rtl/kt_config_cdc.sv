@@ -34,6 +34,7 @@ module kt_config_cdc
   logic request_core;
   logic acknowledge;
   logic copy;
+  logic core_reset_copy;
 
   // APB side
   kt_sync u_acknowledge_sync (
@@ -48,9 +49,15 @@ module kt_config_cdc
     .q  (cfg_valid_apb)
   );
 
+  // The reset is copied into a flop before it crosses, so that the scan
+  // bypass mux of the reset synchronizer never feeds a synchronizer directly.
+  always_ff @(posedge clk) begin
+    core_reset_copy <= rst;
+  end
+
   kt_sync u_core_reset_sync (
     .clk(pclk),
-    .d  (rst),
+    .d  (core_reset_copy),
     .q  (core_in_reset_apb)
   );
 
