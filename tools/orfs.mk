@@ -50,5 +50,5 @@ $(PLACED_ODB): $(PLACED_DEF)
 
 layout-final: $(FINAL_DEF)
 
-$(FINAL_DEF) $(FINAL_GDS): $(PLACED_DEF)
+$(FINAL_DEF) $(FINAL_GDS) &: $(PLACED_DEF)
 	$(ORFS_MAKE) finish

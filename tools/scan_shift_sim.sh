@@ -20,15 +20,16 @@ done
 for file in "$netlist" "$chain_report"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
-rm -rf "$out"
 mkdir -p "$out"
+(cd "$out" && rm -f trace.log chains.txt cells.v cells.log files.f sim.log)
 
 # Chains traced in the netlist
 timeout "$time_limit" tclsh "$root/scripts/scan_shift_sim.tcl" "$netlist" "$chain_report" "$out/chains.txt" \
-    | tee "$out/trace.log"
-trace_status=${PIPESTATUS[0]}
-if [ "$trace_status" -ne 0 ] && [ "$trace_status" -ne 1 ]; then
-    fail "chain trace stopped with status $trace_status"
+    > "$out/trace.log" 2>&1
+trace_status=$?
+grep -E '^(PASS|FAIL|INFO) ' "$out/trace.log"
+if [ "$trace_status" -gt 1 ] || ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$out/trace.log"; then
+    fail "chain trace stopped with status $trace_status, see $out/trace.log"
 fi
 [ -s "$out/chains.txt" ] || fail "chain trace wrote no chain table"
 
@@ -45,15 +46,17 @@ $netlist
 $root/tests/models/fakeram_256x64.sv
 +chains=$out/chains.txt
 EOF
-timeout "$time_limit" poppy sim -f "$out/files.f" --top scan_shift_tb --seed 1 -nospecify \
+timeout "$time_limit" poppy sim -f "$out/files.f" --top scan_shift_tb --seed 1 \
     --threads "$threads" --build-threads "$threads" > "$out/sim.log" 2>&1
 sim_status=$?
 
-# Verdict from the simulator's log. Lines of any other form mean that the
-# run went wrong somewhere, so they fail it.
+# Verdict from the simulator's log. Lines of any other form than the
+# testbench's own and its error report mean that the run went wrong
+# somewhere, so they fail it.
 grep -E '^(PASS|FAIL) chain [0-9]+ shift:' "$out/sim.log"
 shift_passed=$(grep -cE '^PASS chain [0-9]+ shift:' "$out/sim.log")
-unexpected=$(grep -vE '^((PASS|FAIL) chain [0-9]+ shift:|chain [0-9]+: shift [0-9]+ gave|SCAN SHIFT DONE)' "$out/sim.log")
+unexpected=$(grep -vE '^((PASS|FAIL) chain [0-9]+ shift:|chain [0-9]+: shift [0-9]+ gave|SCAN SHIFT DONE)' "$out/sim.log" \
+    | grep -vE '^ERROR: .*: scan shift failed on [0-9]+ chains$|^ +Time: [0-9]+ +Scope: scan_shift_tb$')
 trace_passed=$(grep -c '^PASS' "$out/trace.log")
 trace_failed=$(grep -c '^FAIL' "$out/trace.log")
 
