@@ -52,14 +52,20 @@ $(STAMPS)/tables.done: $(tables_inputs)
 bench_inputs := $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) design.json \
   $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) tests/models/fakeram_256x64.sv)
 
+# Coverage joins the list at RTL freeze.
+BENCH_CHECKS := lock,design,bench,mutants
+
 bench: $(STAMPS)/bench.done
 
 $(STAMPS)/bench.done: $(bench_inputs)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench -j $(THREADS)
 	touch $@
 
 # layout through placement and on to GDS
 -include tools/orfs.mk
+
+# the project's own checks on the routed layout
+include scripts/checks.mk
 
 # synthesis, and equivalence of the placed netlist with the RTL
 include tools/synth.mk
@@ -97,7 +103,10 @@ ci:
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-*
