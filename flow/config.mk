@@ -1,0 +1,47 @@
+# Kecapi-TRG layout settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = kecapi_trg
+export DESIGN_NICKNAME = kecapi_trg
+export PLATFORM = asap7
+
+FLOW_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Outline
+# The core is sized from the synthesized netlist: cells and SRAMs fill 56% of
+# it, 1.3 times as tall as wide. The outline is written in here as CORE_AREA
+# and DIE_AREA once the RTL is frozen.
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 1.08
+
+# Floorplan
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)footprint.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
+export SRAM_CHANNEL = 5.0
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)slices.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)floorplan_done.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)placed.tcl
+export PLACE_DENSITY = 0.62
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)supply_rc.tcl

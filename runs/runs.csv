@@ -1,0 +1,8 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+power_grid,d2f5945-dirty,3_place,37.0,0,,1,,6080,61.2,first grid (M5 every 5.4 um and M8 every 10.8 um) on the netlist of 35633 cells; drop estimate 4.2%
+route_trial,e51cfc2-dirty,5_2_route,,,,,,,,detailed routing stopped: 834 SRAM pins between M4 tracks (DRT-0073)
+route_trial,e51cfc2-dirty,5_2_route,,,,,16,,,M4 spacing and shorts where stacked SRAMs abut
+route_trial,e51cfc2-dirty,6_final,8.1,0,4.8,5,0,6813,65.4,chains by location; 6774 hold buffers; drop estimate 1.3%
+route_trial,e51cfc2-dirty,6_final,2.3,0,6.8,5,0,6780,65.2,chains by clock net; 6404 hold buffers; drop estimate 1.4%
+place_lanes3,40a6688-dirty,3_place,39.0,0,,10,,6057,61.2,final scripts on the netlist of 35664 cells; drop estimate 1.9%; overflow from a trial global route
+place_lanes4,2df80b2-dirty,3_place,43.5,0,,5,,6432,61.0,four-lane netlist of 38463 cells synthesized in the layout's build folder; overflow from a trial global route
