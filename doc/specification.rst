@@ -360,3 +360,95 @@ inverted output, so a chain inverts data an odd or even number of times,
 which the scan test accounts for. Clock gates are ICG cells behind
 ``kt_clock_gate``, with their test enable on ``scan_en``. With ``scan_mode``
 high the synchronized resets are replaced by the raw reset ports.
+
+Floorplan
+---------
+
+The block is one flat level. Data flow west to east, and the record turns
+south to the SRAMs and the readout port.
+
+Outline
+~~~~~~~
+
+The core is sized so that the cells of the synthesized netlist and the six
+SRAMs fill 56% of it, with the height 1.3 times the width. At four lanes the
+netlist has 38,463 cells of 5,619 um2 (cell outlines, as the layout counts
+them), and the SRAMs add 6 x 16.72 x 42 = 4,213 um2:
+
+* core area = (5,619 + 4,213) / 0.56 = 17,557 um2;
+* width = sqrt(17,557 / 1.3) = 116.2 um, height = 1.3 x 116.2 = 151.1 um;
+* on the site and row grid this gives a core of 116.208 x 150.930 um (2,152
+  sites of 0.054 um, 559 rows of 0.27 um), 56.1% utilized, aspect 1.299.
+
+The die adds a margin of 1.08 um (four rows) on each side, which keeps the
+tracks of every layer in step with the rows. Taps, scan, the clock tree and
+repair raise the utilization to about 61% after placement.
+
+SRAM band
+~~~~~~~~~
+
+The six SRAMs stand in two columns of three in the south-east corner, both
+columns in R0 so that their pins (all on the west edge, M4) face the logic.
+The eastern column is flush with the east core edge and the bottom row with
+the south core edge, because rows shorter than 14 um beside a macro get no
+taps. Each column is moved by less than one track pitch so that its pins lie
+on M4 tracks, and the SRAMs of a column stand 0.288 um apart to keep M4
+spacing where they abut. A channel of 5 um between the columns carries the
+eastern column's pins, and no rows are left in it. The band is about 127 um
+tall, which leaves about 22 um of rows above it.
+
+Pins
+~~~~
+
+========== ====================================== =========================
+edge       pins                                   layer
+========== ====================================== =========================
+west       ``trk_*``, ``vtx_*`` (northern two     M4
+           thirds)
+west       ``jet_*`` (southern third)             M4
+east       ``res_*`` above the SRAM band          M4
+east       ``res_*`` beside the SRAM band         M6
+south      ``rdo_*``, ``apb_*``, clocks, resets,  M5
+           scan, west of the SRAM band
+========== ====================================== =========================
+
+The SRAMs block M1 to M4, so result pins beside the band are on M6, and the
+result wires cross the band on M5 to M7. ``clk`` enters at the middle of the
+south edge.
+
+Placement
+~~~~~~~~~
+
+The track gate and sum sit in the north-west behind the track pins, and the
+jet capture and sorter in the centre-west behind the jet pins. The sorter's
+stage registers are placed by script as five bit-ordered columns, row = bit
+x 16 + position, so a compare-exchange moves data at most eight rows and only
+the swap selects of a layer run the length of a column. Synthesis removes
+the key bits that are constant (inverted-index bits after the first stages),
+so the column map is built from the netlist and 968 sorter registers are
+placed. Each lane has a band east of the sorter, with its operand and product
+registers (carry-save registers included) in bit-ordered columns beside its
+multipliers, 204 registers a lane. At four lanes 1,784 registers are placed
+by script, held fixed, and each must lie within 1 um of its site in the
+routed database. The pairing scan lies in the north-east, the record east of
+the lanes above the SRAM band, and the readout west of the western SRAM
+column.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid has the M1 and M2 rails, M5 straps over the
+whole core that also reach the SRAMs' M4 supply pins, and a mesh on M8 and
+M9. The block's supply pins are its M9 straps. Static drop must stay within
+3% of the supply on each rail with each SRAM counted at 4 mW. An SRAM-only
+M5 grid could not be built by the grid generator, and stacking the rails
+straight to M9 would have blocked M3 to M7 under every M9 strap.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` is rooted at the core centre. The SRAM clock pins hang on the register
+tree, not on a macro tree of their own, so the SRAMs are clocked with the
+flops that feed them. Skew is bounded in the tree builder, and the registers
+on port paths are held near the mean arrival, from which the port budgets
+count. ``pclk`` has a small tree of its own in the south-west.
