@@ -1103,6 +1103,24 @@ module kt_trg_tb;
     end
   endfunction
 
+  // Both start flags in every cycle of the slots. A slot then gives 49 drops:
+  // 24 off-grid track starts, 24 rejected jet starts and the accepted jet
+  // frame that the start at offset 1 breaks.
+  function automatic void plan_drop_burst(int first_slot, int slots);
+    track_beat_t track_beat;
+    jet_beat_t jet_beat;
+    track_beat.sof = 1'b1;
+    jet_beat.sof = 1'b1;
+    /* verilator unroll_disable */
+    for (int at = slot_cycle(first_slot, 0); at < slot_cycle(first_slot + slots, 0); at++) begin
+      track_beat.data = noise_tracks();
+      jet_beat.data = {random64(), random64(), 16'(random64())};
+      plan_check(at);
+      track_plan[at] = track_beat;
+      jet_plan[at] = jet_beat;
+    end
+  endfunction
+
   function automatic void plan_vertex(int at, logic [Z0_W-1:0] vertex);
     plan_check(at);
     if (vertex_plan.exists(at)) begin
@@ -1499,18 +1517,23 @@ module kt_trg_tb;
     end
   endtask
 
-  // The status registers are snapshots at most 100 ns old.
+  // The status registers are snapshots at most 100 ns old. The model counts
+  // are masked to the register width, because a 16-bit cast of an int would
+  // sign-extend counts from 32768 on.
   task automatic check_counters();
     logic [31:0] data;
+    logic [31:0] expected;
     wait_drain();
     #200;
     apb_read(ADDR_RECORD_COUNT, data);
-    if (data !== 32'(16'(model_records))) begin
-      fail($sformatf("RECORD_COUNT is %0d, expected %0d", data, 16'(model_records)));
+    expected = 32'(model_records) & 32'((1 << STATUS_W) - 1);
+    if (data !== expected) begin
+      fail($sformatf("RECORD_COUNT is %0d, expected %0d", data, expected));
     end
     apb_read(ADDR_DROP_COUNT, data);
-    if (data !== 32'(16'(model_drops))) begin
-      fail($sformatf("DROP_COUNT is %0d, expected %0d", data, 16'(model_drops)));
+    expected = 32'(model_drops) & 32'((1 << STATUS_W) - 1);
+    if (data !== expected) begin
+      fail($sformatf("DROP_COUNT is %0d, expected %0d", data, expected));
     end
   endtask
 
@@ -1721,6 +1744,8 @@ module kt_trg_tb;
     track_frame_t spare_tracks;
     int first;
     int slot;
+    int bursts [3];
+    int burst_slots;
 
     /* verilator unroll_disable */
     for (int k = 0; k < 64; k++) begin
@@ -1863,6 +1888,18 @@ module kt_trg_tb;
         expect_count($sformatf("sum of bx %0d", slot), first,
                      int'(track_sum(data[slot - 26].tracks, vertex_b, shadow_config())));
       end
+    end
+
+    // DROP_COUNT with bit 13 set, then bits 13 to 15, then past its wrap
+    bursts = '{180, 1000, 200};
+    burst_slots = 0;
+    /* verilator unroll_disable */
+    foreach (bursts[i]) begin
+      realign(40);
+      plan_drop_burst(0, bursts[i]);
+      burst_slots += bursts[i];
+      check_counters();
+      expect_count("drops after the burst", model_drops, 23 + 49 * burst_slots);
     end
   endtask
 
@@ -2115,6 +2152,7 @@ module kt_trg_tb;
     logic [31:0] data;
     logic [31:0] patterns [3];
     logic [11:0] unmapped [8];
+    logic [11:0] refused [6];
     int busy_seen;
 
     // defaults and read-only registers
@@ -2175,6 +2213,32 @@ module kt_trg_tb;
       busy_seen += int'(data[1]);
     end
     $display("configuration transfer seen busy in %0d of 6 reads", busy_seen);
+
+    // Writes that are refused must not wait for a transfer. Each one follows
+    // a configuration write in the slot where CORE_STATUS shows the transfer.
+    refused[0] = ADDR_RECORD_COUNT;
+    refused[1] = ADDR_DROP_COUNT;
+    refused[2] = ADDR_CORE_STATUS;
+    refused[3] = unmapped[0];
+    refused[4] = unmapped[4];
+    refused[5] = unmapped[7];
+    /* verilator unroll_disable */
+    foreach (refused[i]) begin
+      #100;
+      apb_write(ADDR_QUALITY_MIN, 32'(i));
+      apb_read(ADDR_CORE_STATUS, data);
+      if (data[1] !== 1'b1) begin
+        fail("no transfer in progress right after a configuration write");
+      end
+      #100;
+      apb_write(ADDR_JET_THRESHOLD, 32'(300 + i));
+      apb_access(1'b1, refused[i], 32'hFFFFFFFF, 1'b1);
+      expect_count($sformatf("wait states of a refused write to %h during a transfer", refused[i]), apb_stalls,
+                   apb_free_stalls);
+    end
+    apb_read(ADDR_DROP_COUNT, data);
+    expect_count("DROP_COUNT after refused writes", int'(data), 0);
+    check_registers();
     #300;
     apb_read(ADDR_CORE_STATUS, data);
     expect_count("CORE_STATUS after the transfers", int'(data), 0);
