@@ -1,0 +1,77 @@
+Verification
+============
+
+The RTL is checked against the bit-exact model in ``model/kt_model_pkg.sv``,
+which was written from the specification by a different hand than the RTL.
+The top-level testbench (``tb/kt_trg_tb.sv``) drives the ports only and
+applies the framing and drop rules in its own scoreboard, so it predicts
+which crossings give a record, the BX of each, every readout response and
+the APB counters. It runs in Verilator under the sign-off command and in the
+four-state simulator.
+
+Testbench runs
+--------------
+
+====================== ==========================================================
+run                    what it checks
+====================== ==========================================================
+``test=workload``      400 back-to-back events, readouts and configuration writes
+                       during traffic; cycles per event and latency
+``test=extremes``      sums and masses at saturation, cuts at their edges, empty
+                       and sparse jets, equal keys and scores, eta and phi
+                       extremes and the phi wrap, coincident jets
+``test=framing``       jet offsets 21, 5, 5 and 21, 0, 21, missing frames, vertex
+                       at every offset, no vertex, two vertices, a lost slot,
+                       gaps, off-grid and broken frames, drop bursts that take
+                       DROP_COUNT past 8192 and through its wrap
+``test=offset21``      300 events at jet offset 21 with a new configuration each
+``test=readout``       request in the ``res_valid`` cycle, in-flight, overwritten,
+                       dropped and never-written BX, back-pressure, collisions
+``test=wrap``          the BX wrap from 4095 to 0 with readout across it
+``test=core_reset``    core reset in mid-traffic and during a held response, a
+                       reset of 3 ns, APB writes during it, re-anchoring, a
+                       request in the first cycle after release
+``test=apb_reset``     APB reset in mid-traffic, defaults sent and used, a read in
+                       the first cycle after
+``test=apb``           every register, pslverr, one wait state, writes waiting
+                       behind a transfer, refused writes inside a transfer
+``test=random``        400 slots of mixed faults, readouts and configuration
+(seeds 1 and 2)        writes
+====================== ==========================================================
+
+Every run checks that no port takes a transfer while the logic behind it is
+in reset and that no output is unknown after reset. ``scripts/bench_lanes.sh``
+repeats the workload at two, three and four lanes: 25.000 cycles per event
+in each case, with latencies of 51, 48 and 47 cycles.
+
+Each unit also has a unit testbench in ``tests/unit/``, checked against a
+behavioural computation in the testbench, and each was seen to fail on a
+broken copy of its unit.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measured 99.86% of lines and 99.05% of branches over
+all runs (commit ``544236d``). The uncovered points are the scan-mode arm of
+the reset synchronizer's bypass and the default arm of the shadow write, which
+no write reaches because only configuration addresses enable it.
+
+Of the drawn mutants, 29 of 30 over all modules and 20 of 20 in control
+logic are caught. The survivor inverts the acknowledge term of the
+configuration copy (``kt_config_cdc``), so the core copies the shadow in
+every cycle in which it sees the request, not only the first. The shadow is
+held from the request's rise until one ``pclk`` edge after the core has seen
+it fall, so every extra copy loads the same value. A difference appears only
+with a core clock slower than a quarter of ``pclk``, outside the
+specification, and a side-by-side simulation of both versions over 27,000
+transfers showed none at core periods of 1, 2.5 and 5 ns.
+
+Not covered
+-----------
+
+The testbench does not check ``res_data`` while ``res_valid`` is low, and it
+checks the slot-valid clearing at offset 22 only within a window of a few
+cycles. Counter snapshots are not compared within 300 cycles of a core
+reset. Scan shift and the four-state reset behaviour of the routed netlist
+are checked by the project's own scripts (``make own-checks``), not by the
+testbench.
