@@ -175,4 +175,35 @@ package kt_pkg;
     return '0;
   endfunction
 
+  // carry-save tree sizing: rows left after each layer of 3:2 compressors
+  function automatic int rows_at(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int step = 0; step < level; step++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_for(input int rows);
+    int level;
+    level = 0;
+    while (rows_at(rows, level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  function automatic int smallest(input int a, input int b, input int c);
+    return a < b ? (a < c ? a : c) : (b < c ? b : c);
+  endfunction
+
+  function automatic int largest(input int a, input int b, input int c);
+    return a > b ? (a > c ? a : c) : (b > c ? b : c);
+  endfunction
+
+  function automatic int middle(input int a, input int b, input int c);
+    return a + b + c - smallest(a, b, c) - largest(a, b, c);
+  endfunction
+
 endpackage
