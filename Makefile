@@ -70,6 +70,9 @@ include scripts/checks.mk
 # synthesis, and equivalence of the placed netlist with the RTL
 include tools/synth.mk
 
+# hand-off views of the routed block
+include tools/views.mk
+
 # constraints and taps on the placed design
 early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
   $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) design.json)

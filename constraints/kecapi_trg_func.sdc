@@ -19,7 +19,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with ::views_without_driver set,
+# because the model would count this driver into every arc from clk.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [get_ports {res_valid res_data[*]}]
 set_load 5 [get_ports {rdo_req_ready rdo_rsp_valid rdo_rsp_last rdo_rsp_data[*]}]
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

@@ -211,13 +211,13 @@ Pairing scan
 A pairing is two pairs with no jet in common. The 45 pairings are numbered in
 lexicographic order of their two pair numbers (x, y), x < y:
 
-======= ======= ======= ======= ======= ======= ======= ======= ======= =======
-0: 0,9  5: 0,14 10: 1,13 15: 2,10 20: 3,8  25: 4,6  30: 5,12 35: 6,14 40: 8,10
-1: 0,10 6: 1,6  11: 1,14 16: 2,11 21: 3,9  26: 4,7  31: 5,13 36: 7,9  41: 8,12
-2: 0,11 7: 1,7  12: 2,5  17: 2,14 22: 3,11 27: 4,9  32: 5,14 37: 7,11 42: 9,14
-3: 0,12 8: 1,8  13: 2,7  18: 3,5  23: 3,13 28: 4,10 33: 6,10 38: 7,13 43: 10,13
-4: 0,13 9: 1,12 14: 2,8  19: 3,6  24: 4,5  29: 4,12 34: 6,11 39: 8,9  44: 11,12
-======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+========= ========= ========= ========= ========= ========= ========= ========= =========
+0: 0,9    5: 0,14   10: 1,13  15: 2,10  20: 3,8   25: 4,6   30: 5,12  35: 6,14  40: 8,10
+1: 0,10   6: 1,6    11: 1,14  16: 2,11  21: 3,9   26: 4,7   31: 5,13  36: 7,9   41: 8,12
+2: 0,11   7: 1,7    12: 2,5   17: 2,14  22: 3,11  27: 4,9   32: 5,14  37: 7,11  42: 9,14
+3: 0,12   8: 1,8    13: 2,7   18: 3,5   23: 3,13  28: 4,10  33: 6,10  38: 7,13  43: 10,13
+4: 0,13   9: 1,12   14: 2,8   19: 3,6   24: 4,5   29: 4,12  34: 6,11  39: 8,9   44: 11,12
+========= ========= ========= ========= ========= ========= ========= ========= =========
 
 A pairing is valid when its four jets are all non-empty. With m2a and m2b the
 masses of its first and second pair, s = m2a + m2b (25 bits) and
