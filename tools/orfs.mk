@@ -4,9 +4,9 @@ LAYOUT_WORK ?= $(abspath build/flow)
 LAYOUT_CONFIG ?= $(abspath flow/config.mk)
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/kecapi_trg.v)
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/kecapi_trg_func.sdc)
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/kecapi_trg/base
-LAYOUT_INPUTS = flow/config.mk $(filter-out flow/image.tcl,$(wildcard flow/*.tcl)) tools/orfs.mk
+LAYOUT_INPUTS = flow/config.mk $(filter-out flow/image.tcl flow/views_%.tcl,$(wildcard flow/*.tcl)) tools/orfs.mk
 
 PLACED_ODB = $(LAYOUT_RESULTS)/3_place.odb
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
