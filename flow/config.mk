@@ -38,6 +38,22 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)placed.tcl
 export PLACE_DENSITY = 0.62
 
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)cts_prepare.tcl
+# Registers on port paths must arrive within 50 ps of the mean at SS, so the
+# tree is held to 30 ps and routing gets the rest.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# Repair waits for the tree, whose hook reads these constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl
+export LAYOUT_FUNC_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Timing repair
+# The margin is in ps and covers the gap between the flow's estimate and
+# the extracted hold at sign-off.
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -45,3 +61,4 @@ export MAX_ROUTING_LAYER = M7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)supply_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_corners.tcl

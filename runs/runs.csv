@@ -6,3 +6,6 @@ route_trial,e51cfc2-dirty,6_final,8.1,0,4.8,5,0,6813,65.4,chains by location; 67
 route_trial,e51cfc2-dirty,6_final,2.3,0,6.8,5,0,6780,65.2,chains by clock net; 6404 hold buffers; drop estimate 1.4%
 place_lanes3,40a6688-dirty,3_place,39.0,0,,10,,6057,61.2,final scripts on the netlist of 35664 cells; drop estimate 1.9%; overflow from a trial global route
 place_lanes4,2df80b2-dirty,3_place,43.5,0,,5,,6432,61.0,four-lane netlist of 38463 cells synthesized in the layout's build folder; overflow from a trial global route
+clock_tree_route,d78333b-dirty,6_final,15.6,0,9.5,0,0,6832,63.0,SRAM clock pins on register leaves; 2512 hold buffers; sign-off port skew 72.6 ps at SS
+clock_tree_route,d78333b-dirty,6_final,27.3,0,9.4,3,0,6802,62.8,SRAM clock pins on buffers of their own; 2186 hold buffers; port skew 13.0 ps at SS
+clock_tree_route,d78333b-dirty,signoff,35.2,0,5.5,,0,6744,62.8,whole sign-off of the second run; taps not in the cell area; IR drop 0.42%; structure crossings and record pending
