@@ -52,8 +52,8 @@ $(STAMPS)/tables.done: $(tables_inputs)
 bench_inputs := $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) design.json \
   $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) tests/models/fakeram_256x64.sv)
 
-# Coverage joins the list at RTL freeze.
-BENCH_CHECKS := lock,design,bench,mutants
+# Coverage joined the list at RTL freeze (runs/rtl_freeze.rst).
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench: $(STAMPS)/bench.done
 

@@ -16,12 +16,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Outline
-# The core is sized from the synthesized netlist: cells and SRAMs fill 56% of
-# it, 1.3 times as tall as wide. The outline is written in here as CORE_AREA
-# and DIE_AREA once the RTL is frozen.
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 1.08
+# Frozen with the RTL: the four-lane netlist's cells and the SRAMs fill 56%
+# of this core, 1.3 times as tall as wide (doc/specification.rst, Floorplan).
+# The margin of 1.08 um keeps every layer's tracks in step with the rows.
+export DIE_AREA = 0 0 118.373 153.237
+export CORE_AREA = 1.08 1.08 117.288 152.01
 
 # Floorplan
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)footprint.tcl
