@@ -72,8 +72,8 @@ arcs, which the top's tree is balanced against.
 
 The platform's extraction rules hold a single RC model, so the one SPEF
 serves every corner. The SDC files are the committed ones. They source the
-sign-off helper ``/opt/signoff/sdc.tcl`` for the mean clock arrival and
-expect ``::clock_tree_built`` to be 1 once a tree is built.
+sign-off command's procedures in ``/opt/signoff/sdc.tcl`` for the mean clock
+arrival and expect ``::clock_tree_built`` to be 1 once a tree is built.
 
 The target checks its own results, and the reports are in
 ``build/views/check/``. The LEF is read in OpenROAD and its pins are held

@@ -280,7 +280,7 @@ module kt_trg_tb;
   int apb_stalls;
   real apb_done_ns;
 
-  // helpers
+  // common tasks
 
   // Loops carry unroll_disable. Unrolled and inlined at every call, they
   // made the C++ of a Verilator build too large to compile in useful time.
