@@ -9,3 +9,4 @@ place_lanes4,2df80b2-dirty,3_place,43.5,0,,5,,6432,61.0,four-lane netlist of 384
 clock_tree_route,d78333b-dirty,6_final,15.6,0,9.5,0,0,6832,63.0,SRAM clock pins on register leaves; 2512 hold buffers; sign-off port skew 72.6 ps at SS
 clock_tree_route,d78333b-dirty,6_final,27.3,0,9.4,3,0,6802,62.8,SRAM clock pins on buffers of their own; 2186 hold buffers; port skew 13.0 ps at SS
 clock_tree_route,d78333b-dirty,signoff,35.2,0,5.5,,0,6744,62.8,whole sign-off of the second run; taps not in the cell area; IR drop 0.42%; structure crossings and record pending
+signoff_final,a5f315d,6_final,35.2,0,5.5,0,0,6744,62.8,whole sign-off: SIGNOFF PASS in both modes at SS TT FF; own checks pass; layout rebuilt identically from a clean clone of ab57a00
