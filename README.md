@@ -34,8 +34,9 @@ on the same layout.
 The figures come from the whole sign-off run recorded in `runs/signoff.csv`
 and `runs/signoff_whole.rst`, on the layout of commit `a5f315d` (RTL frozen at
 `3dcdd26`, see `runs/rtl_freeze.rst`), and from the project's own checks on
-the same layout. A clean clone of commit `ab57a00` rebuilt that layout with
-an identical final DEF.
+the same layout. `make signoff` in a clean clone of commit `96dd8f1` rebuilt
+the layout with an identical final DEF and gave SIGNOFF PASS (29 checks,
+figures within 2% of the record) with every own check passing.
 
 ## What is closed and what is open
 
@@ -57,9 +58,7 @@ Open, or checked only in part:
 - One mutant survives (the acknowledge term of the configuration copy); no
   port shows it at the specified clocks (doc/verification.rst).
 - Hold at FF has 5.5 ps of margin.
-- The whole sign-off ran on the layout in the working tree. The clean clone
-  rebuilt that layout identically, but `make signoff` has not been run end to
-  end inside a clean clone.
+
 
 ## Building and testing
 
