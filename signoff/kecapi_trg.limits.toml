@@ -119,3 +119,9 @@ max = 25.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 58
+
+# Outline frozen with the RTL: 56% utilization at the four-lane netlist,
+# die 118.373 x 153.237 um (core 116.208 x 150.930 um, height 1.3 x width)
+[[goal]]
+figure = "die_area_um2"
+max = 18140
