@@ -42,7 +42,11 @@ layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 
 layout-place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_INPUTS)
+# The layout restarts when the content of its inputs changes, not their dates.
+layout_inputs := $(call content_stamp,layout,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_INPUTS),\
+  $(LAYOUT_DONT_USE) $(LAYOUT_THREADS))
+
+$(PLACED_DEF): $(layout_inputs)
 	$(layout_start)
 	$(ORFS_MAKE) place
 
