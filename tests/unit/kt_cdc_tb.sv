@@ -218,6 +218,67 @@ module kt_cdc_tb;
     end
   end
 
+  // One core copy per transfer
+  // A transfer is a high period of request_core, sampled on the rising edge of
+  // clk. A core reset inside it clears the acknowledge, so the core copies again
+  // if the request is still high when the reset ends, and the request can also
+  // fall before the reset ends, with no copy at all. In a transfer with a reset
+  // cycle we therefore skip the cycles in reset and allow at most one copy in
+  // each stretch between them. A transfer without a reset cycle must copy
+  // exactly once.
+  int transfers_whole = 0;
+  int transfers_cut = 0;
+  int copies_after_reset = 0;
+  int copy_errors = 0;
+  bit transfer_open = 1'b0;
+  bit transfer_reset;
+  realtime transfer_start;
+  int transfer_copies;
+  int stretch_copies;
+  int most_stretch_copies;
+
+  always @(posedge clk) begin
+    if (u_config_cdc.request_core === 1'b1) begin
+      if (!transfer_open) begin
+        transfer_open = 1'b1;
+        transfer_reset = 1'b0;
+        transfer_start = $realtime;
+        transfer_copies = 0;
+        stretch_copies = 0;
+        most_stretch_copies = 0;
+      end
+      if (rst !== 1'b0) begin
+        transfer_reset = 1'b1;
+        stretch_copies = 0;
+      end else if (u_config_cdc.copy === 1'b1) begin
+        transfer_copies++;
+        stretch_copies++;
+        if (transfer_reset) begin
+          copies_after_reset++;
+        end
+        if (stretch_copies > most_stretch_copies) begin
+          most_stretch_copies = stretch_copies;
+        end
+      end
+    end else if (transfer_open) begin
+      transfer_open = 1'b0;
+      if (transfer_reset) begin
+        transfers_cut++;
+        if (most_stretch_copies > 1) begin
+          $error("t=%0t transfer from t=%0t copied %0d times between core resets", $realtime, transfer_start,
+                 most_stretch_copies);
+          copy_errors++;
+        end
+      end else begin
+        transfers_whole++;
+        if (transfer_copies != 1) begin
+          $error("t=%0t transfer from t=%0t copied %0d times", $realtime, transfer_start, transfer_copies);
+          copy_errors++;
+        end
+      end
+    end
+  end
+
   always @(u_status_cdc.record_hold or u_status_cdc.drop_hold) begin
     if ($realtime - last_status_copy < HAZARD_MARGIN) begin
       $fatal(1, "t=%0t holding register changed %0.3f ns after a status copy", $realtime, $realtime - last_status_copy);
@@ -794,8 +855,14 @@ module kt_cdc_tb;
              waited_writes, writes_in_core_reset, first_cycle_writes_core, first_cycle_writes_apb);
     $display("core resets %0d short and %0d long, APB resets %0d (%0d with a write), error responses %0d",
              short_core_resets, long_core_resets, apb_resets, writes_during_apb_reset, error_responses);
+    $display("transfers %0d whole and %0d cut by a core reset, %0d copies after a reset in a transfer", transfers_whole,
+             transfers_cut, copies_after_reset);
+    if (copy_errors != 0) begin
+      $fatal(1, "%0d transfers did not copy the configuration exactly once", copy_errors);
+    end
     if (waited_writes < 10 || writes_in_core_reset == 0 || first_cycle_writes_core < 6 || first_cycle_writes_apb < 8
-        || short_core_resets < 24 || writes_during_apb_reset < 3 || status_checks < 1000) begin
+        || short_core_resets < 24 || writes_during_apb_reset < 3 || status_checks < 1000 || transfers_whole < 300
+        || transfers_cut < 20 || copies_after_reset < 5) begin
       $fatal(1, "a test case was not reached");
     end
     $display("UNIT PASS");
