@@ -1,0 +1,47 @@
+# Unit testbenches in Verilator, each built and run in its own folder under build/unit
+
+UNIT_DIR ?= $(or $(BUILD),build)/unit
+UNIT_SEED ?= 1
+UNIT_TIME_LIMIT ?= 600
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+
+# Modules are found by file name in rtl/ and tests/models/. The packages are
+# read first because the testbenches import them, and the ICG model is named
+# after the cell, not its file, so it is always given.
+UNIT_SOURCES := $(wildcard rtl/*.sv tests/models/*.sv)
+UNIT_FIRST := rtl/kt_pkg.sv rtl/kt_tables_pkg.sv tests/models/asap7_icg.sv
+
+# Some testbenches carry a timescale and the RTL does not, so every module
+# gets 1ns/1ps.
+UNIT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 1 \
+  -y rtl -y tests/models +libext+.sv
+
+UNIT_BINARIES := $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/obj/sim)
+UNIT_RUNS := $(addprefix unit/,$(UNIT_BENCHES))
+
+.PHONY: unit unit-cdc $(UNIT_RUNS)
+
+# Every bench runs, even after another one has failed.
+unit:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(UNIT_RUNS)
+
+unit-cdc: unit/kt_cdc_tb
+
+# build
+$(UNIT_BINARIES): $(UNIT_DIR)/%/obj/sim: tests/unit/%.sv $(UNIT_SOURCES) tools/unit.mk
+	@mkdir -p $(UNIT_DIR)/$*
+	@$(UNIT_VERILATOR) --top-module $* --Mdir $(UNIT_DIR)/$*/obj -o sim $(UNIT_FIRST) $< \
+	  > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -20 $(UNIT_DIR)/$*/build.log; echo "FAIL $*: build"; exit 1; }
+
+# run
+# The verdict needs exit status 0, the pass line and no error line. A hang
+# is cut off by the time limit and fails.
+$(UNIT_RUNS): unit/%: $(UNIT_DIR)/%/obj/sim
+	@cd $(UNIT_DIR)/$* && start=$$(date +%s.%N) && status=0 && \
+	timeout $(UNIT_TIME_LIMIT) ./obj/sim +verilator+seed+$(UNIT_SEED) > run.log 2>&1 || status=$$?; \
+	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
+	if [ $$status -eq 0 ] && grep -qx 'UNIT PASS' run.log && ! grep -qE '%(Error|Fatal)' run.log; then \
+	  echo "PASS $* in $$seconds s"; \
+	else \
+	  tail -5 run.log; echo "FAIL $*: exit status $$status after $$seconds s, see $(UNIT_DIR)/$*/run.log"; exit 1; \
+	fi
