@@ -36,7 +36,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -72,6 +72,19 @@ include tools/synth.mk
 
 # hand-off views of the routed block
 include tools/views.mk
+
+# unit testbenches
+include tools/unit.mk
+
+# layout picture for the README and the run records
+PICTURE ?= $(BUILD)/img/layout.png
+PICTURE_WIRE_LAYER ?= 70
+
+picture: $(FINAL_GDS) flow/picture.py
+	mkdir -p $(dir $(PICTURE))
+	PICTURE_GDS=$(FINAL_GDS) PICTURE_DEF=$(FINAL_DEF) PICTURE_SLICES=$(LAYOUT_RESULTS)/slices.txt \
+	  PICTURE_MACRO_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  PICTURE_WIRE_LAYER=$(PICTURE_WIRE_LAYER) PICTURE_OUT=$(PICTURE) $${PYTHON_EXE:-python3} flow/picture.py
 
 # constraints and taps on the placed design
 early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
@@ -112,4 +125,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-*
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit
