@@ -119,6 +119,7 @@ ci:
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
+	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -1,127 +1,317 @@
 Integration notes
 =================
 
-``kecapi_trg`` is delivered as one hard macro with its GDS, LEF, Liberty
-views at the slow and fast corners, the final netlist, SPEF and the SDC of
-each mode (``make views``). This page gives what the correlator top needs to
-place, connect and time it.
+``kecapi_trg`` is one hard macro in ASAP7, 118.373 um wide and 153.237 um
+tall, with 1,002 signal pins on its west, east and south edges and its
+supplies on M9. The streams come in on the west edge, the result record
+leaves on the east edge, and the readout port, APB, clocks, resets and scan
+sit on the south edge. This page gives what the correlator top needs to
+place, connect, time and test it, and the files it gets for that. Unless
+a figure names another source, it was measured on the committed LEF
+abstract or on the views that ``make views`` writes from the routed layout
+of this release (rebuilt at commit ``e31e185``).
 
-Placement and connection
-------------------------
+Outline and pins
+----------------
 
-The macro is a rectangle 1.3 times as tall as it is wide. Pins follow the
-data flow: the track, vertex and jet streams on the west edge (tracks and
-vertex in the northern two thirds, jets in the southern third), the result
-record on the east edge, and the readout port, APB, clocks, resets and scan
-on the south edge. Signals use M1 to M7 and M8 carries the block's mesh, so
-the top can route over the macro only on M9, between the supply straps. The
-supply pins are the full-height M9 straps of the macro's own mesh (VDD and
-VSS). M9 is the top routing layer, so the top must join them with M9 straps
-of its own that run on the same tracks and overlap them. This connection has
-not yet been shown in a test top: the grid generator of a trial top stopped
-its M9 straps at the block's edge and left the block's supplies unconnected.
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower-left
+corner. M1 to M8 are obstructed over the whole outline, and M9 holds only
+the supply straps, so the top can route across the macro only on M9 between
+the straps. Every signal pin is a single rectangle on the die edge, 0.096 um
+deep on M4 and M5 and 0.128 um deep on M6. Within a bus the highest bit lies
+furthest north on the west and east edges and furthest west on the south
+edge.
+
+============ ===== ======================================================== ===== ======================
+edge         layer pins                                                     count extent (pin centres)
+============ ===== ======================================================== ===== ======================
+west         M4    ``trk_data[255:0]``, ``trk_sof``, ``trk_valid``,           271 y = 52.572 to 151.356
+                   ``vtx_valid``, ``vtx_z0[11:0]``
+west         M4    ``jet_sof``, ``jet_valid``, ``jet_data[143:0]``            146 y = 1.740 to 50.220
+east         M4    ``res_valid``, ``res_data[383:323]``                        62 y = 130.524 to 151.356
+east         M6    ``res_data[322:0]``, beside the SRAM band                  323 y = 1.808 to 126.928
+south        M5    ``presetn``, ``pclk``, ``apb_*``                            83 x = 1.788 to 35.724
+south        M5    ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and           35 x = 37.260 to 57.852
+                   ``scan_out[15:0]`` in turn, ``rst_n``
+south        M5    ``clk``, at the middle of the edge                           1 x = 59.196
+south        M5    ``rdo_req_*``, ``rdo_rsp_*``                                81 x = 60.252 to 75.564
+============ ===== ======================================================== ===== ======================
+
+Every pin lies on a track of the platform's grid counted from the macro
+origin (M4 and M5 on 0.048 um, M6 on 0.064 um). The origin must therefore
+lie on a multiple of 0.048 um in x and of 0.192 um in y, and 0.192 um in
+both is the simplest choice. A trial top placed the macro at 57.6 um and
+routed all 1,002 pins with no violation. At 60 um, which is off the M6 grid,
+its router found no access point on the M6 pins (DRT-0073).
 
 The track and jet finders should abut the west edge, because the input
-budget of 350 ps leaves little for wire. The result record has 400 ps to
-the global trigger.
+budget of 350 ps leaves little for wire.
 
-Hand-off views
---------------
+Supplies
+--------
 
-``make views`` writes the views of the routed block into ``build/views/``
-from the flow's final database and GDS. They are built for each layout and
-never committed.
+The supply pins are the M9 straps of the block's own mesh. Each net has 11
+straps, 1.6 um wide on a pitch of 10.8 um, running the full height of the
+macro (y = 0 to 153.237 um).
 
-============================== ==============================================
-file                           content
-============================== ==============================================
-``kecapi_trg.gds``             layout as merged by the flow, top cell
-                               ``kecapi_trg``
-``kecapi_trg.lef``             abstract, 118.373 um by 153.237 um
-``kecapi_trg.v``               final netlist, without fill, decap and tap cells
-``kecapi_trg.spef``            parasitics extracted from the routed layout
-``kecapi_trg_func_ss.lib``     timing view, functional mode, slow corner
-``kecapi_trg_func_tt.lib``     timing view, functional mode, typical corner
-``kecapi_trg_func_ff.lib``     timing view, functional mode, fast corner
-``kecapi_trg_shift_*.lib``     timing views of scan shift mode, same corners
-``kecapi_trg_func.sdc``        constraints of the functional mode
-``kecapi_trg_shift.sdc``       constraints of scan shift mode
-============================== ==============================================
+===== ====== ====== ============================= ===========
+net   layer  width  x of the left edge (um)       extent in y
+===== ====== ====== ============================= ===========
+VSS   M9     1.6    2.28 + 10.8 k, k = 0 to 10     0 to 153.237
+VDD   M9     1.6    5.48 + 10.8 k, k = 0 to 10     0 to 153.237
+===== ====== ====== ============================= ===========
 
-The abstract has the signal pins on the edges (west on M4, east on M4 and
-M6, south on M5) and VDD and VSS as the full-height M9 straps of the block's
-mesh, 1.6 um wide on a 10.8 um pitch, with VSS at x = 2.28 um and VDD at
-x = 5.48 um. M1 to M8 are obstructed over the whole block. The top's router
-reaches the edge pins through the obstruction. The macro origin must lie on a multiple of 0.192 um in x and y,
-so that the M4, M5 and M6 pins sit on the top's tracks (pitches of 0.048 um
-and 0.064 um). A placement at 60 um, which is off the M6 grid, left the
-router of a test top without an access point on the M6 pins (DRT-0073). At
-57.6 um the same test top routed all 1,002 pins with no violation.
+M9 is the top layer, so nothing can reach these straps from above. The
+top's own M9 straps must run on the same x positions (the macro's x plus the
+offsets above), at least as wide, and overlap the block's straps where they
+meet the macro edge or along their length. A top mesh on another pitch needs
+extra straps over the macro that land on these.
 
-Each Liberty view holds one cell, ``kecapi_trg``, in a library named after
-its mode and corner (``kecapi_trg_func_ss``). It is written in a session
-that has only that corner's cell libraries loaded, and the SRAM has its
-typical view at every corner, so figures on SRAM paths are estimates. The
-input driver of the SDC is left out, because the model would count it into
-every arc from ``clk``, and clock uncertainty is left out as well, since the
-top adds its own. The setup and hold checks include the block's 5% derates
-but the clock-to-output arcs do not, so the top must derate the macro's
-delays as it derates any cell (``set_timing_derate -early 0.95 -late 1.05``).
-The views carry the insertion delay of ``clk`` and ``pclk`` as clock-tree
-arcs, which the top's tree is balanced against.
+This join has not yet been shown. In a trial top the grid generator stopped
+the top's M9 straps at the block's edge, and the grid check then reported
+the block's VDD and VSS unconnected. The top's grid must be checked for
+connectivity into the macro before it is signed off.
 
-The platform's extraction rules hold a single RC model, so the one SPEF
-serves every corner. The SDC files are the committed ones. They source the
-sign-off command's procedures in ``/opt/signoff/sdc.tcl`` for the mean clock
-arrival and expect ``::clock_tree_built`` to be 1 once a tree is built.
+The specification allows the block a static drop of 3% of the supply on
+each rail, with each SRAM counted at 4 mW. The whole sign-off run (run
+record "Whole sign-off", Figures) measured 0.42% on VDD and 0.40% on VSS,
+with the M9 straps held at the supply over their whole length. That is the
+share the block takes of the chip's limit, and the top's own drop up to the
+straps comes on top of it. The worst points are at the SRAMs, so the figure
+rests on their estimated power.
 
-The target checks its own results, and the reports are in
-``build/views/check/``. The LEF is read in OpenROAD and its pins are held
-to their edges and layers and compared with the Liberty ports. Each Liberty
-view is timed in OpenSTA in a wrapper and compared with flat timing of the
-netlist and SPEF at the same corner, with zero port delays and the 5%
-derates. A view may be up to 10 ps more pessimistic than flat timing and
-never more than 3 ps less. The shift views are compared with flat timing
-that leaves ``scan_en`` and ``scan_mode`` free, because OpenSTA passes no
-clock through a clock gate whose test enable is held at 1.
+Clocks
+------
 
-Clocks and resets
-------------------
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous, and the top must
+treat every path between them as a crossing. Inside the block every crossing
+passes a two-flop synchronizer or is qualified by one. ``clk`` enters at the
+middle of the south edge and ``pclk`` near its west end.
 
-``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous. The top must
-treat every path between them as a crossing. Inside the block all crossings
-pass two-flop synchronizers or are qualified by one. ``rst_n`` and
-``presetn`` may be asserted asynchronously. Each is synchronized in its own
-domain, and the top needs no reset sequencing between them: either may be
-reset alone while the other runs.
+The insertion delay below was measured in OpenSTA on the netlist and SPEF of
+``make views``, one corner a session, from the clock pin with no input slew
+and no derate. The registers' figures are the late rise arrival at their
+clock pins. The Liberty views carry the same tree as clock-tree arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``), whose first table
+entry is given for comparison.
 
-``clk`` enters at the middle of the south edge. Port budgets count from the
-mean clock arrival at the block's registers, which the Liberty view reports
-as its clock latency. The top's tree should be balanced to that latency.
+===== ====== ======================= ================= ===================
+clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
+             / max (ps)              (ps)              min / max (ps)
+===== ====== ======================= ================= ===================
+clk   SS     274.0 / 284.1 / 298.0   172.1 to 316.4    166.9 / 316.3
+clk   FF     152.5 / 159.6 / 168.0    96.5 to 175.2     93.5 / 175.2
+pclk  SS     145.3 / 147.3 / 148.1   none              140.6 / 148.1
+pclk  FF      81.8 / 83.3 / 84.0     none               79.2 / 84.0
+===== ====== ======================= ================= ===================
 
-Readout requester
------------------
+Note that for ``clk`` the Liberty arcs span the SRAM clock pins, the earliest
+and the latest of the block, and not the registers. The top's tree should
+be balanced to the registers' mean, 284 ps at SS and 160 ps at FF, because
+the port budgets count from it.
 
-The readout requester must be in the core's clock and reset domain, since a
-core reset ends a response at once. A requester that counts crossings itself
-should count from the first track start-of-event after the core reset,
-which is BX 0. The response's BX field is compared with the request as
-(requested BX - record BX) mod 4096 (doc/interface.rst).
+Port budgets
+------------
+
+The views assume the budgets of the functional constraints, counted from
+the mean clock arrival at the block's registers.
+
+==================================== ======= ================= ====================
+ports                                clock   budget            load
+==================================== ======= ================= ====================
+``trk_*``, ``vtx_*``, ``jet_*``      clk     input 350 ps      none
+``res_valid``, ``res_data``          clk     output 400 ps     10 fF
+``rdo_*``                            clk     500 ps each way   5 fF on outputs
+``apb_*``                            pclk    4 ns each way     5 fF on outputs
+``scan_in``, ``scan_out`` 0 to 14    clk     400 ps each way   5 fF on outputs
+``scan_in``, ``scan_out`` 15         pclk    4 ns each way     5 fF on outputs
+``rst_n``, ``presetn``               none    1 ns to the       none
+                                             synchronizers,
+                                             no hold check
+==================================== ======= ================= ====================
+
+Every minimum delay is 0. The constraints also set a clock uncertainty of
+30 ps for setup and 10 ps for hold and drive every input from a
+``BUFx2_ASAP7_75t_R``. Both are left out of the views, because the top adds
+its own uncertainty and drives the pins with its own cells. A driver in the
+model would also be counted into every arc from ``clk``. The setup and hold
+checks of the views include the block's 5% derates, but the clock-to-output
+arcs do not, so the top must derate the macro's delays as it derates any
+cell (``set_timing_derate -early 0.95 -late 1.05``).
+
+With zero port delays, the views give these needs and delays at the pins,
+counted from the clock edge at the block's clock pin. They are taken from
+the check reports of ``make views``, where each agrees with flat timing of
+the netlist within 5.3 ps.
+
+=============== ============ ================ ================
+group           figure       SS (ps)          FF (ps)
+=============== ============ ================ ================
+west inputs     setup, hold  -52.8, 193.8     -46.9, 118.4
+readout inputs  setup, hold  -9.2, 174.0      -16.9, 110.6
+APB inputs      setup, hold  790.3, 71.1      358.2, 47.9
+result outputs  late, early  640.3, 389.5     328.8, 211.7
+readout outputs late, early  496.2, 367.4     260.2, 200.3
+APB outputs     late, early  353.9, 270.9     182.4, 143.8
+=============== ============ ================ ================
+
+A negative setup need means that the data may arrive that long after the
+edge at the pin, because the registers are clocked later. The large hold
+needs are the same insertion delay seen from the other side. Each is below
+the registers' mean arrival at its corner, so a top whose tree is balanced
+to that mean keeps the difference as hold margin.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and may be asserted at any time.
+Each is synchronized in its own domain (asynchronous assertion, two-flop
+release and two further flops), and the top needs no sequencing between
+them, since either may be reset alone while the other runs. The
+specification (Clocks and resets, Configuration) and the interface
+specification (Resets) give the detail, summed up here.
+
+============================== =============================================================
+event                          first access and what the top sees
+============================== =============================================================
+core reset asserted            The event pipeline, slot grid, BX counter, slot-valid register,
+                               status counters and readout port are cleared, and a response in
+                               progress ends at once. Streams are ignored and
+                               ``rdo_req_ready`` is low. SRAM contents are kept but marked
+                               not valid.
+core reset released            A few ``clk`` cycles later the synchronizer releases,
+                               ``rdo_req_ready`` rises and a request is taken. Stream beats
+                               are taken, and the first ``trk_sof`` with ``trk_valid``
+                               anchors BX 0. The core asks for the configuration again by
+                               itself, and events are dropped until it has arrived.
+APB write during a core reset  Completes without waiting, and the shadow takes the value.
+APB reset                      The APB registers return to their defaults, which are sent to
+                               the core and used from its next track start after they arrive.
+                               The core keeps running.
+APB reset released             A transfer is taken normally. A configuration write may wait
+                               (``apb_pready`` low) while the defaults are being sent.
+============================== =============================================================
+
+A configuration write reaches the core at most 4 ``pclk`` periods plus 4
+``clk`` periods after it completes. The readout requester must be in the
+core's clock and reset domain, since a core reset ends a response at once.
+A requester that counts crossings itself should count from the first track
+start-of-event after the core reset, which is BX 0, and compare the
+response's BX as (requested BX - record BX) mod 4096.
 
 Test
 ----
 
-In scan shift both clocks run at 100 MHz with ``scan_mode`` and ``scan_en``
-at 1. There are 16 chains, chain 15 on ``pclk`` and chains 0 to 14 on
-``clk``. The scan flops have an inverting output, so the test program must
-use the chain polarity written in the chain report of the build
-(``scan_chains.txt`` in the flow's results folder). ``scan_mode`` must be 0 in functional
-operation, because it replaces the synchronized resets by the raw reset
-ports.
+Every register but the two asynchronous stages of each reset synchronizer
+is a scan flop, 8,207 in 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
+ASAP7's scan flop has only an inverted output, so a chain inverts when its
+flops and the inverters on it add up to an odd number. The table gives each
+chain as the flow's chain report and the scan shift check on the routed
+netlist (``make scan-shift-sim``) found it.
 
-Power
------
+============ ======= ======= ===========================
+chains       clock   flops   scan_in to scan_out
+============ ======= ======= ===========================
+0 to 13      clk     539     inverting
+14           clk     540     true
+15           pclk    121     inverting
+============ ======= ======= ===========================
 
-The IR-drop limit of the specification (3% per rail) covers the block alone,
-with each SRAM counted at 4 mW. The top's own drop comes on top of it and
-must be budgeted there.
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz (10 ns). The shift views (``kecapi_trg_shift_*.lib``) are written
+from the shift constraints, which give every port 4 ns of the period.
+Clock gates are held open by their test enable on ``scan_en``. With
+``scan_mode`` at 1 the raw reset ports replace the synchronized resets, so
+the tester must hold ``rst_n`` and ``presetn`` steady while the chains
+shift. In functional operation ``scan_mode`` and ``scan_en`` must both be 0.
+The chain order can be traced in the netlist of ``make views``.
+
+SRAM estimates
+--------------
+
+The six ``fakeram_256x64`` SRAMs have a typical view only, which stands in
+at every corner with twice the cells' derate (10%). These figures rest on it:
+
+* the setup and hold slack at SS and FF of the paths into and out of the
+  SRAMs inside the block;
+* the clock pin loads of the SRAMs in the clock tree;
+* the power, where 40.9 mW of the 49.8 mW on the workload at TT is SRAM
+  power (whole sign-off run);
+* the IR drop, whose worst points are at the SRAMs.
+
+No port path passes through an SRAM, since every input is registered and
+every output leaves a register, so the Liberty views' port figures do not
+depend on the SRAM view.
+
+Hand-off
+--------
+
+The LEF abstract and the Liberty views of both modes at SS and FF are
+committed in ``views/``. Each begins with a line that marks it as written by
+``make views``, and none carries a date, a path or a tool version, so a
+rebuild of the same layout gives the same file.
+
+============================== ==============================================
+file in ``views/``             content
+============================== ==============================================
+``kecapi_trg.lef``             abstract with pins, supply straps and
+                               obstructions
+``kecapi_trg_func_ss.lib``     functional mode, SS (0.63 V, 100 C)
+``kecapi_trg_func_ff.lib``     functional mode, FF (0.77 V, 0 C)
+``kecapi_trg_shift_ss.lib``    scan shift mode, SS
+``kecapi_trg_shift_ff.lib``    scan shift mode, FF
+============================== ==============================================
+
+Each Liberty view holds one cell, ``kecapi_trg``, in a library named after
+its mode and corner (``kecapi_trg_func_ss``). ``make views`` writes these
+and the rest of the views into ``build/views/``.
+
+=================================== ==============================================
+file in ``build/views/``            content
+=================================== ==============================================
+``kecapi_trg.gds``                  layout, top cell ``kecapi_trg``
+``kecapi_trg.lef``                  abstract, as committed
+``kecapi_trg.v``                    final netlist, without fill, decap and tap
+                                    cells
+``kecapi_trg.spef``                 parasitics of the routed layout, for every
+                                    corner
+``kecapi_trg_{func,shift}_*.lib``   timing views at SS, TT and FF
+``kecapi_trg_{func,shift}.sdc``     constraints of each mode
+``check/``                          reports of the view checks
+=================================== ==============================================
+
+The platform's extraction rules hold a single RC model, so the one SPEF
+serves every corner. The SDC files source the sign-off command's procedures
+for the mean clock arrival and expect ``::clock_tree_built`` to be 1 once a
+tree is built.
+
+``make views`` checks what it writes. The LEF is read in OpenROAD, and its
+pins are held to their edges and layers and compared with the Liberty ports.
+Each Liberty view is timed in OpenSTA in a wrapper and compared with flat
+timing of the netlist and SPEF at the same corner, with zero port delays and
+the 5% derates. A view may be up to 10 ps more pessimistic than flat timing
+and never more than 3 ps less. After a layout change, ``make views-update``
+rebuilds and checks the views and copies the five committed files into
+``views/``. It must be run before sign-off, whose rebuilt check compares
+the committed views with the built ones.
+
+The pins, the SRAM band and the register slices are placed by three
+scripts of the layout. The pin plan and the band fix the pin edges and the
+outline that the views describe, so a change to either is a change of the
+macro.
+
+====================== ======================================= ====================================================
+script                 places                                  found by
+====================== ======================================= ====================================================
+``flow/pins.tcl``      the 1,002 signal pins, in groups spread name lists built from the port names (``trk_data``
+                       evenly over one layer's tracks along    bit 255 down to 0 and so on), and the SRAM band's
+                       a stretch of one edge                   extent from the instances whose master is a block
+``flow/macros.tcl``    the six SRAMs, two columns of three in  instances whose master is ``fakeram_256x64``,
+                       R0 in the south-east corner, snapped    taken in order of instance name, with the M4 and
+                       to the M4 and M5 tracks, and a          M5 tracks of the block
+                       blockage in the channel between them
+``flow/slices.tcl``    1,784 registers in fixed bit-ordered    sequential instances whose names match
+                       columns, 968 of the sorter and 204 in   ``stage[1-5]_key_q[position][bit]`` and, in each
+                       each of the four lanes                  lane, a list of eight registers from the operands
+                                                               (``operand_pt_a_q``) to ``m2_q``
+====================== ======================================= ====================================================

@@ -108,3 +108,30 @@ names = [
   "trk_data[95]", "trk_data[127]", "trk_data[159]", "trk_data[191]", "trk_data[223]", "trk_data[255]",
 ]
 reason = "APB registers are at most 14 bits wide; the SRAM address is bx[7:0], and the requester compares the upper bits itself; bit 31 of a track word is ignored by the format"
+
+# committed hand-off views, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/kecapi_trg.lef"
+built = "build/views/kecapi_trg.lef"
+
+[[rebuilt]]
+committed = "views/kecapi_trg_func_ss.lib"
+built = "build/views/kecapi_trg_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/kecapi_trg_func_ff.lib"
+built = "build/views/kecapi_trg_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/kecapi_trg_shift_ss.lib"
+built = "build/views/kecapi_trg_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/kecapi_trg_shift_ff.lib"
+built = "build/views/kecapi_trg_shift_ff.lib"
+
+# the one survivor of the mutant draw, caught by the unit bench of the crossings
+[[fault]]
+patch = "tests/faults/config_copy_once.patch"
+command = "make unit-cdc"
+says = "copied"
