@@ -46,7 +46,9 @@ in each case, with latencies of 51, 48 and 47 cycles.
 
 Each unit also has a unit testbench in ``tests/unit/``, checked against a
 behavioural computation in the testbench, and each was seen to fail on a
-broken copy of its unit.
+broken copy of its unit. ``make unit`` builds and runs all eleven in
+Verilator, each in its own folder, and passes only on a clean exit with the
+pass line and no error.
 
 Coverage and mutants
 --------------------
@@ -57,14 +59,20 @@ the reset synchronizer's bypass and the default arm of the shadow write, which
 no write reaches because only configuration addresses enable it.
 
 Of the drawn mutants, 29 of 30 over all modules and 20 of 20 in control
-logic are caught. The survivor inverts the acknowledge term of the
-configuration copy (``kt_config_cdc``), so the core copies the shadow in
-every cycle in which it sees the request, not only the first. The shadow is
-held from the request's rise until one ``pclk`` edge after the core has seen
-it fall, so every extra copy loads the same value. A difference appears only
-with a core clock slower than a quarter of ``pclk``, outside the
-specification, and a side-by-side simulation of both versions over 27,000
-transfers showed none at core periods of 1, 2.5 and 5 ns.
+logic are caught by the top-level testbench. The survivor drops the
+acknowledge term of the configuration copy (``kt_config_cdc``), so the core
+copies the shadow in every cycle in which it sees the request, not only the
+first. The shadow is held from the request's rise until one ``pclk`` edge
+after the core has seen it fall, so every extra copy loads the same value,
+and no port shows the difference at the specified clocks. The unit
+testbench of the crossings (``make unit-cdc``) therefore counts the copies
+in each high period of the synchronized request. It requires exactly one in
+every transfer without a core reset, and at most one between resets
+otherwise. With the survivor applied from
+``tests/faults/config_copy_once.patch`` it fails at its first transfer
+(copied 30 times), and the sign-off configuration plants that patch as a
+fault at every run. The top-level mutant score stays at 29 of 30, because
+the sign-off draw counts only the top-level testbench.
 
 Not covered
 -----------
