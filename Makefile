@@ -97,7 +97,7 @@ $(STAMPS)/early.done: $(early_inputs) $(PLACED_DEF)
 	touch $@
 
 # floorplan, pin, SRAM, scan and slice targets on the placed design
-floorplan_inputs := $(call content_stamp,floorplan,flow/config.mk scripts/check_floorplan.tcl)
+floorplan_inputs := $(call content_stamp,floorplan,flow/config.mk scripts/check_floorplan.tcl scripts/check_count.tcl)
 
 floorplan-check: $(STAMPS)/floorplan.done
 

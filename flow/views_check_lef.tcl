@@ -2,17 +2,7 @@
 
 set views $::env(VIEWS_DIR)
 
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] .. scripts check_count.tcl]
 
 read_lef $::env(VIEWS_TECH_LEF)
 read_lef $views/kecapi_trg.lef

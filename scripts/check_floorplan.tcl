@@ -27,17 +27,7 @@ set slice_tolerance 1.0
 set clk_chains 15
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] check_count.tcl]
 
 # Layout
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -91,17 +91,7 @@ foreach site $sites {
   }
 }
 
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] check_count.tcl]
 
 check "slice count" [expr {$placed > 0 && [llength $sites] == $placed && $found == $placed}] \
   "$placed placed by the slice script, [llength $sites] listed, $found found in the layout[expr {[llength $missing] ? ", missing [join [lrange $missing 0 4] {, }]" : ""}]"

@@ -15,17 +15,7 @@ foreach file [list $netlist_file $report_file] {
 set chain_count 16
 set output_pins {Y QN Q CON SN GCLK H L rd_out}
 
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] check_count.tcl]
 
 # Names as the netlist escapes them and as the flow's report does
 proc plain_name {name} {
