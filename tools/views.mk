@@ -91,7 +91,8 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(eval $(call views_timing_rule,$(mode),$(corner)))))
 
 # checks
-$(VIEWS_DIR)/check/lef.rpt: $(VIEWS_DIR)/kecapi_trg.lef $(VIEWS_DIR)/kecapi_trg_func_ss.lib flow/views_check_lef.tcl
+$(VIEWS_DIR)/check/lef.rpt: $(VIEWS_DIR)/kecapi_trg.lef $(VIEWS_DIR)/kecapi_trg_func_ss.lib flow/views_check_lef.tcl \
+  scripts/check_count.tcl
 	mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
 	  openroad -exit -no_init -no_splash flow/views_check_lef.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
