@@ -73,8 +73,11 @@ the block's VDD and VSS unconnected. The top's grid must be checked for
 connectivity into the macro before it is signed off.
 
 The specification allows the block a static drop of 3% of the supply on
-each rail, with each SRAM counted at 4 mW. The whole sign-off run (run
-record "Whole sign-off", Figures) measured 0.42% on VDD and 0.40% on VSS,
+each rail at the power of the sign-off workload, 49.8 mW at TT. In it each
+SRAM counts about 6.8 mW, the 2.8 mW that its typical view gives on the
+workload plus 4 mW that the sign-off limits add to every SRAM. The whole
+sign-off run at ``e31e185`` (run record "Sign-off at the frozen outline")
+measured 0.42% on VDD and 0.40% on VSS,
 with the M9 straps held at the supply over their whole length. That is the
 share the block takes of the chip's limit, and the top's own drop up to the
 straps comes on top of it. The worst points are at the SRAMs, so the figure

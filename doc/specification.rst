@@ -440,15 +440,55 @@ Power grid
 Signals use M1 to M7. The grid has the M1 and M2 rails, M5 straps over the
 whole core that also reach the SRAMs' M4 supply pins, and a mesh on M8 and
 M9. The block's supply pins are its M9 straps. Static drop must stay within
-3% of the supply on each rail with each SRAM counted at 4 mW. An SRAM-only
-M5 grid could not be built by the grid generator, and stacking the rails
-straight to M9 would have blocked M3 to M7 under every M9 strap.
+3% of the supply on each rail at the power of the sign-off workload at TT. In
+that power each SRAM counts with what its typical Liberty view gives on the
+workload (about 2.8 mW) plus 4 mW that the sign-off limits add to every SRAM
+instance, so each SRAM is taken at about 6.8 mW and the six at 41 mW of the
+block's 50 mW. An SRAM-only M5 grid could not be built by the grid generator,
+and stacking the rails straight to M9 would have blocked M3 to M7 under every
+M9 strap.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` is rooted at the core centre. The SRAM clock pins hang on the register
-tree, not on a macro tree of their own, so the SRAMs are clocked with the
-flops that feed them. Skew is bounded in the tree builder, and the registers
-on port paths are held near the mean arrival, from which the port budgets
-count. ``pclk`` has a small tree of its own in the south-west.
+The root buffer of ``clk`` stands at its pin on the south edge and drives a
+trunk to the first branch point at (40.2, 71.0) um. That point is the centre
+of the registers, about 19 um west of the core centre, because the SRAM band
+holds no register. Skew is bounded in the tree builder, and the registers on
+port paths are held near the mean arrival, from which the port budgets
+count. ``pclk`` has a small tree of its own along the west edge, in the
+southern half of the core.
+
+The SRAM clock pins are taken off the clock before the tree is built, because
+the tree builder would otherwise give the macros a tree of their own. Once the
+tree exists, each SRAM gets a clock buffer of its own (``clkbuf_sram_0`` to
+``clkbuf_sram_5``, six in all) that drives only its clock pin. The buffer is a
+copy of the buffer on the free-running clock, driving registers or clock
+gates, that stands nearest to that pin. It takes its input from the same net
+as that buffer, and is placed 2 um west of the pin and legalized. No rows are
+left in the channel between the SRAM columns, so the buffers of SRAMs 3 and 4
+were legalized west of the western column, about 29 um from their pins. The
+others stand about 5 um or less from their pins, that of SRAM 5 in the rows
+above the band.
+
+Only SRAM 2's buffer copies one that drives registers. The others copy buffers
+that drive clock gates, which stand a clock gate and one or more buffers ahead
+of the registers, so those SRAMs are clocked before the registers. At SS the
+mean register arrival is 292.5 ps, taken as the mean of early and late
+arrival, and the SRAM clock pins arrive as follows, measured the same way on
+the routed layout:
+
+==== ======================= ====================== ======= =======
+SRAM copy of                 fed from               arrival to mean
+==== ======================= ====================== ======= =======
+0    ``clkbuf_leaf_37_clk``  ``clknet_leaf_5_clk``  252 ps  -40 ps
+1    ``clkbuf_leaf_1_clk``   ``clknet_2_0__f_clk``  187 ps  -106 ps
+2    ``clkbuf_leaf_119_clk`` ``clknet_6_64__f_clk`` 324 ps  +32 ps
+3    ``clkbuf_leaf_37_clk``  ``clknet_leaf_5_clk``  257 ps  -36 ps
+4    ``clkbuf_leaf_1_clk``   ``clknet_2_0__f_clk``  193 ps  -99 ps
+5    ``clkbuf_leaf_32_clk``  ``clknet_3_5__f_clk``  215 ps  -78 ps
+==== ======================= ====================== ======= =======
+
+SRAMs 1 and 4 take their clock only three buffers below the root buffer.
+The paths into the SRAMs keep at least 166 ps of setup slack at SS and
+23 ps of hold slack at FF.

@@ -45,4 +45,5 @@ a via column on every layer at every crossing under the wide M9 straps.
 
 The figures rest on the placer's power estimate and the typical SRAM view, so
 they are estimates. Sign-off judges the drop with its own workload and each
-SRAM at 4 mW.
+SRAM at the power of its typical view plus 4 mW (about 6.8 mW, see the run
+record "Timing and power analysis").

@@ -10,3 +10,5 @@ clock_tree_route,d78333b-dirty,6_final,15.6,0,9.5,0,0,6832,63.0,SRAM clock pins 
 clock_tree_route,d78333b-dirty,6_final,27.3,0,9.4,3,0,6802,62.8,SRAM clock pins on buffers of their own; 2186 hold buffers; port skew 13.0 ps at SS
 clock_tree_route,d78333b-dirty,signoff,35.2,0,5.5,,0,6744,62.8,whole sign-off of the second run; taps not in the cell area; IR drop 0.42%; structure crossings and record pending
 signoff_final,a5f315d,6_final,35.2,0,5.5,0,0,6744,62.8,whole sign-off: SIGNOFF PASS in both modes at SS TT FF; own checks pass; layout rebuilt identically from a clean clone of ab57a00
+signoff_outline,e31e185,signoff,35.2,0,5.5,,0,6744,62.8,whole sign-off with the outline goal: SIGNOFF PASS (29 checks); die area 18139 of at most 18140 um2
+signoff_outline_release,e31e185,signoff,35.2,0,5.5,,0,6744,62.8,sign-off with --release: SIGNOFF PASS (29 checks); same figures as the whole run

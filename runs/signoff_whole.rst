@@ -84,5 +84,6 @@ coverage, mutants                      99.86% lines, 99.05% branches; 29 of 30 a
 ====================================== =============================================
 
 The SRAMs have only a typical timing view, so the figures on SRAM paths are
-estimates. The power and drop figures take the SRAM power as the limits
-file sets it (4 mW for each SRAM).
+estimates. The power and drop figures take each SRAM at the power of its
+typical view on the workload (2.8 mW) plus the 4 mW that the limits file adds
+to every SRAM instance, 6.8 mW each and 40.9 mW for the six.
