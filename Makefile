@@ -111,6 +111,7 @@ $(STAMPS)/floorplan.done: $(floorplan_inputs) $(PLACED_DEF) $(SYNTH_NETLIST)
 # are taken after the earlier one has written its files.
 ci:
 	$(MAKE) bench
+	$(MAKE) -j $(THREADS) unit
 	$(MAKE) synth
 	$(MAKE) layout-place
 	$(MAKE) equivalence early floorplan-check

@@ -9,68 +9,81 @@ into two pairs of similar mass. Every record is also kept in six 256x64
 SRAMs for readout by bunch-crossing number. The block is hardened flat in
 ASAP7 as `kecapi_trg`, with four pair-mass lanes.
 
-![Routed layout: placement density, the SRAM band in the south-east and the scripted register slices in yellow](runs/img/clock_tree_route.png)
+![Routed layout: cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue and the 1,784 scripted slice registers in orange](runs/img/layout.png)
 
 **Signed off:** the whole sign-off run on the routed layout gives SIGNOFF PASS
-in both modes at SS, TT and FF (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable), and the project's own checks pass
-on the same layout.
+in both modes at SS, TT and FF, and so does the run with the release bars
+(`--release`). The project's own checks pass on the same layout.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV | +35.2 ps WNS (func SS), +284.8 ps (shift SS), TNS 0 | sign-off |
-| hold | met at SS and FF | +20.2 ps at SS, +5.5 ps at FF | sign-off |
-| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload` |
-| latency | at most 58 cycles at every lane count | 47 cycles (51 / 48 / 47 at 2 / 3 / 4 lanes) | bench, scripts/bench_lanes.sh |
-| size | about 50,000 placed cells | 44,198 placed cells, taps aside (38,457 synthesized) | sign-off |
-| utilization | 56% at the start, height 1.3 x width | 56.1%, core 116.208 x 150.930 um, aspect 1.299 (62.8% routed) | runs/rtl_freeze.rst |
-| SLVT share | at most 25% of cells | 5.62% (2,484 of 44,198) | make slvt-check |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check |
-| IR drop | within 3% per rail, SRAMs at 4 mW | 0.42% VDD, 0.40% VSS | sign-off |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | sign-off routing |
-| DRC, LVS | clean | 0 router violations; DRC (39 of 192 windows) and LVS pass | sign-off |
-| scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim |
+| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV | +35.2 ps WNS (func SS), +284.8 ps (shift SS), TNS 0 | whole sign-off, `e31e185` |
+| hold | met at SS and FF | +20.2 ps at SS, +5.5 ps at FF | whole sign-off, `e31e185` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload`, `e31e185` |
+| latency | at most 58 cycles at every lane count | 47 cycles (51 / 48 / 47 at 2 / 3 / 4 lanes) | bench, `e31e185`; scripts/bench_lanes.sh, `3dcdd26` |
+| size | about 50,000 placed cells | 44,198 placed cells, taps aside (38,457 synthesized) | whole sign-off, `e31e185` |
+| outline | die area at most 18,140 um2 | 18,139 um2: die 118.373 x 153.237 um, core 116.208 x 150.930 um | whole sign-off, `e31e185` |
+| utilization | 56% at the start, height 1.3 x width | 56.1% at the start, 62.8% routed, aspect 1.299 | runs/rtl_freeze.rst, `ab57a00` |
+| SLVT share | at most 25% of cells | 5.62% (2,484 of 44,198) | make slvt-check, layout of `a5f315d` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check, `e31e185` |
+| IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS | whole sign-off, `e31e185` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `e31e185` |
+| DRC, LVS | clean | 0 router violations, LVS pass, DRC pass on every window drawn (see below) | whole sign-off, `e31e185`; runs/drc_windows.rst |
+| scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, layout of `a5f315d` |
+| verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `e31e185` |
+| release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks | release run, `e31e185` |
 
-The figures come from the whole sign-off run recorded in `runs/signoff.csv`
-and `runs/signoff_whole.rst`, on the layout of commit `a5f315d` (RTL frozen at
-`3dcdd26`, see `runs/rtl_freeze.rst`), and from the project's own checks on
-the same layout. `make signoff` in a clean clone of commit `96dd8f1` rebuilt
-the layout with an identical final DEF and gave SIGNOFF PASS (29 checks,
-figures within 2% of the record) with every own check passing.
+The figures come from the whole sign-off run and the release run at
+`e31e185` (runs/signoff_outline.rst, runs/signoff.csv), whose layout has the
+same final DEF and netlist as the layout of `a5f315d`, and from the project's
+own checks. The timing paths behind the slack figures, the power breakdown
+and the SRAM clock arrivals are in runs/timing_power_analysis.rst.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
 in doc/; the RTL, frozen at four lanes; the testbench (eleven runs, both
-goals met, 99.86% of lines and 99.05% of branches, 29 of 30 and 20 of 20
-mutants caught); constraints for `func` and `shift`; synthesis, scan,
-floorplan, placement, clock tree, routing, GDS and the hand-off views; the
-whole sign-off; CI. `signoff/pending` is empty.
+goals met) and eleven unit testbenches; constraints for `func` and `shift`;
+synthesis, scan, floorplan, placement, clock tree, routing and GDS; the
+hand-off views, of which the LEF and the SS and FF Liberty views are
+committed in views/ and compared with the rebuilt ones at every sign-off
+run; the whole sign-off and the release bars; CI. `signoff/pending` is empty.
 
 Open, or checked only in part:
 
 - The block's supplies are its M9 straps, and joining them from a top has
   not been shown: in a trial top the grid generator stopped the top's M9
   straps at the block's edge (doc/integration.rst).
-- The sign-off DRC deck ran on a sample of 39 of 192 windows.
+- The sign-off DRC deck checks a sample of the die's 192 windows in each
+  run. Further samples with other seeds are in runs/drc_windows.rst; the
+  windows over the SRAM columns are drawn rarely, and some were never
+  checked.
 - The SRAMs have typical-only timing and power views, so SRAM paths, power
   and drop are estimates.
-- One mutant survives (the acknowledge term of the configuration copy); no
-  port shows it at the specified clocks (doc/verification.rst).
-- Hold at FF has 5.5 ps of margin.
-
+- One mutant of the sign-off draw survives the top-level testbench (the
+  acknowledge term of the configuration copy); no port shows it at the
+  specified clocks, and the unit testbench of the crossings catches it
+  (doc/verification.rst).
+- Hold at FF has 5.5 ps of margin; the flow's hold repair ends at 10 ps on
+  the global-route estimate and nothing repairs after detailed routing.
+- The SRAM clock buffers copy the nearest buffer of the free clock, which
+  for five of the six is one that drives clock gates, so those SRAMs are
+  clocked 36 to 106 ps before the registers' mean at SS. The SRAM paths
+  keep at least 166 ps of setup and 23 ps of hold slack.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
-coverage and mutant checks under the sign-off command, synthesis, the layout
+coverage and mutant checks under the sign-off command, the unit testbenches,
+synthesis, the layout
 flow through placement, equivalence of the placed netlist with the RTL, the
 early sign-off run on the placed design and the floorplan check, in about 15
-minutes. `make signoff` rebuilds everything from synthesis to GDS, runs the
-whole sign-off and then the project's own checks (scan shift through every
+minutes. `make signoff` rebuilds everything from synthesis to GDS, builds
+the views, runs the whole sign-off and then the project's own checks (scan shift through every
 chain, reset from unknown, SLVT share, slice sites). `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into
-`build/views/`. Give `build/` a link to a folder outside the checkout if space
+`build/views/`, and `make views-update` copies the committed ones into
+`views/` after a layout change. `make picture` draws the layout picture. Give `build/` a link to a folder outside the checkout if space
 is short.
 
 Tools needed: the `signoff` command, which is the project's sign-off;
@@ -97,7 +110,8 @@ them runs each step.
 | tb/ | self-checking top-level testbench |
 | tests/ | unit testbenches, simulation models, scan and reset testbenches, hand-worked cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout settings and scripts, views |
+| flow/ | layout settings and scripts, view scripts, layout picture |
+| views/ | committed LEF and Liberty views for integration, generated by `make views` |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
