@@ -12,3 +12,4 @@ clock_tree_route,d78333b-dirty,signoff,35.2,0,5.5,,0,6744,62.8,whole sign-off of
 signoff_final,a5f315d,6_final,35.2,0,5.5,0,0,6744,62.8,whole sign-off: SIGNOFF PASS in both modes at SS TT FF; own checks pass; layout rebuilt identically from a clean clone of ab57a00
 signoff_outline,e31e185,signoff,35.2,0,5.5,,0,6744,62.8,whole sign-off with the outline goal: SIGNOFF PASS (29 checks); die area 18139 of at most 18140 um2
 signoff_outline_release,e31e185,signoff,35.2,0,5.5,,0,6744,62.8,sign-off with --release: SIGNOFF PASS (29 checks); same figures as the whole run
+drc_windows,e31e185,drc,,,,,0,,,twelve DRC samples (default and 11 seeds): all pass; 154 of 192 windows checked, 34 of the 38 left over the SRAMs

@@ -28,7 +28,7 @@ in both modes at SS, TT and FF, and so does the run with the release bars
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check, `e31e185` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS | whole sign-off, `e31e185` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `e31e185` |
-| DRC, LVS | clean | 0 router violations, LVS pass, DRC pass on every window drawn (see below) | whole sign-off, `e31e185`; runs/drc_windows.rst |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 12 samples that checked 154 of 192 windows | whole sign-off and 11 DRC runs, `e31e185` (runs/drc_windows.rst) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, layout of `a5f315d` |
 | verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `e31e185` |
 | release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks | release run, `e31e185` |
@@ -54,10 +54,10 @@ Open, or checked only in part:
 - The block's supplies are its M9 straps, and joining them from a top has
   not been shown: in a trial top the grid generator stopped the top's M9
   straps at the block's edge (doc/integration.rst).
-- The sign-off DRC deck checks a sample of the die's 192 windows in each
-  run. Further samples with other seeds are in runs/drc_windows.rst; the
-  windows over the SRAM columns are drawn rarely, and some were never
-  checked.
+- The sign-off DRC deck checks 39 of the die's 192 windows in each run.
+  Twelve samples checked 154 windows, all clean; 38 were never checked, 34
+  of them over the SRAM columns, which the draw seldom picks
+  (runs/drc_windows.rst).
 - The SRAMs have typical-only timing and power views, so SRAM paths, power
   and drop are estimates.
 - One mutant of the sign-off draw survives the top-level testbench (the
