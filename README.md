@@ -31,13 +31,52 @@ in both modes at SS, TT and FF, and so does the run with the release bars
 | DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 12 samples that checked 154 of 192 windows | whole sign-off and 11 DRC runs, `e31e185` (runs/drc_windows.rst) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, layout of `a5f315d` |
 | verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `e31e185` |
-| release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks | release run, `e31e185` |
+| release bars | `signoff run --release` passes | SIGNOFF PASS (29 checks at `e31e185`; 30 with the rebuilt views and the fault at `caf24e7`) | release runs, `e31e185` and `caf24e7` |
 
 The figures come from the whole sign-off run and the release run at
 `e31e185` (runs/signoff_outline.rst, runs/signoff.csv), whose layout has the
 same final DEF and netlist as the layout of `a5f315d`, and from the project's
 own checks. The timing paths behind the slack figures, the power breakdown
 and the SRAM clock arrivals are in runs/timing_power_analysis.rst.
+
+## Release 1.0
+
+Release 1.0 is commit `caf24e7` (tag `v1.0`). A clean clone of it with an
+empty build folder ran `make signoff` and rebuilt the same layout (final DEF
+and netlist identical to those of `e31e185`, views byte for byte the
+committed ones). Its whole sign-off run gave SIGNOFF PASS with 30 checks
+(the lock check is not applicable outside the working checkout), the
+project's own checks passed, and the release run (`--release`) on the same
+build gave SIGNOFF PASS with 30 checks. Both gave the figures of the table
+above. CI passed on a clean clone of the same commit. The run record is
+runs/release_1_0.rst.
+
+The release contains the RTL, testbench and unit testbenches, the
+constraints of both modes, the flow and its placement scripts, the sign-off
+configuration, the documents in doc/, and the hand-off views. The LEF and
+the Liberty views of `func` and `shift` at SS and FF are committed in
+`views/`; `make views` writes them and the GDS, netlist, SPEF, SDC and the
+TT Liberty views into `build/views/`. doc/integration.rst gives the
+integrator the outline, pins, supplies, clocks, budgets, resets, scan and
+the placement scripts. Later commits change only the README and the run
+records.
+
+Open at the release, with figure and cause:
+
+- Supply join from a top: not shown. A trial top's grid generator stopped
+  its M9 straps at the block's edge.
+- DRC coverage: 154 of 192 windows checked in twelve samples; the draw
+  seldom picks the 52 windows over the SRAMs, of which 34 were never
+  checked.
+- SRAM timing, power and drop: estimates, because the SRAM has only a
+  typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
+- Mutants: 29 of 30 at the top level; the survivor is caught only by the
+  unit testbench of the crossings.
+- Hold at FF: +5.5 ps, at the scan input of chain 15; the flow repairs hold
+  to 10 ps on the global-route estimate and loses the rest in routing.
+- SRAM clock arrival: 36 to 106 ps before the registers' mean at SS for five
+  SRAMs, because their buffers copy clock-gate drivers; the SRAM paths keep
+  at least 166 ps of setup and 23 ps of hold slack.
 
 ## What is closed and what is open
 
