@@ -24,19 +24,19 @@ in both modes at SS, TT and FF, and so does the run with the release bars
 | size | about 50,000 placed cells | 44,198 placed cells, taps aside (38,457 synthesized) | whole sign-off, `e31e185` |
 | outline | die area at most 18,140 um2 | 18,139 um2: die 118.373 x 153.237 um, core 116.208 x 150.930 um | whole sign-off, `e31e185` |
 | utilization | 56% at the start, height 1.3 x width | 56.1% at the start, 62.8% routed, aspect 1.299 | runs/rtl_freeze.rst, `ab57a00` |
-| SLVT share | at most 25% of cells | 5.62% (2,484 of 44,198) | make slvt-check, layout of `a5f315d` |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check, `e31e185` |
+| SLVT share | at most 25% of cells | 5.62% (2,484 of 44,198) | make slvt-check, `caf24e7` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check, `e31e185` and `caf24e7` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS | whole sign-off, `e31e185` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `e31e185` |
 | DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 12 samples that checked 154 of 192 windows | whole sign-off and 11 DRC runs, `e31e185` (runs/drc_windows.rst) |
-| scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, layout of `a5f315d` |
+| scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, `caf24e7` |
 | verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `e31e185` |
 | release bars | `signoff run --release` passes | SIGNOFF PASS (29 checks at `e31e185`; 30 with the rebuilt views and the fault at `caf24e7`) | release runs, `e31e185` and `caf24e7` |
 
 The figures come from the whole sign-off run and the release run at
 `e31e185` (runs/signoff_outline.rst, runs/signoff.csv), whose layout has the
-same final DEF and netlist as the layout of `a5f315d`, and from the project's
-own checks. The timing paths behind the slack figures, the power breakdown
+same final DEF and netlist as the layouts of `a5f315d` and `caf24e7`, and
+from the project's own checks. The timing paths behind the slack figures, the power breakdown
 and the SRAM clock arrivals are in runs/timing_power_analysis.rst.
 
 ## Release 1.0
@@ -88,42 +88,22 @@ hand-off views, of which the LEF and the SS and FF Liberty views are
 committed in views/ and compared with the rebuilt ones at every sign-off
 run; the whole sign-off and the release bars; CI. `signoff/pending` is empty.
 
-Open, or checked only in part:
-
-- The block's supplies are its M9 straps, and joining them from a top has
-  not been shown: in a trial top the grid generator stopped the top's M9
-  straps at the block's edge (doc/integration.rst).
-- The sign-off DRC deck checks 39 of the die's 192 windows in each run.
-  Twelve samples checked 154 windows, all clean; 38 were never checked, 34
-  of them over the SRAM columns, which the draw seldom picks
-  (runs/drc_windows.rst).
-- The SRAMs have typical-only timing and power views, so SRAM paths, power
-  and drop are estimates.
-- One mutant of the sign-off draw survives the top-level testbench (the
-  acknowledge term of the configuration copy); no port shows it at the
-  specified clocks, and the unit testbench of the crossings catches it
-  (doc/verification.rst).
-- Hold at FF has 5.5 ps of margin; the flow's hold repair ends at 10 ps on
-  the global-route estimate and nothing repairs after detailed routing.
-- The SRAM clock buffers copy the nearest buffer of the free clock, which
-  for five of the six is one that drives clock gates, so those SRAMs are
-  clocked 36 to 106 ps before the registers' mean at SS. The SRAM paths
-  keep at least 166 ps of setup and 23 ps of hold slack.
+Open, or checked only in part: the six items listed under Release 1.0.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
 coverage and mutant checks under the sign-off command, the unit testbenches,
-synthesis, the layout
-flow through placement, equivalence of the placed netlist with the RTL, the
-early sign-off run on the placed design and the floorplan check, in about 15
-minutes. `make signoff` rebuilds everything from synthesis to GDS, builds
-the views, runs the whole sign-off and then the project's own checks (scan shift through every
-chain, reset from unknown, SLVT share, slice sites). `make views` writes the
-hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into
-`build/views/`, and `make views-update` copies the committed ones into
-`views/` after a layout change. `make picture` draws the layout picture. Give `build/` a link to a folder outside the checkout if space
-is short.
+synthesis, the layout flow through placement, equivalence of the placed
+netlist with the RTL, the early sign-off run on the placed design and the
+floorplan check, in about 15 minutes. `make signoff` rebuilds everything from
+synthesis to GDS, builds the views, runs the whole sign-off and then the
+project's own checks (scan shift through every chain, reset from unknown, SLVT
+share, slice sites). `make views` writes the hand-off views (GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF, SDC) into `build/views/`, and `make
+views-update` copies the committed ones into `views/` after a layout change.
+`make picture` draws the layout picture. Give `build/` a link to a folder
+outside the checkout if space is short.
 
 Tools needed: the `signoff` command, which is the project's sign-off;
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`; OpenROAD,
