@@ -58,8 +58,8 @@ the Liberty views of `func` and `shift` at SS and FF are committed in
 `views/`; `make views` writes them and the GDS, netlist, SPEF, SDC and the
 TT Liberty views into `build/views/`. doc/integration.rst gives the
 integrator the outline, pins, supplies, clocks, budgets, resets, scan and
-the placement scripts. Later commits change only the README and the run
-records.
+the placement scripts. Later commits change only the README files and the
+run records.
 
 Open at the release, with figure and cause:
 
