@@ -32,7 +32,6 @@ Verdicts
 
 Whole sign-off run::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  rebuilt      5 of 5 items passed
   PASS  slack        42 of 42 items passed
   PASS  drc          3 of 3 items passed
