@@ -95,5 +95,5 @@ CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of the same
 commit in 823 s, with the eleven unit testbenches.
 
 What was not checked: the DRC deck of each run checks 39 windows, and with
-further seeds 154 of the 192 (``runs/drc_windows.rst``); the join of a
+further seeds 189 of the 192 (``runs/drc_windows.rst``); the join of a
 top's supply straps to the block; SRAM figures beyond the typical view.

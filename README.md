@@ -28,7 +28,7 @@ in both modes at SS, TT and FF, and so does the run with the release bars
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check, `e31e185` and `caf24e7` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS | whole sign-off, `e31e185` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `e31e185` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 12 samples that checked 154 of 192 windows | whole sign-off and 11 DRC runs, `e31e185` (runs/drc_windows.rst) |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 39 samples that checked 189 of 192 windows | whole sign-off and 38 DRC runs, `e31e185` (runs/drc_windows.rst) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, `caf24e7` |
 | verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `e31e185` |
 | release bars | `signoff run --release` passes | SIGNOFF PASS (29 checks at `e31e185`; 30 with the rebuilt views and the fault at `caf24e7`) | release runs, `e31e185` and `caf24e7` |
@@ -65,9 +65,9 @@ Open at the release, with figure and cause:
 
 - Supply join from a top: not shown. A trial top's grid generator stopped
   its M9 straps at the block's edge.
-- DRC coverage: 154 of 192 windows checked in twelve samples; the draw
-  seldom picks the 52 windows over the SRAMs, of which 34 were never
-  checked.
+- DRC coverage: 189 of 192 windows checked in 39 samples, all clean; no
+  sample of 201 drawn picked windows (8,2) and (9,2) over the SRAM column
+  or the corner window (0,15).
 - SRAM timing, power and drop: estimates, because the SRAM has only a
   typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
 - Mutants: 29 of 30 at the top level; the survivor is caught only by the
