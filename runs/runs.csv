@@ -15,3 +15,4 @@ signoff_outline_release,e31e185,signoff,35.2,0,5.5,,0,6744,62.8,sign-off with --
 drc_windows,e31e185,drc,,,,,0,,,twelve DRC samples (default and 11 seeds): all pass; 154 of 192 windows checked, 34 of the 38 left over the SRAMs
 release_1_0,caf24e7,signoff,35.2,0,5.5,,0,6744,62.8,clean clone and empty build: make signoff SIGNOFF PASS (30 checks incl. rebuilt views and the fault) and own checks pass; --release SIGNOFF PASS; same DEF and netlist as e31e185
 drc_windows_more,e31e185,drc,,,,,0,,,27 more DRC samples (39 with the earlier twelve): all pass; 189 of 192 windows checked; (8 2) (9 2) (0 15) never drawn in 201 samples
+timing_power_analysis,e31e185,signoff,35.2,0,5.5,,,,,paths of the whole run: worst hold at FF is the scan input of chain 15 (no SRAM pin); flow hold within 0.7 ps of sign-off so the flow is kept; SRAMs 6.8 mW each (2.8 view + 4 limits)

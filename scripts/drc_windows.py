@@ -2,7 +2,9 @@
 
 Each run's drc/ folder holds the GDS of every window that its deck checked.
 A window is placed on the die's 12 x 16 grid by the median centre of the
-layers whose extent is window-sized. The map prints each window's count of
+layers whose extent is window-sized. The grid is inferred from the window
+files (each run's 39 windows fall in 39 distinct cells of it), not read
+from the sign-off command. The map prints each window's count of
 runs, north at the top, and the script fails if a folder has no window.
 
   $PYTHON_EXE scripts/drc_windows.py DIE_WIDTH DIE_HEIGHT RUN_FOLDER...
