@@ -1,4 +1,5 @@
-# Project checks on the finished layout: scan shift, reset from unknown, SLVT share and slices
+# Project checks on the finished layout: scan shift, reset from unknown, SLVT share, slices,
+# and setup, hold and SRAM clock arrival
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_RESULTS ?= $(or $(LAYOUT_RESULTS),build/flow/results/asap7/kecapi_trg/base)
@@ -9,13 +10,13 @@ CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 # router that wrote it.
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: own-checks scan-shift-sim xprop-sim slvt-check slices-check
+.PHONY: own-checks scan-shift-sim xprop-sim slvt-check slices-check timing-checks
 
 # The checks never start the flow. Each runs even when an earlier one fails,
 # and the target fails if any did.
 own-checks:
 	@status=0; \
-	for target in scan-shift-sim xprop-sim slvt-check slices-check; do \
+	for target in scan-shift-sim xprop-sim slvt-check slices-check timing-checks; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -33,3 +34,57 @@ slvt-check:
 
 slices-check:
 	CHECK_DEF=$(CHECKS_DEF) CHECK_SLICES=$(CHECKS_RESULTS)/slices.txt $(CHECKS_OPENROAD) scripts/check_slices.tcl
+
+# Timing of both modes at SS and FF, one OpenROAD session each, on
+# parasitics extracted from the DEF. Setup at SS keeps 30 ps, hold keeps
+# 10 ps at every endpoint, and each SRAM's clock arrives within 25 ps of the
+# mean of the registers that drive and take its data (doc/specification.rst,
+# Clock tree). The ICG cells' Liberty makes their clock arc conditional on the
+# enables, which OpenSTA reads as no edge once a test enable is held at 1, so
+# the sessions read a run-time copy of the sequential Liberty without that
+# condition.
+TIMING_DIR := $(CHECKS_DIR)/timing
+TIMING_SPEF := $(TIMING_DIR)/kecapi_trg.spef
+TIMING_SESSIONS := func_ss func_ff shift_ss shift_ff
+timing_setup_limit_ss := 30
+timing_sram_limit_func := 25
+timing_platform_libs := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+timing_libs = $(foreach lib,$(call views_libs,$(1)),\
+  $(if $(findstring _SEQ_,$(lib)),$(TIMING_DIR)/liberty/$(notdir $(lib)),$(lib)))
+
+timing-checks:
+	mkdir -p $(TIMING_DIR)/liberty
+	for lib in $(foreach lib,$(call views_libs,ss) $(call views_libs,ff),$(if $(findstring _SEQ_,$(lib)),$(lib))); do \
+	  sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";$$//' $$lib > $(TIMING_DIR)/liberty/$$(basename $$lib); \
+	done
+	TIMING_DEF=$(CHECKS_DEF) TIMING_SPEF=$(TIMING_SPEF) \
+	  $(CHECKS_OPENROAD) scripts/timing_extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
+	  || { tail -5 $(TIMING_DIR)/extract.log; exit 1; }
+	@for session in $(TIMING_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  case $$corner in ss) libs='$(call timing_libs,ss)';; ff) libs='$(call timing_libs,ff)';; esac; \
+	  case $$corner in ss) setup=$(timing_setup_limit_ss);; *) setup=;; esac; \
+	  case $$mode in func) sram=$(timing_sram_limit_func);; *) sram=;; esac; \
+	  rm -f $(TIMING_DIR)/$$session.status; \
+	  { if TIMING_DEF=$(CHECKS_DEF) TIMING_SPEF=$(TIMING_SPEF) TIMING_LIBS="$$libs" \
+	    TIMING_SDC=constraints/kecapi_trg_$$mode.sdc TIMING_MODE=$$mode TIMING_CORNER=$${corner^^} \
+	    TIMING_SETUP_LIMIT=$$setup TIMING_HOLD_LIMIT=10 TIMING_SRAM_LIMIT=$$sram \
+	    $(CHECKS_OPENROAD) scripts/check_timing.tcl > $(TIMING_DIR)/$$session.log 2>&1; \
+	    then echo 0; else echo 1; fi > $(TIMING_DIR)/$$session.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for session in $(TIMING_SESSIONS); do \
+	  grep -E '^(PASS|FAIL|checks|hold|setup|SRAM \(|u_event)' $(TIMING_DIR)/$$session.log || status=1; \
+	  test "$$(cat $(TIMING_DIR)/$$session.status)" = 0 || status=1; \
+	done; \
+	exit $$status
+
+# table of the spare cells, committed as doc/spares.csv
+SPARES_TABLE ?= $(CHECKS_DIR)/spares.csv
+
+.PHONY: spares-table
+
+spares-table:
+	mkdir -p $(dir $(SPARES_TABLE))
+	SPARES_DEF=$(CHECKS_DEF) SPARES_OUT=$(SPARES_TABLE) $(CHECKS_OPENROAD) scripts/spares_table.tcl

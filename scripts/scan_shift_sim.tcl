@@ -107,6 +107,7 @@ close $handle
 # that drives it, then from that flop's SI, until the chain's scan input.
 set table {}
 set chained 0
+set on_chain [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net "scan_out\[$chain\]"
   set flops {}
@@ -145,6 +146,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lreverse $flops]
   set length [llength $flops]
   incr chained $length
+  foreach flop $flops {
+    dict set on_chain $flop $chain
+  }
 
   # Each scan flop drives QN, so it inverts once
   set inversions [expr {$length + $inverters}]
@@ -170,6 +174,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend table "$chain $length [expr {$inversions % 2}]"
 }
 puts "INFO chains: $chained scan flops in $chain_count chains"
+
+# Every scan flop is on a chain, but the spare flops (spare_N_flop), which
+# are on none: their scan input and enable are tied low with their other
+# inputs, so that a metal-only change can take them.
+set spares {}
+set stray {}
+dict for {inst master} $master_of {
+  if {![regexp {^SDF} $master] || [dict exists $on_chain $inst]} {
+    continue
+  }
+  if {[regexp {^spare_[0-9]+_flop$} $inst]} {
+    lappend spares $inst
+  } else {
+    lappend stray $inst
+  }
+}
+check "flops off the chains" [expr {[llength $stray] == 0}] \
+  [expr {[llength $stray] == 0 ? "every scan flop but the spares is on a chain" \
+    : "[llength $stray] scan flops on no chain: [lrange [lsort $stray] 0 9]"}]
+puts "INFO spare flops: [llength $spares] on no chain, as intended"
 
 set handle [open $table_file w]
 puts $handle [join $table "\n"]
