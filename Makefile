@@ -9,7 +9,9 @@ BUILD := build
 STAMPS ?= $(BUILD)/stamps
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/kecapi_trg.toml
+SIGNOFF_COMMON := signoff/kecapi_trg.common.toml
 SIGNOFF_LIMITS := signoff/kecapi_trg.limits.toml
+ECO_SIGNOFF_CONFIG := signoff/kecapi_trg_eco.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
 SHIFT_SDC := constraints/kecapi_trg_shift.sdc
 
@@ -36,7 +38,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff signoff-base picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -50,7 +52,7 @@ $(STAMPS)/tables.done: $(tables_inputs)
 
 # testbench on the RTL
 bench_inputs := $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) design.json \
-  $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) tests/models/fakeram_256x64.sv)
+  $(SIGNOFF_CONFIG) $(SIGNOFF_COMMON) $(SIGNOFF_LIMITS) tests/models/fakeram_256x64.sv)
 
 # Coverage joined the list at RTL freeze (runs/rtl_freeze.rst).
 BENCH_CHECKS := lock,design,bench,coverage,mutants
@@ -63,6 +65,9 @@ $(STAMPS)/bench.done: $(bench_inputs)
 
 # layout through placement and on to GDS
 -include tools/orfs.mk
+
+# scripted ECO on the routed layout
+-include tools/eco.mk
 
 # the project's own checks on the routed layout
 include scripts/checks.mk
@@ -88,7 +93,7 @@ picture: $(FINAL_GDS) flow/picture.py
 
 # constraints and taps on the placed design
 early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
-  $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) design.json)
+  $(SIGNOFF_CONFIG) $(SIGNOFF_COMMON) $(SIGNOFF_LIMITS) design.json)
 
 early: $(STAMPS)/early.done
 
@@ -116,8 +121,20 @@ ci:
 	$(MAKE) layout-place
 	$(MAKE) equivalence early floorplan-check
 
-# full sign-off, from synthesis to GDS
+# full sign-off of release 1.1, from synthesis through the base layout and
+# its ECO to GDS and the hand-off views
 signoff:
+	$(MAKE) synth
+	$(MAKE) layout-final
+	$(MAKE) eco-final
+	$(MAKE) eco-views
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# full sign-off of the base layout, the layout of release 1.0
+signoff-base:
 	$(MAKE) synth
 	$(MAKE) layout-final
 	$(MAKE) views
@@ -127,4 +144,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco
