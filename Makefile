@@ -38,7 +38,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff signoff-base picture clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff signoff-base picture eco-picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -84,12 +84,20 @@ include tools/unit.mk
 # layout picture for the README and the run records
 PICTURE ?= $(BUILD)/img/layout.png
 PICTURE_WIRE_LAYER ?= 70
+picture_run = PICTURE_GDS=$(1)/6_final.gds PICTURE_DEF=$(1)/6_final.def PICTURE_SLICES=$(1)/slices.txt \
+	  PICTURE_MACRO_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  PICTURE_WIRE_LAYER=$(PICTURE_WIRE_LAYER) PICTURE_SPARES=$(3) PICTURE_OUT=$(2) $${PYTHON_EXE:-python3} flow/picture.py
 
 picture: $(FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(PICTURE))
-	PICTURE_GDS=$(FINAL_GDS) PICTURE_DEF=$(FINAL_DEF) PICTURE_SLICES=$(LAYOUT_RESULTS)/slices.txt \
-	  PICTURE_MACRO_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	  PICTURE_WIRE_LAYER=$(PICTURE_WIRE_LAYER) PICTURE_OUT=$(PICTURE) $${PYTHON_EXE:-python3} flow/picture.py
+	$(call picture_run,$(LAYOUT_RESULTS),$(PICTURE),0)
+
+# the ECO layout, with the spare cells marked
+ECO_PICTURE ?= $(BUILD)/img/layout_eco.png
+
+eco-picture: $(ECO_FINAL_GDS) flow/picture.py
+	mkdir -p $(dir $(ECO_PICTURE))
+	$(call picture_run,$(ECO_RESULTS),$(ECO_PICTURE),1)
 
 # constraints and taps on the placed design
 early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \

@@ -1,5 +1,6 @@
 # Layout picture of the routed block for the README and the run records:
-# the cell area, the SRAMs, one routing layer and the scripted slice registers
+# the cell area, the SRAMs, one routing layer, the scripted slice registers
+# and, where PICTURE_SPARES is 1, the spare cells
 
 import os
 import re
@@ -13,6 +14,7 @@ slices = os.environ["PICTURE_SLICES"]
 wire_layer = int(os.environ.get("PICTURE_WIRE_LAYER", "70"))
 out = os.environ["PICTURE_OUT"]
 width = int(os.environ.get("PICTURE_WIDTH", "480"))
+mark_spares = os.environ.get("PICTURE_SPARES", "0") == "1"
 
 layout = db.Layout()
 layout.read(gds)
@@ -22,6 +24,7 @@ boundary = layout.find_layer(100, 0)
 cell_area = layout.layer(1000, 0)
 slice_area = layout.layer(1001, 0)
 macro_area = layout.layer(1002, 0)
+spare_area = layout.layer(1003, 0)
 
 # Slice registers are found by the lower-left corner of their outline.
 sites = set()
@@ -29,6 +32,17 @@ with open(slices) as listing:
     for line in listing:
         fields = line.split()
         sites.add((round(float(fields[1]) / layout.dbu), round(float(fields[2]) / layout.dbu)))
+
+# Spare cells are found by their origin in the DEF (the GDS has no names).
+spare_sites = set()
+if mark_spares:
+    with open(def_file) as placed:
+        for line in placed:
+            found = re.match(r"\s*- spare_\S+ \S+ \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
+            if found:
+                spare_sites.add((round(int(found.group(1)) / 1000 / layout.dbu), round(int(found.group(2)) / 1000 / layout.dbu)))
+    if not spare_sites:
+        raise SystemExit("no spare cell in " + def_file)
 
 # Fill, decap and tap cells fill every row, so they are left out of the cell area.
 spare = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -40,6 +54,8 @@ for inst in top.each_inst():
         continue
     if (outline.left, outline.bottom) in sites:
         top.shapes(slice_area).insert(outline)
+    elif (outline.left, outline.bottom) in spare_sites:
+        top.shapes(spare_area).insert(outline.enlarged(0.6 / layout.dbu))
     else:
         top.shapes(cell_area).insert(outline)
 
@@ -79,6 +95,7 @@ show(1000, 0xbcbcbc, 0xbcbcbc, 0)
 show(1002, 0xe8e8f0, 0x303030, 0, 2)
 show(wire_layer, 0x2a5bbf, 0x2a5bbf, 0)
 show(1001, 0xe09a00, 0xe09a00, 0)
+show(1003, 0xd0106a, 0xd0106a, 0)
 view.zoom_fit()
 height = int(width * top.dbbox().height() / top.dbbox().width())
 view.save_image(out, width, height)

@@ -80,6 +80,24 @@ proc main {mode corner setup_limit hold_limit sram_limit} {
     }
   }
 
+  # insertion delay: mean clock arrival at the registers of each clock
+  foreach clock [all_clocks] {
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if {[catch {clock_arrival $pin} arrival]} {
+        continue
+      }
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count} {
+      puts [format "insertion [get_name $clock] $mode $corner: %.1f ps mean over %d register clock pins" \
+        [expr {$sum / $count}] $count]
+    }
+  }
+
   # SRAM clock arrival against the registers around each SRAM
   if {$sram_limit ne "none"} {
     set rows 0

@@ -75,7 +75,7 @@ timing-checks:
 	wait; \
 	status=0; \
 	for session in $(TIMING_SESSIONS); do \
-	  grep -E '^(PASS|FAIL|checks|hold|setup|SRAM \(|u_event)' $(TIMING_DIR)/$$session.log || status=1; \
+	  grep -E '^(PASS|FAIL|checks|hold|setup|insertion|SRAM \(|u_event)' $(TIMING_DIR)/$$session.log || status=1; \
 	  test "$$(cat $(TIMING_DIR)/$$session.status)" = 0 || status=1; \
 	done; \
 	exit $$status
@@ -88,3 +88,15 @@ SPARES_TABLE ?= $(CHECKS_DIR)/spares.csv
 spares-table:
 	mkdir -p $(dir $(SPARES_TABLE))
 	SPARES_DEF=$(CHECKS_DEF) SPARES_OUT=$(SPARES_TABLE) $(CHECKS_OPENROAD) scripts/spares_table.tcl
+
+# clock insertion delay of the hand-off views at SS and FF (doc/integration.rst)
+.PHONY: insertion-delay
+
+insertion-delay:
+	for corner in ss ff; do \
+	  case $$corner in ss) libs='$(call views_libs,ss)';; ff) libs='$(call views_libs,ff)';; esac; \
+	  INSERTION_DIR=$(VIEWS_DIR) INSERTION_CORNER=$$corner INSERTION_LIBS="$$libs" \
+	    sta -no_splash -exit scripts/insertion_delay.tcl > $(VIEWS_DIR)/insertion_$$corner.log 2>&1; \
+	  grep -E '^(insertion|FAIL)' $(VIEWS_DIR)/insertion_$$corner.log; \
+	  ! grep -q '^FAIL' $(VIEWS_DIR)/insertion_$$corner.log; \
+	done
