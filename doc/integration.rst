@@ -6,10 +6,12 @@ tall, with 1,002 signal pins on its west, east and south edges and its
 supplies on M9. The streams come in on the west edge, the result record
 leaves on the east edge, and the readout port, APB, clocks, resets and scan
 sit on the south edge. This page gives what the correlator top needs to
-place, connect, time and test it, and the files it gets for that. Unless
-a figure names another source, it was measured on the committed LEF
-abstract or on the views that ``make views`` writes from the routed layout
-of this release (rebuilt at commit ``e31e185``).
+place, connect, time and test it, and the files it gets for that. It
+describes release 1.1, the ECO layout (``flow/eco``), whose outline, pins
+and supplies are those of release 1.0. Unless a figure names another
+source, it was measured on the committed LEF abstract or on the views that
+``make eco-views`` writes from the ECO layout (built at commit ``4950174``).
+Where release 1.0 differs, its figure is given beside.
 
 Outline and pins
 ----------------
@@ -73,11 +75,11 @@ the block's VDD and VSS unconnected. The top's grid must be checked for
 connectivity into the macro before it is signed off.
 
 The specification allows the block a static drop of 3% of the supply on
-each rail at the power of the sign-off workload, 49.8 mW at TT. In it each
+each rail at the power of the sign-off workload, 49.9 mW at TT. In it each
 SRAM counts about 6.8 mW, the 2.8 mW that its typical view gives on the
 workload plus 4 mW that the sign-off limits add to every SRAM. The whole
-sign-off run at ``e31e185`` (run record "Sign-off at the frozen outline")
-measured 0.42% on VDD and 0.40% on VSS,
+sign-off run of the ECO layout (run record "Release 1.1") measured 0.42% on
+VDD and 0.40% on VSS, as for release 1.0,
 with the M9 straps held at the supply over their whole length. That is the
 share the block takes of the chip's limit, and the top's own drop up to the
 straps comes on top of it. The worst points are at the SRAMs, so the figure
@@ -102,16 +104,32 @@ entry is given for comparison.
 clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
              / max (ps)              (ps)              min / max (ps)
 ===== ====== ======================= ================= ===================
-clk   SS     274.0 / 284.1 / 298.0   172.1 to 316.4    166.9 / 316.3
-clk   FF     152.5 / 159.6 / 168.0    96.5 to 175.2     93.5 / 175.2
+clk   SS     274.0 / 282.2 / 295.7   280.1 to 290.7    257.9 / 295.7
+clk   FF     151.9 / 158.5 / 166.1   156.2 to 162.3    144.8 / 166.1
 pclk  SS     145.3 / 147.3 / 148.1   none              140.6 / 148.1
-pclk  FF      81.8 / 83.3 / 84.0     none               79.2 / 84.0
+pclk  FF      81.8 / 83.3 / 84.1     none               79.2 / 84.0
 ===== ====== ======================= ================= ===================
 
-Note that for ``clk`` the Liberty arcs span the SRAM clock pins, the earliest
-and the latest of the block, and not the registers. The top's tree should
-be balanced to the registers' mean, 284 ps at SS and 160 ps at FF, because
-the port budgets count from it.
+``make insertion-delay`` prints the registers' and SRAMs' columns from the
+views (``VIEWS_DIR=build/views-eco`` for this release).
+
+In release 1.1 the SRAM clock pins arrive with the registers around them
+(specification, Clock tree). The ECO moved the SRAM clock buffers off three
+upper tree nets, so the registers of ``clk`` arrive up to 2 ps earlier than
+in release 1.0, whose figures were:
+
+===== ====== ======================= ================= ===================
+clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
+             / max (ps), 1.0         (ps), 1.0         min / max (ps), 1.0
+===== ====== ======================= ================= ===================
+clk   SS     274.0 / 284.1 / 298.0   172.1 to 316.4    166.9 / 316.3
+clk   FF     152.5 / 159.6 / 168.0    96.5 to 175.2     93.5 / 175.2
+===== ====== ======================= ================= ===================
+
+``pclk`` did not change. The Liberty arcs of ``clk`` span the earliest and
+the latest clock pin of the block, registers and SRAMs together. The top's
+tree should be balanced to the registers' mean, 282 ps at SS and 159 ps at
+FF, because the port budgets count from it.
 
 Port budgets
 ------------
@@ -150,13 +168,18 @@ the netlist within 5.3 ps.
 =============== ============ ================ ================
 group           figure       SS (ps)          FF (ps)
 =============== ============ ================ ================
-west inputs     setup, hold  -52.8, 193.8     -46.9, 118.4
-readout inputs  setup, hold  -9.2, 174.0      -16.9, 110.6
-APB inputs      setup, hold  790.3, 71.1      358.2, 47.9
-result outputs  late, early  640.3, 389.5     328.8, 211.7
-readout outputs late, early  496.2, 367.4     260.2, 200.3
+west inputs     setup, hold  -38.7, 187.0     -44.2, 115.1
+readout inputs  setup, hold  -7.1, 170.3      -15.9, 108.2
+APB inputs      setup, hold  790.6, 71.1      358.3, 47.5
+result outputs  late, early  635.0, 384.8     324.9, 208.3
+readout outputs late, early  492.5, 362.4     257.9, 197.7
 APB outputs     late, early  353.9, 270.9     182.4, 143.8
 =============== ============ ================ ================
+
+Against release 1.0 the west inputs need 14 ps more setup at SS (-52.8
+then), because the ECO's hold repair put buffers on some of their paths, and
+every other figure moved by 5 ps or less, mostly with the earlier register
+clock.
 
 A negative setup need means that the data may arrive that long after the
 edge at the pin, because the registers are clocked later. The large hold
@@ -227,7 +250,8 @@ Clock gates are held open by their test enable on ``scan_en``. With
 ``scan_mode`` at 1 the raw reset ports replace the synchronized resets, so
 the tester must hold ``rst_n`` and ``presetn`` steady while the chains
 shift. In functional operation ``scan_mode`` and ``scan_en`` must both be 0.
-The chain order can be traced in the netlist of ``make views``.
+The chain order can be traced in the netlist of ``make eco-views``. The 43
+spare flops of release 1.1 are on no chain (see Spare cells).
 
 SRAM estimates
 --------------
@@ -238,21 +262,34 @@ at every corner with twice the cells' derate (10%). These figures rest on it:
 * the setup and hold slack at SS and FF of the paths into and out of the
   SRAMs inside the block;
 * the clock pin loads of the SRAMs in the clock tree;
-* the power, where 40.9 mW of the 49.8 mW on the workload at TT is SRAM
-  power (whole sign-off run);
+* the power, where 40.9 mW of the 49.9 mW on the workload at TT is SRAM
+  power (whole sign-off run of release 1.1);
 * the IR drop, whose worst points are at the SRAMs.
 
 No port path passes through an SRAM, since every input is registered and
 every output leaves a register, so the Liberty views' port figures do not
 depend on the SRAM view.
 
+Spare cells
+-----------
+
+Release 1.1 holds 430 spare cells in 43 groups spread over the standard-cell
+area: in each, two inverters, two buffers, a NAND2, a NOR2, an AO21, an
+AO22 (in place of a multiplexer, which the library lacks), a scan flop and a
+tie-low cell that holds all their inputs at 0. Their names begin with
+``spare_``; doc/spares.csv lists each with its master and site, and the
+specification (Floorplan, Spare cells) says how a metal-only change uses
+them. The spares do not change the views: their outputs are free and no
+port reaches them.
+
 Hand-off
 --------
 
 The LEF abstract and the Liberty views of both modes at SS and FF are
-committed in ``views/``. Each begins with a line that marks it as written by
-``make views``, and none carries a date, a path or a tool version, so a
-rebuild of the same layout gives the same file.
+committed in ``views/``, those of release 1.1. Each begins with a line that
+marks it as written by ``make views``, and none carries a date, a path or a
+tool version, so a rebuild of the same layout gives the same file. The LEF
+is byte for byte that of release 1.0.
 
 ============================== ==============================================
 file in ``views/``             content
@@ -266,11 +303,13 @@ file in ``views/``             content
 ============================== ==============================================
 
 Each Liberty view holds one cell, ``kecapi_trg``, in a library named after
-its mode and corner (``kecapi_trg_func_ss``). ``make views`` writes these
-and the rest of the views into ``build/views/``.
+its mode and corner (``kecapi_trg_func_ss``). ``make eco-views`` writes
+these and the rest of the views of the ECO layout into ``build/views-eco/``,
+and ``make views`` those of the base layout (release 1.0) into
+``build/views/``.
 
 =================================== ==============================================
-file in ``build/views/``            content
+file in ``build/views-eco/``        content
 =================================== ==============================================
 ``kecapi_trg.gds``                  layout, top cell ``kecapi_trg``
 ``kecapi_trg.lef``                  abstract, as committed
@@ -293,10 +332,11 @@ pins are held to their edges and layers and compared with the Liberty ports.
 Each Liberty view is timed in OpenSTA in a wrapper and compared with flat
 timing of the netlist and SPEF at the same corner, with zero port delays and
 the 5% derates. A view may be up to 10 ps more pessimistic than flat timing
-and never more than 3 ps less. After a layout change, ``make views-update``
-rebuilds and checks the views and copies the five committed files into
-``views/``. It must be run before sign-off, whose rebuilt check compares
-the committed views with the built ones.
+and never more than 3 ps less. After a layout change, ``make
+eco-views-update`` rebuilds and checks the views of the ECO layout and copies
+the five committed files into ``views/``. It must be run before sign-off,
+whose rebuilt check (in signoff/kecapi_trg_eco.toml) compares the committed
+views with the built ones.
 
 The pins, the SRAM band and the register slices are placed by three
 scripts of the layout. The pin plan and the band fix the pin edges and the

@@ -434,6 +434,42 @@ routed database. The pairing scan lies in the north-east, the record east of
 the lanes above the SRAM band, and the readout west of the western SRAM
 column.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the block holds 430 spare cells for functional changes in
+metal only, about 1% of its 44,198 cells. They stand in 43 groups of ten on a
+grid of 7 columns and 10 rows over the core, about 16.6 um apart across and
+15.1 um apart up, wherever a grid point lies on rows and at least 4 um from
+an SRAM: five columns of eight to ten groups over the logic west of the SRAM
+band (the track gate, the jet capture and the sorter in the west, the lanes
+and the record further east), and seven groups in the rows above the band.
+Each group has
+
+* two inverters (INVx2) and two buffers (BUFx2),
+* a 2-input NAND (NAND2x1) and NOR (NOR2x1),
+* an AND-OR (AO21x1),
+* an AO22x1, which stands for a 2-to-1 multiplexer with one of the group's
+  inverters on the select, because the library has no multiplexer cell,
+* a scan flop (SDFHx1), on no scan chain,
+* and a tie-low cell (TIELOx1) that holds every input of the group at 0, the
+  flop's clock, scan input and scan enable included.
+
+All are RVT, named ``spare_G_KIND`` (``G`` the group, ``KIND`` one of
+``inv0``, ``inv1``, ``buf0``, ``buf1``, ``nand``, ``nor``, ``ao21``,
+``ao22``, ``flop``, ``tie``), with their outputs free, and dont_touch, like
+the tie nets ``spare_G_tielo``. doc/spares.csv lists every spare with its
+master, origin and row; ``make eco-spares-table`` writes it from the final
+DEF of the ECO layout.
+
+A metal-only change takes the spares nearest to the logic it alters: it
+lifts the needed inputs off the group's tie net, wires them and the outputs
+on M2 and above to the cells that the change reaches, and leaves the base
+layers (cells and fill) as they are. A spare flop is clocked by joining its
+clock pin to the nearest leaf net of ``clk`` and taking its data off the tie
+net; it then needs its own place on a scan chain, or stays off the chains as
+a listed exception. Unused inputs stay tied.
+
 Power grid
 ~~~~~~~~~~
 
@@ -464,31 +500,37 @@ the tree builder would otherwise give the macros a tree of their own. Once the
 tree exists, each SRAM gets a clock buffer of its own (``clkbuf_sram_0`` to
 ``clkbuf_sram_5``, six in all) that drives only its clock pin. The buffer is a
 copy of the buffer on the free-running clock, driving registers or clock
-gates, that stands nearest to that pin. It takes its input from the same net
-as that buffer, and is placed 2 um west of the pin and legalized. No rows are
-left in the channel between the SRAM columns, so the buffers of SRAMs 3 and 4
-were legalized west of the western column, about 29 um from their pins. The
-others stand about 5 um or less from their pins, that of SRAM 5 in the rows
-above the band.
+gates, that stands nearest to that pin, and is placed 2 um west of the pin
+and legalized. No rows are left in the channel between the SRAM columns, so
+the buffers of SRAMs 3 and 4 stand west of the western column, about 29 um
+from their pins. The others stand about 5 um or less from their pins, that of
+SRAM 5 in the rows above the band.
 
-Only SRAM 2's buffer copies one that drives registers. The others copy buffers
-that drive clock gates, which stand a clock gate and one or more buffers ahead
-of the registers, so those SRAMs are clocked before the registers. At SS the
-mean register arrival is 292.5 ps, taken as the mean of early and late
-arrival, and the SRAM clock pins arrive as follows, measured the same way on
-the routed layout:
+In release 1.0 each buffer took its input from the same net as the buffer it
+copies. Five of those copy buffers that drive clock gates, which stand a clock
+gate and one or more buffers ahead of the registers, so five SRAMs were
+clocked 37 to 109 ps before the registers around them at SS and SRAM 2 28 ps
+after them. Release 1.1 corrects this by ECO (flow/eco): each buffer keeps
+its place and size, and its input moves to the net of the free-running tree
+(reached from ``clk`` through buffers alone, never behind a clock gate) on
+which the SRAM's clock lands nearest the mean arrival of its own registers,
+those that drive its inputs and take its outputs. Each SRAM clock pin must
+arrive within 25 ps of that mean at SS and at FF (``make timing-checks``).
+Arrivals are the mean of early and late arrival, measured on the routed
+layout of each release:
 
-==== ======================= ====================== ======= =======
-SRAM copy of                 fed from               arrival to mean
-==== ======================= ====================== ======= =======
-0    ``clkbuf_leaf_37_clk``  ``clknet_leaf_5_clk``  252 ps  -40 ps
-1    ``clkbuf_leaf_1_clk``   ``clknet_2_0__f_clk``  187 ps  -106 ps
-2    ``clkbuf_leaf_119_clk`` ``clknet_6_64__f_clk`` 324 ps  +32 ps
-3    ``clkbuf_leaf_37_clk``  ``clknet_leaf_5_clk``  257 ps  -36 ps
-4    ``clkbuf_leaf_1_clk``   ``clknet_2_0__f_clk``  193 ps  -99 ps
-5    ``clkbuf_leaf_32_clk``  ``clknet_3_5__f_clk``  215 ps  -78 ps
-==== ======================= ====================== ======= =======
+==== ====================== ========= ========= ========= ========= =========
+SRAM fed from (1.1)         registers 1.0, SS   1.1, SS   1.0, FF   1.1, FF
+==== ====================== ========= ========= ========= ========= =========
+0    ``clknet_leaf_37_clk`` 211       -43.9 ps  -3.3 ps   -22.7 ps  -2.8 ps
+1    ``clknet_5_1_0_clk``   211       -109.4 ps +6.3 ps   -61.4 ps  -1.2 ps
+2    ``clknet_leaf_49_clk`` 211       +28.1 ps  +2.1 ps   +14.0 ps  +0.7 ps
+3    ``clknet_leaf_37_clk`` 171       -36.7 ps  +3.4 ps   -16.3 ps  +3.3 ps
+4    ``clknet_leaf_38_clk`` 131       -98.6 ps  +10.9 ps  -54.3 ps  +3.0 ps
+5    ``clknet_leaf_49_clk`` 86        -80.0 ps  -3.3 ps   -38.7 ps  +2.3 ps
+==== ====================== ========= ========= ========= ========= =========
 
-SRAMs 1 and 4 take their clock only three buffers below the root buffer.
-The paths into the SRAMs keep at least 166 ps of setup slack at SS and
-23 ps of hold slack at FF.
+The offsets are the SRAM's clock arrival less the mean arrival at its
+registers (about 290 to 294 ps at SS and 162 to 164 ps at FF). Later SRAM
+clocks cost hold on the SRAM inputs, which the ECO's hold repair restored:
+every hold endpoint of both modes keeps at least 10 ps at FF in release 1.1.

@@ -83,3 +83,9 @@ cycles. Counter snapshots are not compared within 300 cycles of a core
 reset. Scan shift and the four-state reset behaviour of the routed netlist
 are checked by the project's own scripts (``make own-checks``), not by the
 testbench.
+
+The spare cells of release 1.1 have no function, so no test exercises them.
+The scan trace checks that the spare flops are on no chain and every other
+scan flop is on one, and ``make eco-spares-table`` fails if a spare input is
+not on its group's tie net. The sign-off equivalence and RTL checks of the
+ECO layout pass with the spares in it.

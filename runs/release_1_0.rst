@@ -97,3 +97,13 @@ commit in 823 s, with the eleven unit testbenches.
 What was not checked: the DRC deck of each run checks 39 windows, and with
 further seeds 189 of the 192 (``runs/drc_windows.rst``); the join of a
 top's supply straps to the block; SRAM figures beyond the typical view.
+
+Correction
+----------
+
+The README's section on this release said that later commits changed only
+the README files and the run records. Up to ``1d1b589``, the last commit of
+release 1.0's records, they also changed the docstring of
+``scripts/drc_windows.py`` (``7ce1f78``), which says how the script infers
+its window grid; the script's code did not change. Commits after
+``1d1b589`` belong to release 1.1 (runs/release_1_1.rst).

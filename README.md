@@ -9,86 +9,143 @@ into two pairs of similar mass. Every record is also kept in six 256x64
 SRAMs for readout by bunch-crossing number. The block is hardened flat in
 ASAP7 as `kecapi_trg`, with four pair-mass lanes.
 
-![Routed layout: cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue and the 1,784 scripted slice registers in orange](runs/img/layout.png)
+![Routed layout of release 1.1: cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange and the 430 spare cells in magenta](runs/img/layout_eco.png)
 
-**Signed off:** the whole sign-off run on the routed layout gives SIGNOFF PASS
-in both modes at SS, TT and FF, and so does the run with the release bars
-(`--release`). The project's own checks pass on the same layout.
+**Signed off: release 1.1**, the ECO layout. Its whole sign-off run gives
+SIGNOFF PASS in both modes at SS, TT and FF (31 checks; antenna, levels and
+record not applicable), and the project's own checks pass on it. The run
+with the release bars (`--release`) and a clean-clone rebuild follow in
+runs/release_1_1.rst.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.1 | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV | +35.2 ps WNS (func SS), +284.8 ps (shift SS), TNS 0 | whole sign-off, `e31e185` |
-| hold | met at SS and FF | +20.2 ps at SS, +5.5 ps at FF | whole sign-off, `e31e185` |
-| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload`, `e31e185` |
-| latency | at most 58 cycles at every lane count | 47 cycles (51 / 48 / 47 at 2 / 3 / 4 lanes) | bench, `e31e185`; scripts/bench_lanes.sh, `3dcdd26` |
-| size | about 50,000 placed cells | 44,198 placed cells, taps aside (38,457 synthesized) | whole sign-off, `e31e185` |
-| outline | die area at most 18,140 um2 | 18,139 um2: die 118.373 x 153.237 um, core 116.208 x 150.930 um | whole sign-off, `e31e185` |
-| utilization | 56% at the start, height 1.3 x width | 56.1% at the start, 62.8% routed, aspect 1.299 | runs/rtl_freeze.rst, `ab57a00` |
-| SLVT share | at most 25% of cells | 5.62% (2,484 of 44,198) | make slvt-check, `caf24e7` |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make slices-check, `e31e185` and `caf24e7` |
-| IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS | whole sign-off, `e31e185` |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `e31e185` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 39 samples that checked 189 of 192 windows | whole sign-off and 38 DRC runs, `e31e185` (runs/drc_windows.rst) |
-| scan | full scan, 16 chains | 8,207 scan flops, all chains shift | make scan-shift-sim, `caf24e7` |
-| verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `e31e185` |
-| release bars | `signoff run --release` passes | SIGNOFF PASS (29 checks at `e31e185`; 30 with the rebuilt views and the fault at `caf24e7`) | release runs, `e31e185` and `caf24e7` |
+| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV | +35.7 ps WNS (func SS), +284.5 ps (shift SS), TNS 0 | whole sign-off, `eb967e9` |
+| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty (release 1.1 target) | +36.0 ps at SS, +10.4 ps at FF; no end under 10 ps, 1 under 12, 1,707 under 15 at FF | whole sign-off and make eco-checks, `eb967e9` |
+| SRAM clock | each SRAM within 25 ps of its registers' mean arrival (release 1.1 target) | -3.3 to +10.9 ps at SS, -2.8 to +3.3 ps at FF | make eco-checks, `eb967e9` |
+| spare cells | about 1% of the cells, for metal-only changes (release 1.1 target) | 430 in 43 groups (0.97%), listed in doc/spares.csv | make eco-spares-table, `eb967e9` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload`, `eb967e9` |
+| latency | at most 58 cycles at every lane count | 47 cycles (51 / 48 / 47 at 2 / 3 / 4 lanes) | bench, `eb967e9`; scripts/bench_lanes.sh, `3dcdd26` |
+| size | about 50,000 placed cells | 45,886 placed cells, taps aside (38,457 synthesized) | whole sign-off, `eb967e9` |
+| outline | die area at most 18,140 um2 | 18,139 um2: die 118.373 x 153.237 um, core 116.208 x 150.930 um | whole sign-off, `eb967e9` |
+| utilization | 56% at the start, height 1.3 x width | 56.1% at the start, 63.5% routed, aspect 1.299 | runs/rtl_freeze.rst, `ab57a00`; whole sign-off, `eb967e9` |
+| SLVT share | at most 25% of cells | 5.41% (2,484 of 45,886) | make eco-checks, `eb967e9` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make eco-checks, `eb967e9` |
+| IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS at 49.9 mW | whole sign-off, `eb967e9` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `eb967e9` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in every sample drawn (runs/release_1_1.rst) | whole sign-off and DRC runs, `eb967e9` |
+| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 43 spare flops on none | make eco-checks, `eb967e9` |
+| verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `eb967e9` |
+| equivalence | the ECO changes nothing functional | final netlist proved equal to release 1.0's synthesized netlist and to the RTL | whole sign-off, `eb967e9` |
 
-The figures come from the whole sign-off run and the release run at
-`e31e185` (runs/signoff_outline.rst, runs/signoff.csv), whose layout has the
-same final DEF and netlist as the layouts of `a5f315d` and `caf24e7`, and
-from the project's own checks. The timing paths behind the slack figures, the power breakdown
-and the SRAM clock arrivals are in runs/timing_power_analysis.rst.
+The figures come from the whole sign-off run of `signoff/kecapi_trg_eco.toml`
+on the ECO layout built from the files of commit `eb967e9`
+(runs/release_1_1.rst, runs/signoff.csv) and from the project's own checks on
+the same layout. Later commits change documents and run records only.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `caf24e7` (tag `v1.0`). A clean clone of it with an
-empty build folder ran `make signoff` and rebuilt the same layout (final DEF
-and netlist identical to those of `e31e185`, views byte for byte the
-committed ones). Its whole sign-off run gave SIGNOFF PASS with 30 checks
-(the lock check is not applicable outside the working checkout), the
-project's own checks passed, and the release run (`--release`) on the same
-build gave SIGNOFF PASS with 30 checks. Both gave the figures of the table
-above. CI passed on a clean clone of the same commit. The run record is
-runs/release_1_0.rst.
+Release 1.1 is the first change after release 1.0: a scripted ECO on the
+routed database of release 1.0, as a block owner makes one on a released
+layout. Nothing in the RTL, the constraints or the base layout's flow
+changed. `make eco-final` runs three stages of `flow/eco` on the base
+layout's final database and writes the flow variant `eco` with its own
+final database, DEF, GDS, netlist and SPEF; `make eco-views` writes the
+hand-off views from it. Why, and what changed:
 
-The release contains the RTL, testbench and unit testbenches, the
-constraints of both modes, the flow and its placement scripts, the sign-off
-configuration, the documents in doc/, and the hand-off views. The LEF and
-the Liberty views of `func` and `shift` at SS and FF are committed in
-`views/`; `make views` writes them and the GDS, netlist, SPEF, SDC and the
-TT Liberty views into `build/views/`. doc/integration.rst gives the
-integrator the outline, pins, supplies, clocks, budgets, resets, scan and
-the placement scripts. Later commits change only the README files and the
-run records.
+- **SRAM clock.** Five of the six SRAM clock buffers of release 1.0 copied
+  buffers that drive clock gates, so those SRAMs were clocked 37 to 109 ps
+  before the registers around them at SS (SRAM 2 28 ps after). Each buffer
+  now takes its clock from the free-running tree net on which its SRAM
+  lands nearest its registers' mean arrival: within -3.3 to +10.9 ps at SS
+  and -2.8 to +3.3 ps at FF. `make timing-checks` measures this, fails
+  beyond 25 ps, and failed on release 1.0 (-109.4 ps).
+- **Hold at FF.** Release 1.0 kept +5.5 ps at FF, with 17 ends under 10 ps;
+  a block's hold can read a few ps worse in a top's flat timing. The ECO
+  repairs hold at both corners on the extracted wires to 12 ps in the
+  router's timing, which sign-off reads as +10.4 ps: no end under 10 ps.
+  It added 1,214 hold buffers and 44 buffers behind tie cells; by the pin
+  that each chain of new buffers ends at, 667 serve scan inputs, 369 data
+  inputs of registers and 170 SRAM inputs, which the later SRAM clocks
+  had left short (down to -24.7 ps).
+- **Spare cells.** 430 spares in 43 groups over the standard-cell area
+  (inverters, buffers, NAND2, NOR2, AO21, an AO22 for a multiplexer, a scan
+  flop and a tie cell each), inputs tied, outputs free, dont_touch, so that
+  a later functional change can be made in metal only (specification,
+  Floorplan).
 
-Open at the release, with figure and cause:
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| setup, func SS | +35.2 ps | +35.7 ps |
+| hold at FF, both modes | +5.5 ps | +10.4 ps |
+| hold ends at FF under 10 / 12 / 15 ps | 17 / 145 / 2,444 | 0 / 1 / 1,707 |
+| hold at SS | +20.2 ps | +36.0 ps |
+| SRAM clock offset at SS | -109.4 to +28.1 ps | -3.3 to +10.9 ps |
+| power, TT workload | 49.84 mW | 49.88 mW |
+| IR drop VDD / VSS | 0.42% / 0.40% | 0.42% / 0.40% |
+| placed cells, taps aside | 44,198 | 45,886 (+1,258 ECO cells, +430 spares) |
+| cell area | 6,743.7 um2 | 6,862.4 um2 |
+
+The ECO has a sign-off configuration of its own,
+`signoff/kecapi_trg_eco.toml`, which includes the locked limits unchanged
+and freezes ports, pins, pin order, outline, logic and placement against the
+final DEF of release 1.0; only the 43 spare flops are excepted, as registers
+that release 1.0 does not have. Its equivalence runs against the synthesized
+netlist of release 1.0. The frozen check counts 1,688 cells added, 44
+removed, 0 resized, 0 moved and 2,612 nets rerouted. views/ holds the views
+of release 1.1, and doc/integration.rst describes them.
+
+Open at release 1.1, with figure and cause:
 
 - Supply join from a top: not shown. A trial top's grid generator stopped
   its M9 straps at the block's edge.
-- DRC coverage: 189 of 192 windows checked in 39 samples, all clean; no
-  sample of 201 drawn picked windows (8,2) and (9,2) over the SRAM column
-  or the corner window (0,15).
+- DRC coverage: each sign-off run's deck checks 39 of the 192 windows; the
+  coverage reached on the ECO layout is in runs/release_1_1.rst.
 - SRAM timing, power and drop: estimates, because the SRAM has only a
   typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
 - Mutants: 29 of 30 at the top level; the survivor is caught only by the
   unit testbench of the crossings.
-- Hold at FF: +5.5 ps, at the scan input of chain 15; the flow repairs hold
-  to 10 ps on the global-route estimate and loses the rest in routing.
-- SRAM clock arrival: 36 to 106 ps before the registers' mean at SS for five
-  SRAMs, because their buffers copy clock-gate drivers; the SRAM paths keep
-  at least 166 ps of setup and 23 ps of hold slack.
+- Hold at FF keeps 0.4 ps over its 10 ps target: the router's timer read
+  the result 2.4 ps better than sign-off does.
+
+The limits file's `cells = 100000` is a ceiling at twice the planned count,
+since synthesis settings alone move the count by half; it is not a target.
+
+## Release 1.0 (previous release)
+
+Release 1.0 is commit `caf24e7`. A clean clone of it with an empty build
+folder ran `make signoff` and rebuilt the same layout (final DEF and netlist
+identical to those of `e31e185`, views byte for byte those committed then).
+Its whole sign-off run gave SIGNOFF PASS with 30 checks (the lock check is
+not applicable outside the working checkout), the project's own checks
+passed, and the release run (`--release`) on the same build gave SIGNOFF
+PASS with 30 checks: setup +35.2 ps (func SS), hold +20.2 ps at SS and
++5.5 ps at FF, 44,198 placed cells, 49.8 mW, IR drop 0.42% and 0.40%. CI
+passed on a clean clone of the same commit. The run record is
+runs/release_1_0.rst, and its layout picture is runs/img/layout.png.
+
+At HEAD the base layout is still built by `make layout-final` and signed off
+by `make signoff-base` with `signoff/kecapi_trg.toml`; the flow of the base
+variant is unchanged since release 1.0, and the layout it builds has the
+same final DEF. Commits up to `1d1b589` changed only README files, run
+records and the docstring of `scripts/drc_windows.py`; the release 1.0
+section said "README files and run records" only (corrected in
+runs/release_1_0.rst).
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
 in doc/; the RTL, frozen at four lanes; the testbench (eleven runs, both
 goals met) and eleven unit testbenches; constraints for `func` and `shift`;
-synthesis, scan, floorplan, placement, clock tree, routing and GDS; the
-hand-off views, of which the LEF and the SS and FF Liberty views are
-committed in views/ and compared with the rebuilt ones at every sign-off
-run; the whole sign-off and the release bars; CI. `signoff/pending` is empty.
+synthesis, scan, floorplan, placement, clock tree, routing and GDS; the ECO
+of release 1.1 (SRAM clock, hold at FF, spare cells); the hand-off views,
+of which the LEF and the SS and FF Liberty views of release 1.1 are
+committed in views/ and compared with the rebuilt ones at every sign-off run
+of the ECO configuration; the whole sign-off of release 1.1; CI.
+`signoff/pending` is empty.
 
-Open, or checked only in part: the six items listed under Release 1.0.
+Open, or checked only in part: the items listed under Release 1.1, and the
+release run and clean-clone rebuild of release 1.1 until
+runs/release_1_1.rst records them.
 
 ## Building and testing
 
@@ -96,14 +153,19 @@ The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
 coverage and mutant checks under the sign-off command, the unit testbenches,
 synthesis, the layout flow through placement, equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design and the
-floorplan check, in about 15 minutes. `make signoff` rebuilds everything from
-synthesis to GDS, builds the views, runs the whole sign-off and then the
-project's own checks (scan shift through every chain, reset from unknown, SLVT
-share, slice sites). `make views` writes the hand-off views (GDS, LEF, Liberty
-at SS, TT and FF, netlist, SPEF, SDC) into `build/views/`, and `make
-views-update` copies the committed ones into `views/` after a layout change.
-`make picture` draws the layout picture. Give `build/` a link to a folder
-outside the checkout if space is short.
+floorplan check, in about 15 minutes. `make signoff` is the release target
+of release 1.1: it rebuilds everything from synthesis to the base layout's
+GDS, runs the ECO, builds the ECO layout's views, runs the whole sign-off of
+`signoff/kecapi_trg_eco.toml` and then the project's own checks on the ECO
+layout (scan shift through every chain, reset from unknown, SLVT share,
+slice sites, and setup, hold and SRAM clock arrival at SS and FF). `make
+signoff-base` does the same for the base layout of release 1.0 with
+`signoff/kecapi_trg.toml`. `make eco-views` writes the hand-off views (GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into `build/views-eco/`,
+and `make eco-views-update` copies the committed ones into `views/` after a
+layout change. `make eco-picture` and `make picture` draw the layout
+pictures, and `make eco-spares-table` writes doc/spares.csv. Give `build/`
+a link to a folder outside the checkout if space is short.
 
 Tools needed: the `signoff` command, which is the project's sign-off;
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`; OpenROAD,
@@ -129,10 +191,10 @@ them runs each step.
 | tb/ | self-checking top-level testbench |
 | tests/ | unit testbenches, simulation models, scan and reset testbenches, hand-worked cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout settings and scripts, view scripts, layout picture |
-| views/ | committed LEF and Liberty views for integration, generated by `make views` |
+| flow/ | layout settings and scripts, ECO stages (flow/eco), view scripts, layout picture |
+| views/ | committed LEF and Liberty views of release 1.1 for integration, generated by `make eco-views` |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations of the base and the ECO layout, their shared settings, locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | table of runs and a record of each deciding run |
