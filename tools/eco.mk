@@ -16,8 +16,8 @@ ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 
 ECO_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
-eco_env = ECO_SDC=$(abspath $(FUNC_SDC)) ECO_PROCS=$(abspath tools/eco_procs.tcl)
-eco_common := flow/eco/eco_load.tcl tools/eco_procs.tcl tools/eco.mk $(FUNC_SDC)
+eco_env = ECO_SDC=$(abspath $(FUNC_SDC)) ECO_WORK=$(ECO_RESULTS)/eco_work
+eco_common := flow/eco/eco_load.tcl scripts/timing_extract.tcl scripts/timing_load.tcl tools/eco.mk $(FUNC_SDC)
 
 eco_clock_inputs := $(call content_stamp,eco_clock,$(eco_common) flow/eco/eco_clock.tcl,$(ECO_THREADS))
 eco_spares_inputs := $(call content_stamp,eco_spares,$(eco_common) flow/eco/eco_spares.tcl,$(ECO_THREADS))
