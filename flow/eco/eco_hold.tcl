@@ -1,32 +1,41 @@
 # ECO stage 3: hold at FF, then fill
 #
-# Hold is repaired at both corners on the extracted wires, with buffers only;
-# cells of the earlier database stay where they are. The target is 10 ps of
-# hold slack at every endpoint at FF, after the 10 ps hold uncertainty. The
-# repair aims at 12 ps, because the router's timer reads hold a little
-# differently from sign-off's: on release 1.0 it read the worst end 0.8 ps
-# lower, and on this ECO's result 2.4 ps higher (12.8 against 10.4 ps, in
-# runs/release_1_1.rst). No setup margin is asked for, so the repair makes
-# no setup move while setup is met.
+# Hold is repaired at both corners with buffers only, on the parasitics that
+# sign-off reads, and the cells of the earlier database stay where they are.
+# The target is 10 ps of hold slack at every endpoint at FF, after the 10 ps
+# hold uncertainty; the repair aims at 12 ps. A round repairs on the
+# extracted wires (new nets on estimates), legalizes the new cells, routes
+# the changed nets and extracts again; rounds go on, up to three, while an
+# endpoint is under 11 ps. No setup margin is asked for, and hold repair
+# keeps setup met.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 
 set start $::env(ECO_START)
 set out $::env(ECO_OUT)
 set hold_margin 12.0
+set enough 11.0
 
 eco_read $start {slow fast}
 eco_extract
 set block [ord::get_db_block]
 set before [eco_snapshot]
-report_worst_slack -max -digits 2
-report_worst_slack -min -digits 2
+puts [format "ECO hold: start, setup %.2f ps, hold %.2f ps" [eco_worst max] [eco_worst min]]
 
 set held [eco_hold_cells]
-eco_repair_hold $hold_margin
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_worst min] >= $enough} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+  eco_extract
+  puts [format "ECO hold round %d: setup %.2f ps, hold %.2f ps" $round [eco_worst max] [eco_worst min]]
+}
 eco_release_cells $held
-report_worst_slack -max -digits 2
-report_worst_slack -min -digits 2
 eco_changes $before "ECO hold"
 
 # fill: each cell of the start database's fill where its sites are free,

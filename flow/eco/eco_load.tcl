@@ -2,13 +2,14 @@
 #
 # Each stage reads the database of the stage before it and writes its own, so
 # that make restarts from the stage whose inputs changed. The routed wires are
-# timed on their extraction, with the platform's rules and the via resistances
-# that the sign-off extraction sets, in ohms.
+# timed on the parasitics that sign-off reads: the database is written as DEF
+# and extracted in OpenROAD by the project's timing checks' extraction
+# (scripts/timing_extract.tcl), which gives sign-off's SPEF file line for
+# line, and that SPEF is read for every corner, as sign-off reads one SPEF at
+# every corner of ASAP7.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-# eco_extract and eco_repair_hold come from the make include of the ECO,
-# which holds what is particular to the router.
-source $::env(ECO_PROCS)
+set ::eco_extract_script [file normalize [file join [file dirname [info script]] ../../scripts/timing_extract.tcl]]
 
 # corners: slow, or slow and fast
 proc eco_read {db_file corners} {
@@ -30,10 +31,31 @@ proc eco_read {db_file corners} {
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
+  set ::eco_corners $corners
+}
+
+# Extraction of the database as it stands, read for every corner
+proc eco_extract {} {
+  set work $::env(ECO_WORK)
+  file mkdir $work
+  write_def $work/eco.def
+  if {[catch {exec env TIMING_DEF=$work/eco.def TIMING_SPEF=$work/eco.spef \
+      openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::eco_extract_script \
+      > $work/extract.log 2>@1} message]} {
+    error "ECO extraction failed, see $work/extract.log: $message"
   }
+  if {$::eco_corners eq "slow"} {
+    read_spef $work/eco.spef
+  } else {
+    foreach corner $::eco_corners {
+      read_spef -corner $corner $work/eco.spef
+    }
+  }
+}
+
+# worst slack in ps, max or min
+proc eco_worst {side} {
+  sta::time_sta_ui [sta::worst_slack_cmd $side]
 }
 
 # Mean of early and late rising arrival at a pin, in a one-corner session
