@@ -10,7 +10,7 @@ place, connect, time and test it, and the files it gets for that. It
 describes release 1.1, the ECO layout (``flow/eco``), whose outline, pins
 and supplies are those of release 1.0. Unless a figure names another
 source, it was measured on the committed LEF abstract or on the views that
-``make eco-views`` writes from the ECO layout (built at commit ``4950174``).
+``make eco-views`` writes from the ECO layout (built at commit ``97ebdda``).
 Where release 1.0 differs, its figure is given beside.
 
 Outline and pins
@@ -104,8 +104,8 @@ entry is given for comparison.
 clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
              / max (ps)              (ps)              min / max (ps)
 ===== ====== ======================= ================= ===================
-clk   SS     274.0 / 282.2 / 295.7   280.1 to 290.7    257.9 / 295.7
-clk   FF     151.9 / 158.5 / 166.1   156.2 to 162.3    144.8 / 166.1
+clk   SS     274.0 / 282.2 / 295.7   280.3 to 290.7    257.9 / 295.7
+clk   FF     151.9 / 158.5 / 166.1   156.3 to 162.4    144.8 / 166.1
 pclk  SS     145.3 / 147.3 / 148.1   none              140.6 / 148.1
 pclk  FF      81.8 / 83.3 / 84.1     none               79.2 / 84.0
 ===== ====== ======================= ================= ===================
@@ -168,18 +168,18 @@ the netlist within 5.3 ps.
 =============== ============ ================ ================
 group           figure       SS (ps)          FF (ps)
 =============== ============ ================ ================
-west inputs     setup, hold  -38.7, 187.0     -44.2, 115.1
-readout inputs  setup, hold  -7.1, 170.3      -15.9, 108.2
-APB inputs      setup, hold  790.6, 71.1      358.3, 47.5
-result outputs  late, early  635.0, 384.8     324.9, 208.3
-readout outputs late, early  492.5, 362.4     257.9, 197.7
+west inputs     setup, hold  -43.0, 193.8     -45.8, 118.4
+readout inputs  setup, hold  -7.1, 170.4      -15.9, 108.3
+APB inputs      setup, hold  790.4, 71.1      358.3, 47.5
+result outputs  late, early  634.3, 384.8     324.6, 208.2
+readout outputs late, early  492.6, 362.4     257.9, 197.7
 APB outputs     late, early  353.9, 270.9     182.4, 143.8
 =============== ============ ================ ================
 
-Against release 1.0 the west inputs need 14 ps more setup at SS (-52.8
-then), because the ECO's hold repair put buffers on some of their paths, and
-every other figure moved by 5 ps or less, mostly with the earlier register
-clock.
+Against release 1.0 the west inputs need 9.8 ps more setup at SS (-52.8
+then), because the ECO's hold repair put delay cells on some of their paths,
+and every other figure moved by 6 ps or less, mostly with the earlier
+register clock.
 
 A negative setup need means that the data may arrive that long after the
 edge at the pin, because the registers are clocked later. The large hold

@@ -441,9 +441,13 @@ From release 1.1 the block holds 430 spare cells for functional changes in
 metal only, about 1% of its 44,198 cells. They stand in 43 groups of ten on a
 grid of 7 columns and 10 rows over the core, about 16.6 um apart across and
 15.1 um apart up, wherever a grid point lies on rows and at least 4 um from
-an SRAM: five columns of eight to ten groups over the logic west of the SRAM
-band (the track gate, the jet capture and the sorter in the west, the lanes
-and the record further east), and seven groups in the rows above the band.
+an SRAM: four columns of ten groups, at x = 9, 26, 42 and 59 um, over the
+logic west of the SRAM band from the south edge to the top rows (the track
+gate, the jet capture and the sorter in the west, the lanes further east),
+and three groups in the top rows above the band, at x = 75, 92 and 109 um.
+The strip between x = 59 um and the band (about 18 um wide), with the
+lanes' eastern columns and the readout, has its nearest groups in the fourth
+column; the record and the pairing scan above the band have the top groups.
 Each group has
 
 * two inverters (INVx2) and two buffers (BUFx2),
@@ -524,13 +528,13 @@ SRAM fed from (1.1)         registers 1.0, SS   1.1, SS   1.0, FF   1.1, FF
 ==== ====================== ========= ========= ========= ========= =========
 0    ``clknet_leaf_37_clk`` 211       -43.9 ps  -3.3 ps   -22.7 ps  -2.8 ps
 1    ``clknet_5_1_0_clk``   211       -109.4 ps +6.3 ps   -61.4 ps  -1.2 ps
-2    ``clknet_leaf_49_clk`` 211       +28.1 ps  +2.1 ps   +14.0 ps  +0.7 ps
+2    ``clknet_leaf_49_clk`` 211       +28.1 ps  +2.4 ps   +14.0 ps  +0.8 ps
 3    ``clknet_leaf_37_clk`` 171       -36.7 ps  +3.4 ps   -16.3 ps  +3.3 ps
-4    ``clknet_leaf_38_clk`` 131       -98.6 ps  +10.9 ps  -54.3 ps  +3.0 ps
-5    ``clknet_leaf_49_clk`` 86        -80.0 ps  -3.3 ps   -38.7 ps  +2.3 ps
+4    ``clknet_leaf_38_clk`` 131       -98.6 ps  +10.8 ps  -54.3 ps  +2.9 ps
+5    ``clknet_leaf_49_clk`` 86        -80.0 ps  -2.8 ps   -38.7 ps  +2.6 ps
 ==== ====================== ========= ========= ========= ========= =========
 
 The offsets are the SRAM's clock arrival less the mean arrival at its
 registers (about 290 to 294 ps at SS and 162 to 164 ps at FF). Later SRAM
 clocks cost hold on the SRAM inputs, which the ECO's hold repair restored:
-every hold endpoint of both modes keeps at least 10 ps at FF in release 1.1.
+every hold endpoint of both modes keeps at least 12 ps at FF in release 1.1.

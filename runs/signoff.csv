@@ -16,16 +16,16 @@ kecapi_trg,timed_endpoints,34629
 kecapi_trg,wire_length_um,294851
 kecapi_trg_eco,bench_cycles_per_event,25
 kecapi_trg_eco,bench_latency_cycles,47
-kecapi_trg_eco,cell_area_um2,6862.43
+kecapi_trg_eco,cell_area_um2,6862.22
 kecapi_trg_eco,core_area_um2,17539.3
 kecapi_trg_eco,die_area_um2,18139.1
 kecapi_trg_eco,excepted_endpoints,1726
 kecapi_trg_eco,exceptions,16
-kecapi_trg_eco,hold_slack_ns,0.010417
+kecapi_trg_eco,hold_slack_ns,0.012227
 kecapi_trg_eco,max_delays_ns,1
 kecapi_trg_eco,period_ns,1
-kecapi_trg_eco,power_mw,49.8803
-kecapi_trg_eco,setup_slack_ns,0.0357
+kecapi_trg_eco,power_mw,49.8737
+kecapi_trg_eco,setup_slack_ns,0.035774
 kecapi_trg_eco,synth_cells,38457
 kecapi_trg_eco,timed_endpoints,34629
-kecapi_trg_eco,wire_length_um,296865
+kecapi_trg_eco,wire_length_um,296901

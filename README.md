@@ -14,31 +14,31 @@ ASAP7 as `kecapi_trg`, with four pair-mass lanes.
 **Signed off: release 1.1**, the ECO layout. Its whole sign-off run gives
 SIGNOFF PASS in both modes at SS, TT and FF (31 checks; antenna, levels and
 record not applicable), and the project's own checks pass on it. The run
-with the release bars (`--release`) and a clean-clone rebuild follow in
-runs/release_1_1.rst.
+with the release bars (`--release`) and a clean-clone rebuild are recorded
+in runs/release_1_1.rst.
 
 | target | specification | release 1.1 | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV | +35.7 ps WNS (func SS), +284.5 ps (shift SS), TNS 0 | whole sign-off, `eb967e9` |
-| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty (release 1.1 target) | +36.0 ps at SS, +10.4 ps at FF; no end under 10 ps, 1 under 12, 1,707 under 15 at FF | whole sign-off and make eco-checks, `eb967e9` |
-| SRAM clock | each SRAM within 25 ps of its registers' mean arrival (release 1.1 target) | -3.3 to +10.9 ps at SS, -2.8 to +3.3 ps at FF | make eco-checks, `eb967e9` |
-| spare cells | about 1% of the cells, for metal-only changes (release 1.1 target) | 430 in 43 groups (0.97%), listed in doc/spares.csv | make eco-spares-table, `eb967e9` |
-| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload`, `eb967e9` |
-| latency | at most 58 cycles at every lane count | 47 cycles (51 / 48 / 47 at 2 / 3 / 4 lanes) | bench, `eb967e9`; scripts/bench_lanes.sh, `3dcdd26` |
-| size | about 50,000 placed cells | 45,886 placed cells, taps aside (38,457 synthesized) | whole sign-off, `eb967e9` |
-| outline | die area at most 18,140 um2 | 18,139 um2: die 118.373 x 153.237 um, core 116.208 x 150.930 um | whole sign-off, `eb967e9` |
-| utilization | 56% at the start, height 1.3 x width | 56.1% at the start, 63.5% routed, aspect 1.299 | runs/rtl_freeze.rst, `ab57a00`; whole sign-off, `eb967e9` |
-| SLVT share | at most 25% of cells | 5.41% (2,484 of 45,886) | make eco-checks, `eb967e9` |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make eco-checks, `eb967e9` |
-| IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS at 49.9 mW | whole sign-off, `eb967e9` |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `eb967e9` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in every sample drawn (runs/release_1_1.rst) | whole sign-off and DRC runs, `eb967e9` |
-| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 43 spare flops on none | make eco-checks, `eb967e9` |
-| verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `eb967e9` |
-| equivalence | the ECO changes nothing functional | final netlist proved equal to release 1.0's synthesized netlist and to the RTL | whole sign-off, `eb967e9` |
+| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV | +35.8 ps WNS (func SS), +284.7 ps (shift SS), TNS 0 | whole sign-off, `0c38944` |
+| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty (release 1.1 target) | +34.2 ps at SS, +12.2 ps at FF; no end under 12 ps, 1,649 under 15 at FF | whole sign-off and make eco-checks, `0c38944` |
+| SRAM clock | each SRAM within 25 ps of its registers' mean arrival at SS and FF (release 1.1 target) | -3.3 to +10.8 ps at SS, -2.8 to +3.3 ps at FF | make eco-checks, `0c38944` |
+| spare cells | about 1% of the cells, for metal-only changes (release 1.1 target) | 430 in 43 groups (0.97%), listed in doc/spares.csv | make eco-spares-table, `0c38944` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload`, `0c38944` |
+| latency | at most 58 cycles at every lane count | 47 cycles (51 / 48 / 47 at 2 / 3 / 4 lanes) | bench, `0c38944`; scripts/bench_lanes.sh, `3dcdd26` |
+| size | about 50,000 placed cells | 45,870 placed cells, taps aside (38,457 synthesized) | whole sign-off, `0c38944` |
+| outline | die area at most 18,140 um2 | 18,139 um2: die 118.373 x 153.237 um, core 116.208 x 150.930 um | whole sign-off, `0c38944` |
+| utilization | 56% at the start, height 1.3 x width | 56.1% at the start, 63.5% routed, aspect 1.299 | runs/rtl_freeze.rst, `ab57a00`; whole sign-off, `0c38944` |
+| SLVT share | at most 25% of cells | 5.42% (2,484 of 45,870) | make eco-checks, `0c38944` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make eco-checks, `0c38944` |
+| IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS at 49.9 mW | whole sign-off, `0c38944` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `0c38944` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in every sample drawn (runs/release_1_1.rst) | whole sign-off and DRC runs, `0c38944` |
+| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 43 spare flops on none | make eco-checks, `0c38944` |
+| verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `0c38944` |
+| equivalence | the ECO changes nothing functional | final netlist proved equal to release 1.0's synthesized netlist and to the RTL | whole sign-off, `0c38944` |
 
 The figures come from the whole sign-off run of `signoff/kecapi_trg_eco.toml`
-on the ECO layout built from the files of commit `eb967e9`
+on the ECO layout built from the files of commit `0c38944`
 (runs/release_1_1.rst, runs/signoff.csv) and from the project's own checks on
 the same layout. Later commits change documents and run records only.
 
@@ -50,23 +50,24 @@ layout. Nothing in the RTL, the constraints or the base layout's flow
 changed. `make eco-final` runs three stages of `flow/eco` on the base
 layout's final database and writes the flow variant `eco` with its own
 final database, DEF, GDS, netlist and SPEF; `make eco-views` writes the
-hand-off views from it. Why, and what changed:
+hand-off views from it. The stages time the layout on the same parasitics
+as sign-off: they extract each stage's DEF in OpenROAD as sign-off does and
+read that SPEF at every corner. Why, and what changed:
 
 - **SRAM clock.** Five of the six SRAM clock buffers of release 1.0 copied
   buffers that drive clock gates, so those SRAMs were clocked 37 to 109 ps
   before the registers around them at SS (SRAM 2 28 ps after). Each buffer
   now takes its clock from the free-running tree net on which its SRAM
-  lands nearest its registers' mean arrival: within -3.3 to +10.9 ps at SS
+  lands nearest its registers' mean arrival: within -3.3 to +10.8 ps at SS
   and -2.8 to +3.3 ps at FF. `make timing-checks` measures this, fails
   beyond 25 ps, and failed on release 1.0 (-109.4 ps).
 - **Hold at FF.** Release 1.0 kept +5.5 ps at FF, with 17 ends under 10 ps;
   a block's hold can read a few ps worse in a top's flat timing. The ECO
-  repairs hold at both corners on the extracted wires to 12 ps in the
-  router's timing, which sign-off reads as +10.4 ps: no end under 10 ps.
-  It added 1,214 hold buffers and 44 buffers behind tie cells; by the pin
-  that each chain of new buffers ends at, 667 serve scan inputs, 369 data
-  inputs of registers and 170 SRAM inputs, which the later SRAM clocks
-  had left short (down to -24.7 ps).
+  repairs hold at both corners to 12 ps: +12.2 ps at FF in sign-off, no end
+  under 12 ps. It added 1,242 delay cells; by the pin that each chain of
+  them ends at, 696 serve scan inputs, 361 data inputs of registers and 174
+  SRAM inputs, which the later SRAM clocks had left short (down to
+  -25.5 ps).
 - **Spare cells.** 430 spares in 43 groups over the standard-cell area
   (inverters, buffers, NAND2, NOR2, AO21, an AO22 for a multiplexer, a scan
   flop and a tie cell each), inputs tied, outputs free, dont_touch, so that
@@ -75,23 +76,24 @@ hand-off views from it. Why, and what changed:
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
-| setup, func SS | +35.2 ps | +35.7 ps |
-| hold at FF, both modes | +5.5 ps | +10.4 ps |
-| hold ends at FF under 10 / 12 / 15 ps | 17 / 145 / 2,444 | 0 / 1 / 1,707 |
-| hold at SS | +20.2 ps | +36.0 ps |
-| SRAM clock offset at SS | -109.4 to +28.1 ps | -3.3 to +10.9 ps |
-| power, TT workload | 49.84 mW | 49.88 mW |
+| setup, func SS | +35.2 ps | +35.8 ps |
+| hold at FF, both modes | +5.5 ps | +12.2 ps |
+| hold ends at FF under 10 / 12 / 15 ps | 17 / 145 / 2,444 | 0 / 0 / 1,649 |
+| hold at SS | +20.2 ps | +34.2 ps |
+| SRAM clock offset at SS | -109.4 to +28.1 ps | -3.3 to +10.8 ps |
+| SRAM clock offset at FF | -61.4 to +14.0 ps | -2.8 to +3.3 ps |
+| power, TT workload | 49.84 mW | 49.87 mW |
 | IR drop VDD / VSS | 0.42% / 0.40% | 0.42% / 0.40% |
-| placed cells, taps aside | 44,198 | 45,886 (+1,258 ECO cells, +430 spares) |
-| cell area | 6,743.7 um2 | 6,862.4 um2 |
+| placed cells, taps aside | 44,198 | 45,870 (+1,242 delay cells, +430 spares) |
+| cell area | 6,743.7 um2 | 6,862.2 um2 |
 
 The ECO has a sign-off configuration of its own,
 `signoff/kecapi_trg_eco.toml`, which includes the locked limits unchanged
 and freezes ports, pins, pin order, outline, logic and placement against the
 final DEF of release 1.0; only the 43 spare flops are excepted, as registers
 that release 1.0 does not have. Its equivalence runs against the synthesized
-netlist of release 1.0. The frozen check counts 1,688 cells added, 44
-removed, 0 resized, 0 moved and 2,612 nets rerouted. views/ holds the views
+netlist of release 1.0. The frozen check counts 1,672 cells added, 0
+removed, 0 resized, 0 moved and 2,614 nets rerouted. views/ holds the views
 of release 1.1, and doc/integration.rst describes them.
 
 Open at release 1.1, with figure and cause:
@@ -99,13 +101,12 @@ Open at release 1.1, with figure and cause:
 - Supply join from a top: not shown. A trial top's grid generator stopped
   its M9 straps at the block's edge.
 - DRC coverage: each sign-off run's deck checks 39 of the 192 windows; the
-  coverage reached on the ECO layout is in runs/release_1_1.rst.
+  coverage reached on the ECO layout with further seeds is in
+  runs/release_1_1.rst.
 - SRAM timing, power and drop: estimates, because the SRAM has only a
   typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
 - Mutants: 29 of 30 at the top level; the survivor is caught only by the
   unit testbench of the crossings.
-- Hold at FF keeps 0.4 ps over its 10 ps target: the router's timer read
-  the result 2.4 ps better than sign-off does.
 
 The limits file's `cells = 100000` is a ceiling at twice the planned count,
 since synthesis settings alone move the count by half; it is not a target.
@@ -143,9 +144,7 @@ committed in views/ and compared with the rebuilt ones at every sign-off run
 of the ECO configuration; the whole sign-off of release 1.1; CI.
 `signoff/pending` is empty.
 
-Open, or checked only in part: the items listed under Release 1.1, and the
-release run and clean-clone rebuild of release 1.1 until
-runs/release_1_1.rst records them.
+Open, or checked only in part: the items listed under Release 1.1.
 
 ## Building and testing
 
