@@ -142,7 +142,16 @@ of release 1.0 and proved all 486 outputs, 8,211 registers and 450 SRAM
 inputs equal; the RTL check proved the same against the RTL.
 
 The base configuration (``signoff/kecapi_trg.toml``), which signs off the
-base layout of release 1.0 at HEAD, was run whole as well; its result is added here when it has run.
+base layout of release 1.0 at HEAD, was run whole as well, on the files of ``0c38944``, 4 cores::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kecapi_trg: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures are release 1.0's (setup +35.22 ps, hold +5.46 ps at FF, cell
+area 6,743.7 um2), which its record check compared with the rows of
+runs/signoff.csv. So both configurations pass at the release commit.
 
 Own checks
 ----------
@@ -204,8 +213,12 @@ The hold ends are those of the own check (17,581 in func and 17,580 in
 shift, with the same counts in both modes); the SRAM offsets are the SRAM's
 clock arrival less the mean arrival of its registers, each the mean of early
 and late arrival. The worst hold end at FF is now
-``u_track_sum.sum_q[7]$_DFF_P_/SI`` at +12.23 ps in both modes. The
-power rose by 0.03 mW and the drop, whose worst points are at the SRAMs,
+``u_track_sum.sum_q[7]$_DFF_P_/SI`` at +12.23 ps in both modes. In a
+session of our own on the timing check's files (func), the SRAM inputs keep
+at least +192.0 ps of setup at SS (``u_sram2`` ``wd_in[11]``; +166 ps in
+release 1.0) and +18.8 ps of hold at FF (``u_sram0`` ``wd_in[9]``; +23 ps in
+release 1.0), and the scan input of chain 15, release 1.0's worst hold end,
+now has +19.1 ps at FF. The power rose by 0.03 mW and the drop, whose worst points are at the SRAMs,
 did not move in the fourth decimal.
 
 DRC
@@ -221,6 +234,43 @@ of the windows they add, and the coverage reached is added here.
 Release run and clean clone
 ---------------------------
 
-The release run (``--release``) and a clean clone of the release commit
-with an empty build folder, rebuilt with ``make signoff``, are added here
-when they have run.
+Release 1.1 is commit ``06c96bf``. The release run on the main build at
+that commit, 4 cores, 45 minutes::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      5 of 5 items passed, 9 s
+  PASS  frozen       7 of 7 items passed, 318 s
+  PASS  slack        42 of 42 items passed, 947 s
+  PASS  drc          3 of 3 items passed, 2512 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kecapi_trg_eco: 32 passed; not applicable: antenna, levels
+
+A clean clone of ``06c96bf`` beside the locked limits, with an empty build
+folder, ran ``make signoff THREADS=4`` in 59 minutes: synthesis, the base
+layout, the ECO, its views, the whole sign-off run and the own checks. It
+rebuilt the same layouts and views:
+
+============================== ==================================
+file                           MD5 in both builds
+============================== ==================================
+base ``6_final.def``           ``7f32e273679233998f69787e956d7566``
+ECO ``6_final.def``            ``b890ed6f64f334a465f9be6518a82cca``
+ECO ``6_final.v``              ``705a181ae9d1007b8c718cf8c16f518e``
+============================== ==================================
+
+The base layout's final DEF is release 1.0's. The ECO GDS files differ only
+in their date stamps and are equal in KLayout's comparison, and the five
+views that ``make eco-views`` wrote are byte for byte those in ``views/``.
+Its whole run::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      5 of 5 items passed, 7 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: ... cell_area_um2=6862.2 ... power_mw=49.874 period_ns=1 setup_slack_ns=0.035774 hold_slack_ns=0.012227 ...
+  SIGNOFF PASS kecapi_trg_eco: 32 passed; not applicable: antenna, levels
+
+and the own checks passed with the figures of the README (hold +12.23 ps at
+FF, setup +35.77 ps at SS, SLVT 5.42%, slices 0.000 um, 43 spare flops on no
+chain). The record check compared the clone's figures with the rows that the
+whole run wrote in runs/signoff.csv, so the README's figures are those of
+the clean clone too.

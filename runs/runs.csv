@@ -16,3 +16,6 @@ drc_windows,e31e185,drc,,,,,0,,,twelve DRC samples (default and 11 seeds): all p
 release_1_0,caf24e7,signoff,35.2,0,5.5,,0,6744,62.8,clean clone and empty build: make signoff SIGNOFF PASS (30 checks incl. rebuilt views and the fault) and own checks pass; --release SIGNOFF PASS; same DEF and netlist as e31e185
 drc_windows_more,e31e185,drc,,,,,0,,,27 more DRC samples (39 with the earlier twelve): all pass; 189 of 192 windows checked; (8 2) (9 2) (0 15) never drawn in 201 samples
 timing_power_analysis,e31e185,signoff,35.2,0,5.5,,,,,paths of the whole run: worst hold at FF is the scan input of chain 15 (no SRAM pin); flow hold within 0.7 ps of sign-off so the flow is kept; SRAMs 6.8 mW each (2.8 view + 4 limits)
+eco_first,eb967e9,signoff,35.7,0,10.4,,0,6862,63.5,first ECO (timing on the router's own extraction): SIGNOFF PASS 31 checks; hold read 12.8 ps in the router and 10.4 ps at sign-off; replaced by the ECO on sign-off's parasitics
+release_1_1,0c38944,signoff,35.8,0,12.2,,0,6862,63.5,ECO on release 1.0: SRAM clocks re-driven (-3.3 to +10.8 ps at SS); 1242 delay cells for hold (no end under 12 ps at FF); 430 spares; whole sign-off SIGNOFF PASS 31 checks; own checks pass
+release_1_1_clone,06c96bf,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty build: make signoff SIGNOFF PASS (32 checks) and own checks pass with the same DEF and netlist; --release SIGNOFF PASS (32); base configuration SIGNOFF PASS (30) at 0c38944

@@ -13,9 +13,13 @@ ASAP7 as `kecapi_trg`, with four pair-mass lanes.
 
 **Signed off: release 1.1**, the ECO layout. Its whole sign-off run gives
 SIGNOFF PASS in both modes at SS, TT and FF (31 checks; antenna, levels and
-record not applicable), and the project's own checks pass on it. The run
-with the release bars (`--release`) and a clean-clone rebuild are recorded
-in runs/release_1_1.rst.
+record not applicable), and the project's own checks pass on it. Release
+1.1 is commit `06c96bf`: the run with the release bars (`--release`) at it
+gives SIGNOFF PASS (32 checks), and a clean clone of it with an empty build
+folder rebuilt the same layouts and views with `make signoff` and gave
+SIGNOFF PASS (32 checks) and the same figures (runs/release_1_1.rst). The
+configuration of the base layout, release 1.0's, also gives SIGNOFF PASS at
+HEAD (30 checks).
 
 | target | specification | release 1.1 | run, commit |
 |---|---|---|---|
@@ -40,7 +44,8 @@ in runs/release_1_1.rst.
 The figures come from the whole sign-off run of `signoff/kecapi_trg_eco.toml`
 on the ECO layout built from the files of commit `0c38944`
 (runs/release_1_1.rst, runs/signoff.csv) and from the project's own checks on
-the same layout. Later commits change documents and run records only.
+the same layout; the release commit `06c96bf` and its clean clone gave the
+same. Commits after `06c96bf` change README files and run records only.
 
 ## Release 1.1
 
