@@ -274,3 +274,6 @@ FF, setup +35.77 ps at SS, SLVT 5.42%, slices 0.000 um, 43 spare flops on no
 chain). The record check compared the clone's figures with the rows that the
 whole run wrote in runs/signoff.csv, so the README's figures are those of
 the clean clone too.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on another clean clone of
+``06c96bf`` in 763 s.
