@@ -227,9 +227,47 @@ DRC
 The whole run's deck checked the same 39 windows as every default run of
 release 1.0, and a seed draws the same windows on both layouts (seed 1 drew
 the same 39 cells of the 12 by 16 grid on each). The ECO changed wires over
-the whole die, so release 1.0's coverage does not carry over: the seeds of
-runs/drc_windows.rst are being run again on the ECO layout, in the order
-of the windows they add, and the coverage reached is added here.
+the whole die, so release 1.0's coverage does not carry over, and the seeds
+of runs/drc_windows.rst were run again on the ECO layout, in the order of
+the windows they add, each with ``signoff run signoff/kecapi_trg_eco.toml
+--only drc --seed N -j 3`` and its own output folder, two to four at a time
+beside the other runs. By the time of this record 28 seeds had run, and
+every one passed, with no marker beyond the rules that stock blocks break
+too (24,588 to 27,228 such markers a run, in 12 to 15 rules)::
+
+  PASS  drc          3 of 3 items passed, 1173 s
+
+Seeds run in full: 1, 4, 7, 10, 11, 17, 18, 22, 26, 30, 35, 47, 56, 81,
+82, 86, 104, 106, 107, 116, 120, 124, 125, 133, 135, 136, 185 and 194.
+The dispatcher was stopped before it started more; no run was cut short.
+With the whole run's default draw, the 29 runs checked 179 of the 192
+windows of the ECO layout. The map gives the number of runs that checked
+each window, north at the top, as ``scripts/drc_windows.py`` prints it::
+
+  row  0  1  2  3  4  5  6  7  8  9 10 11
+   15  0  5  6  6  6  7  3  9  2  1  1  1
+   14  2  7  6  3  3  9  9  6  6  5  2  2
+   13  5 10  5  4  7 12  7  7  2  1  2  4
+   12  6  7  8 10 10  9 11  6  0  0  0  2
+   11  6  8 12  7 15  8  7 10  2  1  1  0
+   10 11  5 10  8 11 11 12  4  1  0  0  1
+    9 12  2  9  3  8  8  5  5  1  1  1  1
+    8  4  7  5  4  2  7 12  5  1  1  1  0
+    7  5  6  8  7 12  9  9  8  1  2  1  1
+    6  9 20 11 18  9  9 10 13  1  1  1  1
+    5  4 17 15  9 13 11  8 13  1  1  1  1
+    4  7 18 15 18 13  9  6 10  1  0  1  1
+    3 10 11 12 13 12 12  8  9  1  1  1  1
+    2  3  7  8 16 12  3 11  8  0  0  1  1
+    1  3  4 14  9 10  7  8  7  0  1  1  0
+    0  2  1  5  8 11  4  5  3  1  1  1  1
+
+Never checked on the ECO layout: (8,1), (11,1), (8,2), (9,2), (9,4),
+(11,8), (9,10), (10,10), (11,11), (8,12), (9,12), (10,12) and (0,15),
+13 windows, all but (0,15) over the SRAM columns. Ten of them are the
+windows that the seeds not yet run (147, 148, 15, 172, 161, 186, 176, 195,
+174 and 85) added on release 1.0, and (8,2), (9,2) and (0,15) were drawn by
+no sample of release 1.0 either.
 
 Release run and clean clone
 ---------------------------

@@ -19,3 +19,4 @@ timing_power_analysis,e31e185,signoff,35.2,0,5.5,,,,,paths of the whole run: wor
 eco_first,eb967e9,signoff,35.7,0,10.4,,0,6862,63.5,first ECO (timing on the router's own extraction): SIGNOFF PASS 31 checks; hold read 12.8 ps in the router and 10.4 ps at sign-off; replaced by the ECO on sign-off's parasitics
 release_1_1,0c38944,signoff,35.8,0,12.2,,0,6862,63.5,ECO on release 1.0: SRAM clocks re-driven (-3.3 to +10.8 ps at SS); 1242 delay cells for hold (no end under 12 ps at FF); 430 spares; whole sign-off SIGNOFF PASS 31 checks; own checks pass
 release_1_1_clone,06c96bf,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty build: make signoff SIGNOFF PASS (32 checks) and own checks pass with the same DEF and netlist; --release SIGNOFF PASS (32); base configuration SIGNOFF PASS (30) at 0c38944
+drc_windows_eco,0c38944,drc,,,,,0,,,28 DRC seed runs and the whole run's sample on the ECO layout: all pass; 179 of 192 windows checked; 13 not drawn (10 by seeds not run again; (8 2) (9 2) (0 15) never drawn)

@@ -36,7 +36,7 @@ HEAD (30 checks).
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make eco-checks, `0c38944` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS at 49.9 mW | whole sign-off, `0c38944` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `0c38944` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in every sample drawn (runs/release_1_1.rst) | whole sign-off and DRC runs, `0c38944` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 29 samples that checked 179 of 192 windows | whole sign-off and 28 DRC seed runs on the layout of `0c38944` (runs/release_1_1.rst) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 43 spare flops on none | make eco-checks, `0c38944` |
 | verification | the sign-off bars | 99.86% lines, 99.05% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `0c38944` |
 | equivalence | the ECO changes nothing functional | final netlist proved equal to release 1.0's synthesized netlist and to the RTL | whole sign-off, `0c38944` |
@@ -105,9 +105,10 @@ Open at release 1.1, with figure and cause:
 
 - Supply join from a top: not shown. A trial top's grid generator stopped
   its M9 straps at the block's edge.
-- DRC coverage: each sign-off run's deck checks 39 of the 192 windows; the
-  coverage reached on the ECO layout with further seeds is in
-  runs/release_1_1.rst.
+- DRC coverage: 179 of the 192 windows checked on the ECO layout in 29
+  samples, all clean; 13 windows, 12 of them over the SRAM columns, not yet
+  drawn there (10 need seeds that were not run again, 3 were drawn by no
+  sample of release 1.0 either).
 - SRAM timing, power and drop: estimates, because the SRAM has only a
   typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
 - Mutants: 29 of 30 at the top level; the survivor is caught only by the
