@@ -77,6 +77,20 @@ proc sram_target {sram_name} {
   list [expr {$sum / [dict size $clock_pins]}] [dict size $clock_pins]
 }
 
+# Each move puts a buffer input on another net; the changed nets are routed
+# again and the layout extracted.
+proc apply_moves {moves} {
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move input net
+    $input disconnect
+    $input connect $net
+  }
+  global_route -end_incremental
+  detailed_route
+  eco_extract
+}
+
 # SRAM clock buffers and their targets
 set srams {}
 foreach inst [$block getInsts] {
@@ -166,15 +180,7 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[llength $moves] == 0} {
     break
   }
-  global_route -start_incremental
-  foreach move $moves {
-    lassign $move input net
-    $input disconnect
-    $input connect $net
-  }
-  global_route -end_incremental
-  detailed_route
-  eco_extract
+  apply_moves $moves
 }
 
 # back to the best net where the last round did worse
@@ -190,15 +196,7 @@ foreach item $srams {
   }
 }
 if {[llength $moves]} {
-  global_route -start_incremental
-  foreach move $moves {
-    lassign $move input net
-    $input disconnect
-    $input connect $net
-  }
-  global_route -end_incremental
-  detailed_route
-  eco_extract
+  apply_moves $moves
 }
 
 foreach item $srams {
