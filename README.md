@@ -45,7 +45,9 @@ The figures come from the whole sign-off run of `signoff/kecapi_trg_eco.toml`
 on the ECO layout built from the files of commit `0c38944`
 (runs/release_1_1.rst, runs/signoff.csv) and from the project's own checks on
 the same layout; the release commit `06c96bf` and its clean clone gave the
-same. Commits after `06c96bf` change README files and run records only.
+same. Commits after `06c96bf` change README files and run records, and one
+rewrites the ECO clock stage without changing its result (same final DEF and
+netlist).
 
 ## Release 1.1
 
