@@ -13,7 +13,8 @@ The block is hardened flat in ASAP7 as one level, ``kecapi_trg``. The
 parameter ``LANES`` sets the number of pair-mass lanes (2 to 4). This document
 is the reference for the RTL, for the reference model in
 ``model/kt_model_pkg.sv`` and for the testbench. Port and register tables are
-in the interface specification (doc/interface.rst).
+in the interface specification (doc/interface.rst). From release 1.2 the
+read-only register REVISION gives the release of the layout.
 
 Stream formats
 --------------
