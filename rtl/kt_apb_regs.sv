@@ -32,6 +32,7 @@ module kt_apb_regs
   logic access;
   logic select_config;
   logic select_status;
+  logic select_revision;
   logic respond;
   logic [15:0] read_data;
   logic [15:0] read_hold;
@@ -47,6 +48,8 @@ module kt_apb_regs
                       || apb_paddr == ADDR_DROP_COUNT
                       || apb_paddr == ADDR_CORE_STATUS;
 
+  assign select_revision = apb_paddr == ADDR_REVISION;
+
   always_comb begin
     read_data = '0;
     case (apb_paddr)
@@ -58,6 +61,7 @@ module kt_apb_regs
       ADDR_RECORD_COUNT:  read_data[STATUS_W-1:0] = record_count_apb;
       ADDR_DROP_COUNT:    read_data[STATUS_W-1:0] = drop_count_apb;
       ADDR_CORE_STATUS:   read_data[1:0] = {transfer_busy, core_in_reset_apb};
+      ADDR_REVISION:      read_data = REVISION;
       default:            read_data = '0;
     endcase
   end
@@ -74,7 +78,7 @@ module kt_apb_regs
       read_hold <= '0;
     end else begin
       apb_pready <= respond;
-      apb_pslverr <= respond && !(select_config || (select_status && !apb_pwrite));
+      apb_pslverr <= respond && !(select_config || ((select_status || select_revision) && !apb_pwrite));
       read_hold <= (respond && !apb_pwrite) ? read_data : '0;
     end
   end
