@@ -13,6 +13,10 @@ module kt_trg_tb;
   localparam int MAX_ERRORS = 30;
   localparam int NEVER = -1000000000;
 
+  // REVISION as the interface gives it, kept apart from the RTL package
+  localparam logic [11:0] REVISION_ADDRESS = 12'h02C;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+
   // The reset synchronizers act a few cycles after an edge of rst_n. Results
   // may still leave during RESET_GRACE cycles after the falling edge, and the
   // streams are kept idle for RESET_RELEASE cycles after the rising edge.
@@ -1417,6 +1421,9 @@ module kt_trg_tb;
         if (index >= 0 && read_data !== register_value[index]) begin
           fail($sformatf("APB read of %h gave %h, expected %h", apb_order_address, read_data, register_value[index]));
         end
+        if (apb_order_address == REVISION_ADDRESS && read_data !== REVISION_VALUE) begin
+          fail($sformatf("REVISION reads %h, expected %h", read_data, REVISION_VALUE));
+        end
         if (apb_order_address == ADDR_CORE_STATUS && read_data[31:2] !== '0) begin
           fail($sformatf("CORE_STATUS unused bits set: %h", read_data));
         end
@@ -1467,6 +1474,29 @@ module kt_trg_tb;
     /* verilator unroll_disable */
     foreach (addresses[i]) begin
       apb_access(1'b0, addresses[i], '0, 1'b0);
+    end
+  endtask
+
+  // A write to REVISION is refused and changes no register. Each write is
+  // followed by a read of every register, and CORE_STATUS right behind it
+  // would show a configuration transfer that the write started. Call it with
+  // no transfer in progress and the core out of reset.
+  task automatic check_revision(string where);
+    logic [31:0] data;
+    logic [31:0] patterns [3];
+    patterns[0] = 32'hFFFFFFFF;
+    patterns[1] = 32'h00000000;
+    patterns[2] = ~REVISION_VALUE;
+    check_counters();
+    apb_read(REVISION_ADDRESS, data);
+    /* verilator unroll_disable */
+    foreach (patterns[p]) begin
+      apb_access(1'b1, REVISION_ADDRESS, patterns[p], 1'b1);
+      apb_read(ADDR_CORE_STATUS, data);
+      expect_count($sformatf("CORE_STATUS %s, after writing %h to REVISION", where, patterns[p]), int'(data), 0);
+      apb_read(REVISION_ADDRESS, data);
+      check_registers();
+      check_counters();
     end
   endtask
 
@@ -2053,6 +2083,8 @@ module kt_trg_tb;
         apb_access(1'b1, ADDR_PT_CLIP, 32'(random_range(20, 90)), 1'b0);
         expect_count("wait cycles of a write in the core reset", apb_stalls, apb_free_stalls);
         request(12'd7, cycle + 1, -1, EXPECT_ZERO, 0, READY_RANDOM);
+        apb_read(REVISION_ADDRESS, data);
+        apb_access(1'b1, REVISION_ADDRESS, 32'hFFFFFFFF, 1'b1);
       end
     join
 
@@ -2068,6 +2100,7 @@ module kt_trg_tb;
     check_registers();
     apb_read(ADDR_CORE_STATUS, data);
     expect_count("CORE_STATUS after the core reset", int'(data), 0);
+    check_revision("after the core reset");
 
     // reset shorter than one pclk period, in the fifth beat of a track frame
     realign(40);
@@ -2133,6 +2166,9 @@ module kt_trg_tb;
       fail("APB write completed in the APB reset");
     end
     check_registers();
+    apb_read(REVISION_ADDRESS, data);
+    apb_access(1'b1, REVISION_ADDRESS, 32'(threshold), 1'b1);
+    check_registers();
     wait_until(slot_cycle(40, 0));
 
     // read in the first cycle after a second reset
@@ -2146,13 +2182,14 @@ module kt_trg_tb;
     check_registers();
     check_counters();
     expect_count("records", result_count, 60);
+    check_revision("after the APB reset");
   endtask
 
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] patterns [3];
-    logic [11:0] unmapped [8];
-    logic [11:0] refused [6];
+    logic [11:0] unmapped [9];
+    logic [11:0] refused [7];
     int busy_seen;
 
     // defaults and read-only registers
@@ -2164,6 +2201,7 @@ module kt_trg_tb;
     expect_count("DROP_COUNT after reset", int'(data), 0);
     apb_read(ADDR_CORE_STATUS, data);
     expect_count("CORE_STATUS when idle", int'(data), 0);
+    check_revision("after power-up");
 
     // every read/write register with full, empty and mixed words
     patterns[0] = 32'hFFFFFFFF;
@@ -2188,11 +2226,12 @@ module kt_trg_tb;
     unmapped[0] = 12'h014;
     unmapped[1] = 12'h018;
     unmapped[2] = 12'h01C;
-    unmapped[3] = 12'h02C;
+    unmapped[3] = 12'h034;
     unmapped[4] = 12'h030;
     unmapped[5] = 12'h100;
     unmapped[6] = 12'h800;
     unmapped[7] = 12'hFFC;
+    unmapped[8] = 12'h02E;
     /* verilator unroll_disable */
     foreach (unmapped[i]) begin
       apb_access(1'b1, unmapped[i], 32'hFFFFFFFF, 1'b1);
@@ -2222,6 +2261,7 @@ module kt_trg_tb;
     refused[3] = unmapped[0];
     refused[4] = unmapped[4];
     refused[5] = unmapped[7];
+    refused[6] = REVISION_ADDRESS;
     /* verilator unroll_disable */
     foreach (refused[i]) begin
       #100;
