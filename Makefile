@@ -69,6 +69,9 @@ $(STAMPS)/bench.done: $(bench_inputs)
 # scripted ECO on the routed layout
 -include tools/eco.mk
 
+# release 1.2, a metal-only ECO on the layout of release 1.1
+-include tools/rev.mk
+
 # the project's own checks on the routed layout
 include scripts/checks.mk
 

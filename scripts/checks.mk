@@ -83,9 +83,9 @@ timing-checks:
 # table of the spare cells, committed as doc/spares.csv
 SPARES_TABLE ?= $(CHECKS_DIR)/spares.csv
 
-.PHONY: spares-table
+.PHONY: spares-csv
 
-spares-table:
+spares-csv:
 	mkdir -p $(dir $(SPARES_TABLE))
 	SPARES_DEF=$(CHECKS_DEF) SPARES_OUT=$(SPARES_TABLE) $(CHECKS_OPENROAD) scripts/spares_table.tcl
 
