@@ -55,7 +55,7 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) &: $(ECO_RESULTS)/6_1_fill.odb
 # hand-off views of the ECO layout
 ECO_VIEWS_DIR := $(abspath build/views-eco)
 
-.PHONY: eco-views eco-views-update eco-checks eco-spares-table
+.PHONY: eco-views eco-views-update eco-checks
 
 eco-views: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_LAYOUT=$(ECO_RESULTS)
@@ -66,7 +66,3 @@ eco-views-update: $(ECO_FINAL_GDS)
 # the project's own checks on the ECO layout
 eco-checks:
 	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD)/checks-eco
-
-# the committed table of spare cells, from the ECO layout's DEF
-eco-spares-table: $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory spares-table CHECKS_RESULTS=$(ECO_RESULTS) SPARES_TABLE=doc/spares.csv
