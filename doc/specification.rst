@@ -464,8 +464,8 @@ All are RVT, named ``spare_G_KIND`` (``G`` the group, ``KIND`` one of
 ``inv0``, ``inv1``, ``buf0``, ``buf1``, ``nand``, ``nor``, ``ao21``,
 ``ao22``, ``flop``, ``tie``), with their outputs free, and dont_touch, like
 the tie nets ``spare_G_tielo``. doc/spares.csv lists every spare with its
-master, origin and row; ``make eco-spares-table`` writes it from the final
-DEF of the ECO layout.
+master, origin and row, and whether it is in use and on which output net;
+``make spares-table`` writes it from the final DEF of the released layout.
 
 A metal-only change takes the spares nearest to the logic it alters: it
 lifts the needed inputs off the group's tie net, wires them and the outputs
@@ -474,6 +474,24 @@ layers (cells and fill) as they are. A spare flop is clocked by joining its
 clock pin to the nearest leaf net of ``clk`` and taking its data off the tie
 net; it then needs its own place on a scan chain, or stays off the chains as
 a listed exception. Unused inputs stay tied.
+
+Release 1.2 made the first such change. The REVISION register
+(interface, APB registers) uses 32 spares of groups 0, 4, 5, 8, 9, 12, 13 and
+16, the eight groups nearest the APB read data registers, and keeps no flop
+of its own. A NAND and NOR tree decodes a read of 0x02C from nets of the
+existing address decode, and its buffered output drives one AND-OR cell
+(the group's AO21 or AO22) in front of the D pin of each of the 16 read
+data registers, which ORs bit i of the value into the read data. A NOR in
+front of the error flag clears ``apb_pslverr`` on that read.
+``flow/eco/revision_patch.tcl`` lists every spare used, its pins and its
+function.
+
+Each bit of the value is set by one connection. The AND-OR cell of bit i
+takes the value on its A2 pin: from the group's tie net for a 0, or from the
+output of the group's first inverter (``spare_G_inv0``, whose input stays
+tied low) for a 1. A later metal-only change sets its own number by moving
+the A2 pins of the bits that change between these two nets. Going from 0x0102 to 0x0103, for example, moves bit 0's A2 (``spare_9_ao21``)
+from ``spare_9_tielo`` to the output of ``spare_9_inv0``.
 
 Power grid
 ~~~~~~~~~~

@@ -84,8 +84,12 @@ reset. Scan shift and the four-state reset behaviour of the routed netlist
 are checked by the project's own scripts (``make own-checks``), not by the
 testbench.
 
-The spare cells of release 1.1 have no function, so no test exercises them.
-The scan trace checks that the spare flops are on no chain and every other
-scan flop is on one, and ``make eco-spares-table`` fails if a spare input is
-not on its group's tie net. The sign-off equivalence and RTL checks of the
-ECO layout pass with the spares in it.
+The spare cells had no function until release 1.2, which builds the
+REVISION register from 32 of them. The testbench reads REVISION in its APB
+runs, and the sign-off gate-level run simulates the same testbench on the
+final netlist of release 1.2, so the spares in use are exercised there.
+The free spares are still exercised by no test. The scan trace checks that
+the spare flops are on no chain and every other scan flop is on one, and
+``make spares-table`` fails if an input of a free spare is not on its
+group's tie net. The sign-off equivalence and RTL checks of release 1.2
+prove the final netlist, spares included, equal to the RTL at HEAD.
