@@ -3,7 +3,7 @@
 # Writes a CSV file (SPARES_OUT) from the DEF (SPARES_DEF), one row for each
 # instance whose name begins with spare_, sorted by group and kind. The site
 # is the cell's origin in um and its row. A spare whose output drives a net
-# is in use, and the row names that net. Fails if the DEF has no spare, or an
+# is in use, and the row names that net. A tie cell counts as free. Fails if the DEF has no spare, or an
 # input of a free spare is not tied to its group's tie-low cell.
 
 source [file join [file dirname [info script]] timing_load.tcl]
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   set row [expr {[dict exists $row_names $y] ? [dict get $row_names $y] : "off-row"}]
   set output ""
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {$kind ne "tie" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set output [[$iterm getNet] getName]
     }
   }
