@@ -8,10 +8,9 @@ SHELL := /bin/bash
 BUILD := build
 STAMPS ?= $(BUILD)/stamps
 THREADS ?= 4
-SIGNOFF_CONFIG := signoff/kecapi_trg.toml
+SIGNOFF_CONFIG := signoff/kecapi_trg_rev.toml
 SIGNOFF_COMMON := signoff/kecapi_trg.common.toml
 SIGNOFF_LIMITS := signoff/kecapi_trg.limits.toml
-ECO_SIGNOFF_CONFIG := signoff/kecapi_trg_eco.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
 SHIFT_SDC := constraints/kecapi_trg_shift.sdc
 
@@ -38,7 +37,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff signoff-base picture eco-picture clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture rev-picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -75,7 +74,7 @@ $(STAMPS)/bench.done: $(bench_inputs)
 # the project's own checks on the routed layout
 include scripts/checks.mk
 
-# synthesis, and equivalence of the placed netlist with the RTL
+# synthesis, and equivalence of the synthesized netlist with the RTL
 include tools/synth.mk
 
 # hand-off views of the routed block
@@ -102,6 +101,13 @@ eco-picture: $(ECO_FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(ECO_PICTURE))
 	$(call picture_run,$(ECO_RESULTS),$(ECO_PICTURE),1)
 
+# the release 1.2 layout, with the spare cells marked
+REV_PICTURE ?= $(BUILD)/img/layout_rev.png
+
+rev-picture: $(REV_FINAL_GDS) flow/picture.py
+	mkdir -p $(dir $(REV_PICTURE))
+	$(call picture_run,$(REV_RESULTS),$(REV_PICTURE),1)
+
 # constraints and taps on the placed design
 early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
   $(SIGNOFF_CONFIG) $(SIGNOFF_COMMON) $(SIGNOFF_LIMITS) design.json)
@@ -117,8 +123,8 @@ floorplan_inputs := $(call content_stamp,floorplan,flow/config.mk scripts/check_
 
 floorplan-check: $(STAMPS)/floorplan.done
 
-$(STAMPS)/floorplan.done: $(floorplan_inputs) $(PLACED_DEF) $(SYNTH_NETLIST)
-	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_SLICES=$(LAYOUT_RESULTS)/slices.txt \
+$(STAMPS)/floorplan.done: $(floorplan_inputs) $(PLACED_DEF) $(LAYOUT_NETLIST)
+	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_SLICES=$(LAYOUT_RESULTS)/slices.txt \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	touch $@
 
@@ -132,27 +138,19 @@ ci:
 	$(MAKE) layout-place
 	$(MAKE) equivalence early floorplan-check
 
-# full sign-off of release 1.1, from synthesis through the base layout and
-# its ECO to GDS and the hand-off views
+# full sign-off of release 1.2: synthesis of the RTL, the base layout from
+# release 1.0's netlist, the ECO of release 1.1, the metal-only ECO of
+# release 1.2, its hand-off views, the sign-off run and the own checks
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
 	$(MAKE) eco-final
-	$(MAKE) eco-views
-	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# full sign-off of the base layout, the layout of release 1.0
-signoff-base:
-	$(MAKE) synth
-	$(MAKE) layout-final
-	$(MAKE) views
+	$(MAKE) rev-final
+	$(MAKE) rev-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) rev-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/checks-rev
