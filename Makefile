@@ -82,6 +82,7 @@ include tools/views.mk
 
 # unit testbenches
 include tools/unit.mk
+-include tools/top.mk
 
 # layout picture for the README and the run records
 PICTURE ?= $(BUILD)/img/layout.png
