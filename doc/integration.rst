@@ -42,9 +42,19 @@ south        M5    ``rdo_req_*``, ``rdo_rsp_*``                                8
 Every pin lies on a track of the platform's grid counted from the macro
 origin (M4 and M5 on 0.048 um, M6 on 0.064 um). The origin must therefore
 lie on a multiple of 0.048 um in x and of 0.192 um in y, and 0.192 um in
-both is the simplest choice. A trial top placed the macro at 57.6 um and
-routed all 1,002 pins with no violation. At 60 um, which is off the M6 grid,
-its router found no access point on the M6 pins (DRT-0073).
+both is the simplest choice.
+
+``make top-test`` checks this in a trial top that holds the macro alone
+(``tests/top``). The macro sits at (9.6, 9.6) um with a margin of 9.6 um on
+every side, so the die is 137.664 x 172.608 um. Each signal pin gets a port
+of the same name, layer and size on the nearest top edge, on the track
+nearest to the pin's centre, and the router routes all nets globally and in
+detail on M2 to M7. At commit ``@COMMIT@`` all 1,002 nets were routed with 0
+violations, and the macro at (57.6, 57.6) um or at x = 60 um gave the same
+result, since 60 um is a multiple of 0.048 um. At y = 60 um the origin is
+off the M6 grid (60 / 0.064 = 937.5), the 323 M6 pins of the east edge lie
+half a track off, and the router stops with no access point for them
+(DRT-0073).
 
 The track and jet finders should abut the west edge, because the input
 budget of 350 ps leaves little for wire.
@@ -69,10 +79,59 @@ offsets above), at least as wide, and overlap the block's straps where they
 meet the macro edge or along their length. A top mesh on another pitch needs
 extra straps over the macro that land on these.
 
-This join has not yet been shown. In a trial top the grid generator stopped
-the top's M9 straps at the block's edge, and the grid check then reported
-the block's VDD and VSS unconnected. The top's grid must be checked for
-connectivity into the macro before it is signed off.
+The same trial top (``make top-test``) builds such a grid and checks the
+join. Its grid generator is OpenROAD's pdngen, with one core grid whose
+straps are derived from the macro's supply pins as the database gives them.
+The M9 straps take the macro's width, pitch and spacing and start with VSS.
+M8 straps, 0.8 um wide on half the pitch, tie them together in the margins
+and stop at the macro's M8 obstruction. For the macro at (9.6, 9.6) um the
+commands are:
+
+.. code-block:: tcl
+
+   define_pdn_grid -name top_grid -voltage_domains CORE -starts_with GROUND -pins M9
+   add_pdn_stripe -grid top_grid -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+   add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 \
+     -offset 1.88 -extend_to_boundary
+   add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+   pdngen
+
+pdngen puts the centre of a strap at the offset, so the offset is the
+macro's x plus 3.08 um (the centre of the first VSS strap), reduced modulo
+the pitch: 9.6 + 3.08 - 10.8 = 1.88 um. The grid check needs a resistance
+on M8 and M9 (``set_layer_rc``, as in ``flow/supply_rc.tcl``).
+
+pdngen does not make the join by itself. It treats every pin shape of a
+fixed block, of either net, as an obstruction, so the top's M9 straps stop
+2 um short of the macro edge (1 um of wide-metal spacing on each side). This
+is why the earlier trial top found the block's VDD and VSS unconnected. A
+macro grid over the block does not help, because its M9 straps over the
+pins meet no other layer and pdngen removes them as floating (PDN-0200),
+and a halo only moves the cut. After pdngen the test therefore carries
+every top M9 strap that lies over a macro strap of its own net, and is at
+least as wide, across the macro as one M9 rectangle of the net's special
+wiring. A strap that misses is left cut. The block itself needs no change.
+
+The test passes only if every check below passes. At commit ``@COMMIT@`` it
+gave:
+
+===================================== ==========================================
+check                                 result
+===================================== ==========================================
+M9 straps of the GDS against the LEF  11 per net, equal, no other M9 shape
+macro straps under a top strap        11 of 11 for VDD and for VSS
+``check_power_grid`` on VDD and VSS   passed
+signal nets routed                    1,002 of 1,002
+violations after detailed routing     0
+run time                              0.4 s in the router, about 6 s in all
+===================================== ==========================================
+
+With the top's straps moved by half a pitch (5.4 um) no strap meets the
+macro's, and the grid check reports the block's VDD and VSS cut off from the
+grid (PSM-0069). ``make top-test-bad`` runs this and the other bad inputs
+and passes only if each of them fails for its own reason. The top's own grid
+must still be checked for connectivity into the macro before it is signed
+off.
 
 The specification allows the block a static drop of 3% of the supply on
 each rail at the power of the sign-off workload, 49.9 mW at TT. In it each
