@@ -105,8 +105,8 @@ of release 1.1, and doc/integration.rst describes them.
 
 Open at release 1.1, with figure and cause:
 
-- Supply join from a top: not shown. A trial top's grid generator stopped
-  its M9 straps at the block's edge.
+- Supply join from a top: shown since release 1.1 by the trial top of
+  `make top-test` (see below); it was open when release 1.1 was made.
 - DRC coverage: 179 of the 192 windows checked on the ECO layout in 29
   samples, all clean; 13 windows, 12 of them over the SRAM columns, not yet
   drawn there (10 need seeds that were not run again, 3 were drawn by no
@@ -152,7 +152,19 @@ committed in views/ and compared with the rebuilt ones at every sign-off run
 of the ECO configuration; the whole sign-off of release 1.1; CI.
 `signoff/pending` is empty.
 
-Open, or checked only in part: the items listed under Release 1.1.
+Closed after release 1.1, on commits of their own: the supply join and pin
+access of the hand-off views at a trial top. `make top-test` places the
+macro alone in a top, builds the top's grid with the grid generator, joins
+its M9 straps to the block's and routes all 1,002 signal pins to ports; it
+passes only when OpenROAD's grid check finds VDD and VSS each one piece with
+the top's and the router reports no violation (0 at commit `b41ca4d`, all
+1,002 nets routed). `make top-test-bad` sees it fail on straps moved by half
+a pitch, on an origin off the M6 tracks and on a LEF that differs from the
+GDS. The grid generator alone stops the top's M9 straps 2 um short of the
+block's pins, so the test carries each aligned strap across the macro in a
+scripted step after it (doc/integration.rst, Supplies; runs/top_join.rst).
+
+Open, or checked only in part: the other items listed under Release 1.1.
 
 ## Building and testing
 
