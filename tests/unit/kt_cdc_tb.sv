@@ -699,12 +699,12 @@ module kt_cdc_tb;
     check_write_latency();
 
     // unmapped addresses and read-only registers
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       case (i)
         0:  addr = 12'h014;
         1:  addr = 12'h018;
         2:  addr = 12'h01c;
-        3:  addr = 12'h02c;
+        3:  addr = 12'h034;
         4:  addr = 12'h030;
         5:  addr = 12'h002;
         6:  addr = 12'h011;
@@ -712,6 +712,7 @@ module kt_cdc_tb;
         8:  addr = 12'hffc;
         9:  addr = ADDR_RECORD_COUNT;
         10: addr = ADDR_DROP_COUNT;
+        11: addr = ADDR_REVISION;
         default: addr = ADDR_CORE_STATUS;
       endcase
       shadow_before = shadow;
