@@ -46,9 +46,20 @@ in each case, with latencies of 51, 48 and 47 cycles.
 
 Each unit also has a unit testbench in ``tests/unit/``, checked against a
 behavioural computation in the testbench, and each was seen to fail on a
-broken copy of its unit. ``make unit`` builds and runs all eleven in
+broken copy of its unit. ``make unit`` builds and runs all twelve in
 Verilator, each in its own folder, and passes only on a clean exit with the
-pass line and no error.
+pass line and no error. The twelfth, ``kt_apb_regs_tb``, came with REVISION:
+it drives the APB registers directly and checks the reset values, every
+configuration write, the value of REVISION, ``apb_pslverr`` on reads and
+writes of every address kind (configuration, status, REVISION, unmapped),
+that a write to REVISION changes no register, and writes held while a
+transfer is in progress. It keeps its own register map, taken from the
+interface, and was seen to fail on five broken copies of the unit (a wrong
+value, a write to REVISION answered without error or landing in PT_CLIP, a
+write that does not wait for a transfer, a lost reset of ``apb_pready``).
+The crossings' unit testbench lists 0x02C among the read-only registers
+since then. No testbench can check that releases 1.0 and 1.1 answer 0x02C
+as an unmapped address, since their RTL is no longer built.
 
 Coverage and mutants
 --------------------
