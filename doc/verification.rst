@@ -59,7 +59,7 @@ value, a write to REVISION answered without error or landing in PT_CLIP, a
 write that does not wait for a transfer, a lost reset of ``apb_pready``).
 The crossings' unit testbench lists 0x02C among the read-only registers
 since then. No testbench can check that releases 1.0 and 1.1 answer 0x02C
-as an unmapped address, since their RTL is no longer built.
+as an unmapped address, because the testbenches run the RTL at HEAD.
 
 Coverage and mutants
 --------------------
