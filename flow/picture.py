@@ -1,6 +1,6 @@
 # Layout picture of the routed block for the README and the run records:
 # the cell area, the SRAMs, one routing layer, the scripted slice registers
-# and, where PICTURE_SPARES is 1, the spare cells
+# and, where PICTURE_SPARES is 1, the spare cells, those in use in green
 
 import os
 import re
@@ -25,6 +25,7 @@ cell_area = layout.layer(1000, 0)
 slice_area = layout.layer(1001, 0)
 macro_area = layout.layer(1002, 0)
 spare_area = layout.layer(1003, 0)
+used_area = layout.layer(1004, 0)
 
 # Slice registers are found by the lower-left corner of their outline.
 sites = set()
@@ -33,16 +34,20 @@ with open(slices) as listing:
         fields = line.split()
         sites.add((round(float(fields[1]) / layout.dbu), round(float(fields[2]) / layout.dbu)))
 
-# Spare cells are found by their origin in the DEF (the GDS has no names).
-spare_sites = set()
+# Spare cells are found by their origin in the DEF (the GDS has no names),
+# and a spare is in use where a net of the DEF holds its output pin.
+spare_sites = {}
+used_spares = set()
 if mark_spares:
     with open(def_file) as placed:
-        for line in placed:
-            found = re.match(r"\s*- spare_\S+ \S+ \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
-            if found:
-                spare_sites.add((round(int(found.group(1)) / 1000 / layout.dbu), round(int(found.group(2)) / 1000 / layout.dbu)))
+        text = placed.read()
+    for found in re.finditer(r"^\s*- (spare_\S+) \S+ \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text, re.M):
+        site = (round(int(found.group(2)) / 1000 / layout.dbu), round(int(found.group(3)) / 1000 / layout.dbu))
+        spare_sites[site] = found.group(1)
     if not spare_sites:
         raise SystemExit("no spare cell in " + def_file)
+    nets = text[text.find("\nNETS "):]
+    used_spares = set(re.findall(r"\( (spare_\d+_(?!tie)\w+) (?:Y|QN) \)", nets))
 
 # Fill, decap and tap cells fill every row, so they are left out of the cell area.
 spare = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -55,7 +60,8 @@ for inst in top.each_inst():
     if (outline.left, outline.bottom) in sites:
         top.shapes(slice_area).insert(outline)
     elif (outline.left, outline.bottom) in spare_sites:
-        top.shapes(spare_area).insert(outline.enlarged(0.6 / layout.dbu))
+        used = spare_sites[(outline.left, outline.bottom)] in used_spares
+        top.shapes(used_area if used else spare_area).insert(outline.enlarged(0.6 / layout.dbu))
     else:
         top.shapes(cell_area).insert(outline)
 
@@ -96,6 +102,7 @@ show(1002, 0xe8e8f0, 0x303030, 0, 2)
 show(wire_layer, 0x2a5bbf, 0x2a5bbf, 0)
 show(1001, 0xe09a00, 0xe09a00, 0)
 show(1003, 0xd0106a, 0xd0106a, 0)
+show(1004, 0x10a040, 0x10a040, 0)
 view.zoom_fit()
 height = int(width * top.dbbox().height() / top.dbbox().width())
 view.save_image(out, width, height)
