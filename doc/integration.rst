@@ -7,11 +7,12 @@ supplies on M9. The streams come in on the west edge, the result record
 leaves on the east edge, and the readout port, APB, clocks, resets and scan
 sit on the south edge. This page gives what the correlator top needs to
 place, connect, time and test it, and the files it gets for that. It
-describes release 1.1, the ECO layout (``flow/eco``), whose outline, pins
-and supplies are those of release 1.0. Unless a figure names another
-source, it was measured on the committed LEF abstract or on the views that
-``make eco-views`` writes from the ECO layout (built at commit ``97ebdda``).
-Where release 1.0 differs, its figure is given beside.
+describes release 1.2, the layout of the stage eco_revision of
+``flow/eco`` (flow variant ``rev``), whose outline, pins and supplies are
+those of release 1.0. Unless a figure names another source, it was measured
+on the committed LEF abstract or on the views that ``make rev-views`` writes
+from that layout (built at commit ``@COMMIT@``). Where release 1.1 differs,
+its figure is given beside.
 
 Outline and pins
 ----------------
@@ -137,9 +138,9 @@ The specification allows the block a static drop of 3% of the supply on
 each rail at the power of the sign-off workload, 49.9 mW at TT. In it each
 SRAM counts about 6.8 mW, the 2.8 mW that its typical view gives on the
 workload plus 4 mW that the sign-off limits add to every SRAM. The whole
-sign-off run of the ECO layout (run record "Release 1.1") measured 0.42% on
-VDD and 0.40% on VSS, as for release 1.0,
-with the M9 straps held at the supply over their whole length. That is the
+sign-off run of release 1.2 (run record "Release 1.2") measured 0.42% on VDD
+(0.41814%) and 0.40% on VSS (0.40271%), as for releases 1.0 and 1.1, with
+the M9 straps held at the supply over their whole length. That is the
 share the block takes of the chip's limit, and the top's own drop up to the
 straps comes on top of it. The worst points are at the SRAMs, so the figure
 rests on their estimated power.
@@ -153,8 +154,8 @@ passes a two-flop synchronizer or is qualified by one. ``clk`` enters at the
 middle of the south edge and ``pclk`` near its west end.
 
 The insertion delay below was measured in OpenSTA on the netlist and SPEF of
-``make views``, one corner a session, from the clock pin with no input slew
-and no derate. The registers' figures are the late rise arrival at their
+``make rev-views``, one corner a session, from the clock pin with no input
+slew and no derate. The registers' figures are the late rise arrival at their
 clock pins. The Liberty views carry the same tree as clock-tree arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``), whose first table
 entry is given for comparison.
@@ -165,15 +166,24 @@ clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
 ===== ====== ======================= ================= ===================
 clk   SS     274.0 / 282.2 / 295.7   280.3 to 290.7    257.9 / 295.7
 clk   FF     151.9 / 158.5 / 166.1   156.3 to 162.4    144.8 / 166.1
-pclk  SS     145.3 / 147.3 / 148.1   none              140.6 / 148.1
-pclk  FF      81.8 / 83.3 / 84.1     none               79.2 / 84.0
+pclk  SS     144.8 / 146.9 / 147.7   none              140.2 / 147.7
+pclk  FF      81.6 / 83.1 / 83.8     none               78.9 / 83.8
 ===== ====== ======================= ================= ===================
 
 ``make insertion-delay`` prints the registers' and SRAMs' columns from the
-views (``VIEWS_DIR=build/views-eco`` for this release).
+views (``VIEWS_DIR=build/views-rev`` for this release).
 
-In release 1.1 the SRAM clock pins arrive with the registers around them
-(specification, Clock tree). The ECO moved the SRAM clock buffers off three
+Release 1.2 rerouted no clock net, and the figures of ``clk`` are those of
+release 1.1. Some of the APB read data nets that it rerouted ran beside the
+root net and the first branch of the ``pclk`` tree, which lost part of their
+coupling capacitance (``clknet_0_pclk`` went from 6.64 to 6.52 fF). The
+registers of ``pclk`` therefore arrive 0.2 to 0.5 ps earlier than in
+release 1.1, whose figures were 145.3 / 147.3 / 148.1 ps at SS and
+81.8 / 83.3 / 84.1 ps at FF, with Liberty arcs of 140.6 / 148.1 ps and
+79.2 / 84.0 ps.
+
+From release 1.1 the SRAM clock pins arrive with the registers around them
+(specification, Clock tree). Its ECO moved the SRAM clock buffers off three
 upper tree nets, so the registers of ``clk`` arrive up to 2 ps earlier than
 in release 1.0, whose figures were:
 
@@ -185,10 +195,10 @@ clk   SS     274.0 / 284.1 / 298.0   172.1 to 316.4    166.9 / 316.3
 clk   FF     152.5 / 159.6 / 168.0    96.5 to 175.2     93.5 / 175.2
 ===== ====== ======================= ================= ===================
 
-``pclk`` did not change. The Liberty arcs of ``clk`` span the earliest and
-the latest clock pin of the block, registers and SRAMs together. The top's
-tree should be balanced to the registers' mean, 282 ps at SS and 159 ps at
-FF, because the port budgets count from it.
+That ECO left ``pclk`` as it was. The Liberty arcs of ``clk`` span the
+earliest and the latest clock pin of the block, registers and SRAMs
+together. The top's tree should be balanced to the registers' mean, 282 ps
+at SS and 159 ps at FF, because the port budgets count from it.
 
 Port budgets
 ------------
@@ -220,25 +230,40 @@ arcs do not, so the top must derate the macro's delays as it derates any
 cell (``set_timing_derate -early 0.95 -late 1.05``).
 
 With zero port delays, the views give these needs and delays at the pins,
-counted from the clock edge at the block's clock pin. They are taken from
-the check reports of ``make views``, where each agrees with flat timing of
-the netlist within 5.3 ps.
+counted from the clock edge at the block's clock pin. They are the view
+column of the functional reports at SS and FF that ``make rev-views``
+writes (``build/views-rev/check/func_ss.rpt`` and ``func_ff.rpt``), where
+each agrees with flat timing of the netlist within 5.3 ps.
 
 =============== ============ ================ ================
 group           figure       SS (ps)          FF (ps)
 =============== ============ ================ ================
-west inputs     setup, hold  -43.0, 193.8     -45.8, 118.4
+west inputs     setup, hold  -43.0, 193.8     -45.9, 118.4
 readout inputs  setup, hold  -7.1, 170.4      -15.9, 108.3
-APB inputs      setup, hold  790.4, 71.1      358.3, 47.5
+APB inputs      setup, hold  800.8, 70.7      363.8, 47.3
 result outputs  late, early  634.3, 384.8     324.6, 208.2
-readout outputs late, early  492.6, 362.4     257.9, 197.7
-APB outputs     late, early  353.9, 270.9     182.4, 143.8
+readout outputs late, early  492.6, 362.4     258.0, 197.7
+APB outputs     late, early  352.0, 270.9     181.4, 143.7
 =============== ============ ================ ================
 
-Against release 1.0 the west inputs need 9.8 ps more setup at SS (-52.8
-then), because the ECO's hold repair put delay cells on some of their paths,
-and every other figure moved by 6 ps or less, mostly with the earlier
-register clock.
+Against release 1.1 only the APB figures moved by more than 0.1 ps. The
+APB inputs need 10.4 ps more setup at SS and 5.5 ps more at FF (790.4 and
+358.3 ps in release 1.1). The worst of their paths starts at
+``apb_paddr[11]`` and passes the OR of ``apb_paddr[11:8]`` in the address
+decode. That OR now also drives a NOR of the REVISION decode (see Spare
+cells), so its output carries 10.5 fF instead of 8.5 fF and switches later.
+Their hold need fell by 0.4 ps at SS
+and 0.2 ps at FF (71.1 and 47.5 ps), as much as ``pclk`` moved. The APB
+outputs leave 1.9 ps earlier at SS and 1.0 ps at FF (353.9 and 182.4 ps).
+The worst of them is ``apb_pslverr``, whose register output net lost its
+coupling to a rerouted net and whose clock arrives earlier. The west inputs'
+setup at FF, the readout outputs' late delay at FF and the APB outputs'
+early delay at FF moved by 0.1 ps (-45.8, 257.9 and 143.8 ps).
+
+Release 1.1 had added 9.8 ps to the setup need of the west inputs at SS
+against release 1.0 (-52.8 ps then), because its hold repair put delay
+cells on some of their paths, and moved every other figure by 6 ps or
+less, mostly with the earlier register clock.
 
 A negative setup need means that the data may arrive that long after the
 edge at the pin, because the registers are clocked later. The large hold
@@ -309,8 +334,9 @@ Clock gates are held open by their test enable on ``scan_en``. With
 ``scan_mode`` at 1 the raw reset ports replace the synchronized resets, so
 the tester must hold ``rst_n`` and ``presetn`` steady while the chains
 shift. In functional operation ``scan_mode`` and ``scan_en`` must both be 0.
-The chain order can be traced in the netlist of ``make eco-views``. The 43
-spare flops of release 1.1 are on no chain (see Spare cells).
+The chain order can be traced in the netlist of ``make rev-views``. The 43
+spare flops are on no chain, and release 1.2 uses none of them (see Spare
+cells).
 
 SRAM estimates
 --------------
@@ -322,7 +348,7 @@ at every corner with twice the cells' derate (10%). These figures rest on it:
   SRAMs inside the block;
 * the clock pin loads of the SRAMs in the clock tree;
 * the power, where 40.9 mW of the 49.9 mW on the workload at TT is SRAM
-  power (whole sign-off run of release 1.1);
+  power (whole sign-off run of release 1.2);
 * the IR drop, whose worst points are at the SRAMs.
 
 No port path passes through an SRAM, since every input is registered and
@@ -332,23 +358,34 @@ depend on the SRAM view.
 Spare cells
 -----------
 
-Release 1.1 holds 430 spare cells in 43 groups spread over the standard-cell
-area: in each, two inverters, two buffers, a NAND2, a NOR2, an AO21, an
-AO22 (in place of a multiplexer, which the library lacks), a scan flop and a
-tie-low cell that holds all their inputs at 0. Their names begin with
-``spare_``; doc/spares.csv lists each with its master and site, and the
-specification (Floorplan, Spare cells) says how a metal-only change uses
-them. The spares do not change the views: their outputs are free and no
-port reaches them.
+The block holds 430 spare cells in 43 groups spread over the standard-cell
+area, added in release 1.1: in each, two inverters, two buffers, a NAND2, a
+NOR2, an AO21, an AO22 (in place of a multiplexer, which the library lacks),
+a scan flop and a tie-low cell that holds all their inputs at 0. Their names
+begin with ``spare_``. doc/spares.csv lists each with its master and site
+and marks those in use with their output nets (``make spares-table`` writes
+it), and the specification (Floorplan, Spare cells) says how a metal-only
+change uses them.
+
+Release 1.2 uses 32 of them, in eight groups near the APB read data
+registers, for the read-only REVISION register at 0x02C (interface, APB
+registers), which reads 0x0102 and has no flop of its own. They decode a
+read of 0x02C from nets of the existing address decode and OR the value
+into the D pins of the read data registers and the error flag. No spare
+drives a port. The APB inputs reach the spares in use, but only on paths
+that end at those registers, and the APB figures under Port budgets include
+them. The other 398 spares do not
+change the views: their outputs are free and no port reaches them.
 
 Hand-off
 --------
 
 The LEF abstract and the Liberty views of both modes at SS and FF are
-committed in ``views/``, those of release 1.1. Each begins with a line that
+committed in ``views/``, those of release 1.2. Each begins with a line that
 marks it as written by ``make views``, and none carries a date, a path or a
 tool version, so a rebuild of the same layout gives the same file. The LEF
-is byte for byte that of release 1.0.
+is byte for byte that of release 1.0, and only the Liberty views changed
+against release 1.1, in their APB timing.
 
 ============================== ==============================================
 file in ``views/``             content
@@ -362,13 +399,14 @@ file in ``views/``             content
 ============================== ==============================================
 
 Each Liberty view holds one cell, ``kecapi_trg``, in a library named after
-its mode and corner (``kecapi_trg_func_ss``). ``make eco-views`` writes
-these and the rest of the views of the ECO layout into ``build/views-eco/``,
-and ``make views`` those of the base layout (release 1.0) into
-``build/views/``.
+its mode and corner (``kecapi_trg_func_ss``). ``make rev-views`` writes
+these and the rest of the views of the release 1.2 layout into
+``build/views-rev/``. ``make eco-views`` still writes those of release 1.1
+into ``build/views-eco/``, and ``make views`` those of the base layout
+(release 1.0) into ``build/views/``.
 
 =================================== ==============================================
-file in ``build/views-eco/``        content
+file in ``build/views-rev/``        content
 =================================== ==============================================
 ``kecapi_trg.gds``                  layout, top cell ``kecapi_trg``
 ``kecapi_trg.lef``                  abstract, as committed
@@ -392,10 +430,10 @@ Each Liberty view is timed in OpenSTA in a wrapper and compared with flat
 timing of the netlist and SPEF at the same corner, with zero port delays and
 the 5% derates. A view may be up to 10 ps more pessimistic than flat timing
 and never more than 3 ps less. After a layout change, ``make
-eco-views-update`` rebuilds and checks the views of the ECO layout and copies
-the five committed files into ``views/``. It must be run before sign-off,
-whose rebuilt check (in signoff/kecapi_trg_eco.toml) compares the committed
-views with the built ones.
+rev-views-update`` rebuilds and checks the views of the release 1.2 layout
+and copies the five committed files into ``views/``. It must be run before
+sign-off, whose rebuilt check (in signoff/kecapi_trg_rev.toml) compares the
+committed views with the built ones.
 
 The pins, the SRAM band and the register slices are placed by three
 scripts of the layout. The pin plan and the band fix the pin edges and the
