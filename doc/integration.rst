@@ -50,7 +50,7 @@ both is the simplest choice.
 every side, so the die is 137.664 x 172.608 um. Each signal pin gets a port
 of the same name, layer and size on the nearest top edge, on the track
 nearest to the pin's centre, and the router routes all nets globally and in
-detail on M2 to M7. At commit ``b41ca4d`` all 1,002 nets were routed with 0
+detail on M2 to M7. At commit ``40a8785`` all 1,002 nets were routed with 0
 violations, and the macro at (57.6, 57.6) um or at x = 60 um gave the same
 result, since 60 um is a multiple of 0.048 um. At y = 60 um the origin is
 off the M6 grid (60 / 0.064 = 937.5), the 323 M6 pins of the east edge lie
@@ -113,7 +113,7 @@ every top M9 strap that lies over a macro strap of its own net, and is at
 least as wide, across the macro as one M9 rectangle of the net's special
 wiring. A strap that misses is left cut. The block itself needs no change.
 
-The test passes only if every check below passes. At commit ``b41ca4d`` it
+The test passes only if every check below passes. At commit ``40a8785`` it
 gave:
 
 ===================================== ==========================================

@@ -8,7 +8,7 @@ port on the top's edge for each of the 1,002 signal pins. The router routes
 them globally and in detail, and the top's supply grid is built by pdngen
 with M9 straps on the macro's own strap positions. The block's GDS from
 ``make eco-views`` is read only to compare its M9 straps with the LEF. The
-run was made at commit ``b41ca4d`` with 4 threads.
+run was made at commit ``40a8785`` with 4 threads.
 
 .. image:: img/top_join.png
    :alt: Trial top with the macro, the top's M9 straps across it, M8 straps in the margins and the routed pins on M4, M5 and M6

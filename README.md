@@ -157,7 +157,7 @@ access of the hand-off views at a trial top. `make top-test` places the
 macro alone in a top, builds the top's grid with the grid generator, joins
 its M9 straps to the block's and routes all 1,002 signal pins to ports; it
 passes only when OpenROAD's grid check finds VDD and VSS each one piece with
-the top's and the router reports no violation (0 at commit `b41ca4d`, all
+the top's and the router reports no violation (0 at commit `40a8785`, all
 1,002 nets routed). `make top-test-bad` sees it fail on straps moved by half
 a pitch, on an origin off the M6 tracks and on a LEF that differs from the
 GDS. The grid generator alone stops the top's M9 straps 2 um short of the
