@@ -11,8 +11,9 @@ describes release 1.2, the layout of the stage eco_revision of
 ``flow/eco`` (flow variant ``rev``), whose outline, pins and supplies are
 those of release 1.0. Unless a figure names another source, it was measured
 on the committed LEF abstract or on the views that ``make rev-views`` writes
-from that layout (built at commit ``@COMMIT@``). Where release 1.1 differs,
-its figure is given beside.
+from that layout, whose scripts are those of commit ``65efb1f`` (the
+clean-clone build of the release commit gave the same layout, run record
+"Release 1.2"). Where release 1.1 differs, its figure is given beside.
 
 Outline and pins
 ----------------
