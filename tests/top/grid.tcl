@@ -47,6 +47,34 @@ set width [expr {double($strap_width) / $dbu}]
 set pitch [expr {double($strap_pitch) / $dbu}]
 set spacing [expr {double($strap_spacing) / $dbu}]
 
+# macro grid
+# pdngen cuts the top grid's M9 straps 2 um short of the macro's M9 pins, so
+# the straps over the macro belong to a grid of the macro's own. They keep the
+# top's pattern, run across the macro on its pins and end on an M8 ring round
+# it. The ring has VDD inside and sits as far out as the top's last VDD strap
+# west of the macro, so its west sides lie under the top's last two straps
+# there and meet them over their whole length. TOP_JOIN=0 leaves this grid out.
+set macro_x [expr {double([[$macro getBBox] xMin]) / $dbu}]
+set macro_offset [expr {fmod($strap_offset - $macro_x, $pitch)}]
+if {$macro_offset < 0} {
+  set macro_offset [expr {$macro_offset + $pitch}]
+}
+set ring_offset [expr {$pitch - double($vdd_left) / $dbu + $macro_x - $width}]
+puts [format "grid: macro straps at offset %.3f um, ring %.3f um off the macro" $macro_offset $ring_offset]
+
+# pdngen builds the grids in the order they are defined. The macro grid
+# comes first, so that its straps reach the ring and the top grid's straps
+# are cut at them instead.
+if {$::env(TOP_JOIN)} {
+  define_pdn_grid -macro -name macro_grid -instances u_kecapi_trg -grid_over_boundary \
+    -voltage_domains CORE -starts_with GROUND
+  add_pdn_ring -grid macro_grid -layers M8 -widths $width -spacings $spacing \
+    -core_offsets $ring_offset -starts_with POWER
+  add_pdn_stripe -grid macro_grid -layer M9 -width $width -spacing $spacing -pitch $pitch \
+    -offset $macro_offset -extend_to_core_ring
+  add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
+
 # M8 straps tie the M9 straps together in the margins, and pdngen stops them
 # at the macro's M8 obstruction. The V8 arrays get the cut pitch that the
 # kit's rules need.
@@ -57,54 +85,8 @@ add_pdn_stripe -grid top_grid -layer M9 -width $width -spacing $spacing -pitch $
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
-# join
-# pdngen takes the macro's M9 pins, of either net, as obstructions, so every
-# top strap over the macro stops 2 um short of its edge, and a macro grid's
-# M9 straps are dropped as floating because they meet no other layer. A top
-# strap that lies over a macro strap of its own net, at least as wide, is
-# therefore carried across the macro here. Straps that miss are left cut.
-# TOP_JOIN=0 leaves the grid as pdngen made it.
-set macro_box [$macro getBBox]
-set m9 [[$db getTech] findLayer M9]
-set joined 0
-foreach net_name [expr {$::env(TOP_JOIN) ? {VDD VSS} : {}}] {
-  set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  set columns [dict create]
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $m9} {
-      dict lappend columns "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
-    }
-  }
-  set macro_straps [expr {$net_name eq "VDD" ? $vdd_straps : $vss_straps}]
-  dict for {column spans} $columns {
-    lassign $column left right
-    set lined_up 0
-    foreach strap $macro_straps {
-      if {$left <= [lindex $strap 0] && $right >= [lindex $strap 2]} {
-        set lined_up 1
-      }
-    }
-    if {!$lined_up} {
-      continue
-    }
-    set bottom [$macro_box yMin]
-    set top [$macro_box yMax]
-    foreach span $spans {
-      lassign $span span_bottom span_top
-      if {$span_top <= [$macro_box yMin]} {
-        set bottom [expr {min($bottom, $span_top)}]
-      } elseif {$span_bottom >= [$macro_box yMax]} {
-        set top [expr {max($top, $span_bottom)}]
-      }
-    }
-    odb::dbSBox_create $swire $m9 $left $bottom $right $top STRIPE
-    incr joined
-  }
-}
-puts "grid: $joined top M9 straps carried across the macro"
-
 # strap check
+set m9 [[$db getTech] findLayer M9]
 # Every macro strap must lie under a top strap of its net that is at least
 # as wide and overlaps it.
 foreach net_name {VDD VSS} {
