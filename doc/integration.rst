@@ -82,14 +82,37 @@ meet the macro edge or along their length. A top mesh on another pitch needs
 extra straps over the macro that land on these.
 
 The same trial top (``make top-test``) builds such a grid and checks the
-join. Its grid generator is OpenROAD's pdngen, with one core grid whose
-straps are derived from the macro's supply pins as the database gives them.
-The M9 straps take the macro's width, pitch and spacing and start with VSS.
-M8 straps, 0.8 um wide on half the pitch, tie them together in the margins
-and stop at the macro's M8 obstruction. For the macro at (9.6, 9.6) um the
-commands are:
+join. Its grid generator is OpenROAD's pdngen, and it makes the whole grid,
+join included. A top grid alone does not reach the block. pdngen treats
+every pin shape of a fixed block, of either net, as an obstruction, so the
+top's M9 straps stop 2 um short of the macro edge (1 um of wide-metal
+spacing on each side). The straps over the block therefore belong to a
+macro grid on its instance, which is not cut at the block's own pins:
+
+* M9 straps of the block's width, pitch and spacing on the top's pattern,
+  laid across the block on its pins and extended to the ring;
+* an M8 ring round the block, each side as wide as a strap and spaced as the
+  straps are, with VDD inside. Its west sides lie under the top's last VSS
+  and VDD straps before the block and meet them over their whole length.
+
+The macro grid must be defined before the top grid, because pdngen builds
+the grids in the order they are defined. Built first, its straps run out to
+the ring and the top grid's straps are cut at them. Built second, they are
+cut 1 um short of the top grid's straps, miss the ring and are removed as
+floating. The top grid's M9 straps take the macro's width, pitch and
+spacing and start with VSS. M8 straps, 0.8 um wide on half the pitch, tie
+them together in the margins and stop at the block's M8 obstruction and at
+the ring. For the macro at (9.6, 9.6) um the commands are:
 
 .. code-block:: tcl
+
+   define_pdn_grid -macro -name macro_grid -instances u_kecapi_trg \
+     -grid_over_boundary -voltage_domains CORE -starts_with GROUND
+   add_pdn_ring -grid macro_grid -layers M8 -widths 1.6 -spacings 1.6 \
+     -core_offsets 3.72 -starts_with POWER
+   add_pdn_stripe -grid macro_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 \
+     -offset 3.08 -extend_to_core_ring
+   add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
    define_pdn_grid -name top_grid -voltage_domains CORE -starts_with GROUND -pins M9
    add_pdn_stripe -grid top_grid -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
@@ -98,23 +121,19 @@ commands are:
    add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
    pdngen
 
-pdngen puts the centre of a strap at the offset, so the offset is the
-macro's x plus 3.08 um (the centre of the first VSS strap), reduced modulo
-the pitch: 9.6 + 3.08 - 10.8 = 1.88 um. The grid check needs a resistance
-on M8 and M9 (``set_layer_rc``, as in ``flow/supply_rc.tcl``).
+pdngen puts the centre of a strap at the offset, counted from the die origin
+in the top grid and from the block's lower left corner in the macro grid.
+The macro grid's offset is the centre of the block's first VSS strap,
+3.08 um, wherever the block is placed. The top grid's is the macro's x plus
+3.08 um, reduced modulo the pitch: 9.6 + 3.08 - 10.8 = 1.88 um. The ring's
+offset is the pitch less the x of the first VDD strap and less its width,
+10.8 - 5.48 - 1.6 = 3.72 um, and the ring reaches 8.52 um out from the
+block on every side. In the trial top's margins of about 9.6 um it leaves
+no room for the top grid's M8 straps, so the ring takes their place there.
+The grid check needs a resistance on M8 and M9 (``set_layer_rc``, as in
+``flow/supply_rc.tcl``). The block itself needs no change.
 
-pdngen does not make the join by itself. It treats every pin shape of a
-fixed block, of either net, as an obstruction, so the top's M9 straps stop
-2 um short of the macro edge (1 um of wide-metal spacing on each side). This
-is why the earlier trial top found the block's VDD and VSS unconnected. A
-macro grid over the block does not help, because its M9 straps over the
-pins meet no other layer and pdngen removes them as floating (PDN-0200),
-and a halo only moves the cut. After pdngen the test therefore carries
-every top M9 strap that lies over a macro strap of its own net, and is at
-least as wide, across the macro as one M9 rectangle of the net's special
-wiring. A strap that misses is left cut. The block itself needs no change.
-
-The test passes only if every check below passes. At commit ``40a8785`` it
+The test passes only if every check below passes. At commit ``f3a47ef`` it
 gave:
 
 ===================================== ==========================================
@@ -125,15 +144,17 @@ macro straps under a top strap        11 of 11 for VDD and for VSS
 ``check_power_grid`` on VDD and VSS   passed
 signal nets routed                    1,002 of 1,002
 violations after detailed routing     0
-run time                              0.4 s in the router, about 6 s in all
+run time                              0.4 s in the router, about 5 s in all
 ===================================== ==========================================
 
-With the top's straps moved by half a pitch (5.4 um) no strap meets the
-macro's, and the grid check reports the block's VDD and VSS cut off from the
-grid (PSM-0069). ``make top-test-bad`` runs this and the other bad inputs
-and passes only if each of them fails for its own reason. The top's own grid
-must still be checked for connectivity into the macro before it is signed
-off.
+With the top's straps moved by half a pitch (5.4 um) the macro grid's straps
+fall between the block's, no strap meets them, and the grid check reports
+the block's VDD and VSS cut off from the grid (PSM-0069). The router also
+reports 21 M9 spacing violations, because those straps lie 0.6 um from the
+block's straps of the other net. ``make top-test-bad`` runs this and the
+other bad inputs and passes only if each of them fails for its own reason.
+The top's own grid must still be checked for connectivity into the macro
+before it is signed off.
 
 The specification allows the block a static drop of 3% of the supply on
 each rail at the power of the sign-off workload, 49.9 mW at TT. In it each

@@ -122,6 +122,67 @@ An origin of x = 60 um is not a bad one. 60 um is a multiple of 0.048 um,
 the M5 pins of the south edge stay on their tracks, and the test passed
 there. The M6 pins run east, so only y decides for them.
 
+Join by the grid generator
+--------------------------
+
+From commit ``f3a47ef`` pdngen makes the join itself and the scripted step
+is gone. The straps over the block belong to a macro grid on its instance,
+defined before the top grid, whose M9 straps lie on the block's and end on
+an M8 ring round it. The ring's west sides lie under the top's last VSS and
+VDD straps before the block. The commands and offsets are in the
+integration notes (Supplies). We tried the options below in scratch runs in
+the router. OpenROAD 26Q2 gave the same for the first and the last row, and
+for the last one defined after the top grid.
+
+========================================== ==========================================
+grid                                       what pdngen did
+========================================== ==========================================
+macro grid with M9 straps, defined after   straps drawn on the block's, then removed
+the top grid (``-grid_over_boundary`` or   as floating (PDN-0232, pdngen stops with
+``-grid_over_pg_pins``)                    PDN-0233; PDN-0200 with ``-skip_trim``)
+the same with ``-halo`` 0, 2 um or 9.6 um  straps stay inside the block outline, the
+and ``-extend_to_boundary`` or             halo only moves the top's cut (at 9.6 um
+``-allow_out_of_core`` on the straps       no top strap is left over the block)
+macro grid with a ring on M7 and M8,       ring joined to the top's straps, block
+defined after the top grid                 straps cut 1 um short of the top's and
+                                           removed, PSM-0069 on VDD and VSS
+macro grid with a ring on M8 and M9        ring area closed to the top's M8 and M9,
+                                           ring and block an island, PSM-0069
+top grid alone with ``-snap_to_grid``,     cut at the block as before, or straps off
+``-obstructions M9`` or                    the block's, PSM-0069 on VDD and VSS
+``-extend_to_core_ring``
+``-pins M9`` on the macro grid             no effect with ``-macro``
+macro grid with an M8 ring, defined        22 straps across the block, all checks
+before the top grid                        pass
+========================================== ==========================================
+
+Two things make it work. pdngen builds the grids in the order they are
+defined, and a grid built later is cut at the shapes of the earlier ones.
+Built first, the macro grid's straps reach the ring and the top's straps
+over the block stop 1 um short of them. Built second, the same straps stop
+1 um short of the top's and miss the ring. The ring then has to meet the
+top grid on M9 outside the block's columns, which is why its sides are
+placed under the top's straps.
+
+=============================== ================== ==================
+figure                          scripted join      pdngen alone
+=============================== ================== ==================
+block straps met, VDD / VSS     11 / 11 of 11      11 / 11 of 11
+``check_power_grid`` VDD, VSS   passed, passed     passed, passed
+signal nets routed              1,002 of 1,002     1,002 of 1,002
+violations after routing        0                  0
+M9 / M8 shapes, VDD             35 / 61            12 / 4
+=============================== ================== ==================
+
+``make top-test`` took 5.1 s. In a margin of 9.6 um the ring leaves no room
+for the top's M8 straps, so the top grid is the ring, the 22 straps over
+the block and three margin straps of M9. The macro at (57.6, 57.6) um, at
+(60, 9.6) um and with a margin of 30 um passed as well. ``make
+top-test-bad`` passed, each bad input failing for its own reason. Straps
+moved by 5.4 um now also give 21 M9 spacing violations in the router,
+because the macro grid draws them 0.6 um from the block's straps of the
+other net. The picture above still shows the scripted join.
+
 Not checked
 -----------
 
