@@ -157,12 +157,13 @@ access of the hand-off views at a trial top. `make top-test` places the
 macro alone in a top, builds the top's grid with the grid generator, joins
 its M9 straps to the block's and routes all 1,002 signal pins to ports; it
 passes only when OpenROAD's grid check finds VDD and VSS each one piece with
-the top's and the router reports no violation (0 at commit `40a8785`, all
+the top's and the router reports no violation (0 at commit `f3a47ef`, all
 1,002 nets routed). `make top-test-bad` sees it fail on straps moved by half
 a pitch, on an origin off the M6 tracks and on a LEF that differs from the
-GDS. The grid generator alone stops the top's M9 straps 2 um short of the
-block's pins, so the test carries each aligned strap across the macro in a
-scripted step after it (doc/integration.rst, Supplies; runs/top_join.rst).
+GDS. The grid generator makes the join itself. A macro grid on the block,
+defined before the top's, lays M9 straps across the block's pins onto an M8
+ring under the top's straps, so a top needs no step beyond its grid
+commands (doc/integration.rst, Supplies; runs/top_join.rst).
 
 Open, or checked only in part: the other items listed under Release 1.1.
 
