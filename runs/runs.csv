@@ -21,3 +21,4 @@ release_1_1,0c38944,signoff,35.8,0,12.2,,0,6862,63.5,ECO on release 1.0: SRAM cl
 release_1_1_clone,06c96bf,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty build: make signoff SIGNOFF PASS (32 checks) and own checks pass with the same DEF and netlist; --release SIGNOFF PASS (32); base configuration SIGNOFF PASS (30) at 0c38944
 drc_windows_eco,0c38944,drc,,,,,0,,,28 DRC seed runs and the whole run's sample on the ECO layout: all pass; 179 of 192 windows checked; 13 not drawn (10 by seeds not run again; (8 2) (9 2) (0 15) never drawn)
 top_join,40a8785,top_test,,,,,0,,,trial top of the views with the macro at (9.6 9.6): top M9 straps carried across the macro after pdngen; check_power_grid passes on VDD and VSS; 1002 of 1002 nets routed; bad inputs fail (straps moved 5.4 um: PSM-0069; y = 60 um: DRT-0073; LEF strap moved: GDS check)
+top_join_pdngen,f3a47ef,top_test,,,,,0,,,trial top: the supply join made by pdngen alone (macro grid defined first, M8 ring under the top's last straps west of the block); check_power_grid passes on VDD and VSS; 1002 of 1002 nets routed; bad inputs fail

@@ -11,7 +11,7 @@ with M9 straps on the macro's own strap positions. The block's GDS from
 run was made at commit ``40a8785`` with 4 threads.
 
 .. image:: img/top_join.png
-   :alt: Trial top with the macro, the top's M9 straps across it, M8 straps in the margins and the routed pins on M4, M5 and M6
+   :alt: Trial top with the macro, the M9 straps across it, the M8 ring around it and the routed pins on M4, M5 and M6
 
 Why the earlier trial failed
 ----------------------------
@@ -181,7 +181,8 @@ the block and three margin straps of M9. The macro at (57.6, 57.6) um, at
 top-test-bad`` passed, each bad input failing for its own reason. Straps
 moved by 5.4 um now also give 21 M9 spacing violations in the router,
 because the macro grid draws them 0.6 um from the block's straps of the
-other net. The picture above still shows the scripted join.
+other net. The picture above shows this join (``make top-picture`` at
+``f3a47ef``): the macro grid's straps across the block and the M8 ring.
 
 Not checked
 -----------
