@@ -29,3 +29,18 @@ kecapi_trg_eco,setup_slack_ns,0.035774
 kecapi_trg_eco,synth_cells,38457
 kecapi_trg_eco,timed_endpoints,34629
 kecapi_trg_eco,wire_length_um,296901
+kecapi_trg_rev,bench_cycles_per_event,25
+kecapi_trg_rev,bench_latency_cycles,47
+kecapi_trg_rev,cell_area_um2,6862.22
+kecapi_trg_rev,core_area_um2,17539.3
+kecapi_trg_rev,die_area_um2,18139.1
+kecapi_trg_rev,excepted_endpoints,1754
+kecapi_trg_rev,exceptions,16
+kecapi_trg_rev,hold_slack_ns,0.012227
+kecapi_trg_rev,max_delays_ns,1
+kecapi_trg_rev,period_ns,1
+kecapi_trg_rev,power_mw,49.8738
+kecapi_trg_rev,setup_slack_ns,0.035774
+kecapi_trg_rev,synth_cells,38441
+kecapi_trg_rev,timed_endpoints,34643
+kecapi_trg_rev,wire_length_um,297471

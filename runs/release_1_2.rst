@@ -1,0 +1,240 @@
+Release 1.2
+===========
+
+Release 1.2 adds the read-only REVISION register (APB 0x02C, reads 0x0102)
+as a metal-only change of the routed layout of release 1.1. It is made on
+spare cells by the ECO stage ``flow/eco/eco_revision.tcl`` as the flow
+variant ``rev`` and signed off with ``signoff/kecapi_trg_rev.toml``, which
+keeps the base layers of release 1.1. The trial top of the views, the other
+item closed after release 1.1, has its own record (runs/top_join.rst).
+
+.. image:: img/layout_rev.png
+
+The picture (``make rev-picture``) draws the layout as for release 1.1, with
+the free spares in magenta and the 32 spares in use in green, in the eight
+groups next to the APB registers at the south-west.
+
+Layout chain
+------------
+
+The RTL at HEAD has the register, so it no longer describes the layouts of
+releases 1.0 and 1.1. The base layout is therefore built from release 1.0's
+synthesized netlist, committed in ``tools/release_1_0/`` (xz, 261,368
+bytes) with the command that wrote it at ``caf24e7`` and its SHA-256
+(``69f131b2...``). The unpacked file equals the ``1_2_yosys.v`` of the base
+layout built before this change, and the make rule stops on a copy with one
+cell changed::
+
+  kecapi_trg.v.new: FAILED
+  sha256sum: WARNING: 1 computed checksum did NOT match
+
+In the course of this work the release 1.1 stages ran three more times, each
+time because their make include had changed; the first and the last of these
+runs were seen to rebuild the same final DEF
+(``b890ed6f64f334a465f9be6518a82cca``) and netlist
+(``705a181ae9d1007b8c718cf8c16f518e``) as release 1.1. The rules of
+release 1.2 are in a make include of their own, so that a change to them no
+longer restarts the release 1.1 stages.
+
+Patch
+-----
+
+The RTL change reads REVISION through the existing read data registers
+(``u_apb_regs.read_hold``) and the error flag (``u_apb_regs.apb_pslverr``)
+and adds no flop, so it can be made in metal:
+
+* ``rev_read = read_enable & (paddr == 0x02C)``
+* ``read_hold[i] = old D | (rev_read & bit i of REVISION)``
+* ``apb_pslverr = old D & !rev_read``
+
+The synthesized netlist of release 1.0 decodes each status address from
+OR terms of the buffered address bits. The patch taps five of them and two
+control nets, and the stage finds each by the logic that drives it, starting
+from the APB ports and the registers, and stops if a description matches no
+net or several. In the release 1.1 database they resolved to:
+
+======================= ======================================================== ===========
+tap                     function                                                 net
+======================= ======================================================== ===========
+``addr_low``            address bit 1 or 0 high                                  ``_09520_``
+``addr_high``           any of address bits 11 to 8 high                         ``_09519_``
+``addr_off_status``     bits 7:4 not 2                                           ``_09530_``
+``addr_2_low``          address bit 2 low                                        ``_09535_``
+``addr_3``              address bit 3, after its input buffer                    ``net180``
+``read_enable``         read access out of reset (``!prst & access & !pwrite``)  ``_09546_``
+``pslverr_d``           D net of the error flag                                  ``net8149``
+======================= ======================================================== ===========
+
+The functions were first found by simulating the APB cone of the netlist
+with random and decoded addresses and comparing each net with the wanted
+function; the stage itself relies only on the structure. The decode takes
+two NOR2, two NAND2, one NOR2 and a BUFx2 in groups 0, 4 and 5, the error
+flag an INVx2 and a NOR2 in group 8, and the 16 bits the AO21 and AO22 of
+groups 0, 4, 5, 8, 9, 12, 13 and 16, each bit on the cell that makes its two
+wires shortest. A bit's A2 pin is on the group's tie net for a 0 and on the
+group's first inverter (input tied) for a 1, which takes eight more
+inverters: 32 spares in all.
+
+ECO run
+-------
+
+``make rev-final`` (4 threads) rewired the 32 spares, routed the 63 changed
+nets after destroying their wires, and timed the result on the DEF's
+extraction at SS and FF, in about two minutes, the final report and GDS
+included. The first run stopped before any change on a Tcl quoting error in
+the patch (a ``$`` in a register name). The second::
+
+  ECO revision: addr_low is _09520_
+  ...
+  ECO revision: bit 1 on spare_13_ao22, 1
+  ECO revision: bit 8 on spare_4_ao22, 1
+  ECO revision: 32 spares used, 63 nets changed
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO revision: setup 33.77 ps, hold 12.23 ps
+  ECO revision: 0 cells added, 0 removed, 0 resized, 0 moved
+
+Its final DEF is ``2387882f197767a32b7d0d185749180d`` and its netlist
+``666ddf7c5aeb6e11ed5cccaca5f95ce6``; a second run of the stage, restarted
+by a changed make include, gave the same DEF. The setup and hold figures are the stage's own and equal
+release 1.1's.
+
+The paths through the new cells, timed in OpenROAD on the DEF and the
+extraction of ``make rev-checks`` in the functional mode: worst setup
++5,158 ps at SS (``apb_paddr[5]`` through the decode, the strobe buffer and
+``spare_13_ao22`` to ``read_hold[1]``) and worst hold +45.9 ps at FF
+(+107.3 ps at SS). The strobe ``rev_read`` carries 25 fF to its 17 loads.
+
+Sign-off
+--------
+
+The configuration keeps ports, pins, pin order, outline and base layers
+against the final DEF of release 1.1, with no exception: no check counted
+the change as a cell change. ``files.synth`` is the netlist synthesized from
+the RTL at HEAD. The first whole run (files of ``2849682`` before the
+crossings' unit testbench was fixed) failed one check::
+
+  ERROR faults       0 of 1 items passed, 52 s
+          error config_copy_once: the command fails without the fault:
+          [1219000] %Fatal: kt_cdc_tb.sv:725: Assertion failed ...
+          read of 02c: pslverr 0, data 00000102
+
+The crossings' unit testbench listed 0x02C among the unmapped addresses.
+It now lists it among the read-only registers (``82bf316``), and the fault
+run passed again (the planted fault still fails the testbench with
+``copied``). The whole run with ``--record`` on the files of ``b62a5dd``,
+4 cores, 36 minutes beside three DRC seed runs::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      5 of 5 items passed, 8 s
+  PASS  frozen       5 of 5 items passed, 209 s
+  PASS  equiv        6 of 6 items passed, 231 s
+  PASS  lvs          7 of 7 items passed, 328 s
+  PASS  slack        42 of 42 items passed, 469 s
+  PASS  bench        15 of 15 items passed, 1232 s
+  PASS  rtl          6 of 6 items passed, 1232 s
+  PASS  ir           2 of 2 items passed, 1402 s
+  PASS  drc          3 of 3 items passed, 1858 s
+  PASS  gatesim      22 of 22 items passed, 1862 s
+  PASS  mutants      2 of 2 items passed, 1997 s
+  PASS  faults       1 of 1 items passed, 76 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS kecapi_trg_rev: 31 passed; not applicable: antenna, levels, record
+
+The other 18 checks passed as well (antenna and levels are not applicable,
+as for release 1.1). Slack: setup +35.774 ps in func at SS, hold +12.227 ps
+at FF; IR drop 0.418% (VDD) and 0.403% (VSS) at 49.87 mW; coverage 99.86%
+of lines and 99.06% of branches; mutants 29 of 30 (the known survivor in
+the crossings, caught by the planted fault's unit testbench) and 20 of 20.
+
+The frozen check's figures: 0 cells added, 0 removed, 0 resized, 0 moved,
+66 nets rerouted (the 63 nets that the stage changed and three more whose
+wires the router moved). The gate-level runs simulate the testbench on the synthesized and
+the final netlist from three random start states and from all ones; the
+runs ``apb``, ``apb_reset`` and ``core_reset`` read REVISION and compare it
+with 0x0102, and write it and expect the error.
+
+Own checks
+----------
+
+``make rev-checks`` on the same layout passed every check: all 16 scan
+chains trace and shift (the 43 spare flops on none), every output is known
+after reset from unknown, SLVT 5.42%, every slice register on its site,
+and in both modes::
+
+  PASS setup func SS: worst 35.77 ps, at least 30
+  hold func SS: 17581 endpoints timed, under 10 ps 0, under 12 ps 0, under 15 ps 0
+  PASS hold func FF: worst 12.23 ps at u_track_sum.sum_q[7]$_DFF_P_/SI, at least 10
+  hold func FF: 17581 endpoints timed, under 10 ps 0, under 12 ps 0, under 15 ps 1649
+  PASS SRAM clock u_event_buffer.u_sram4.u_ram SS: +10.8 ps from its registers' mean, within 25
+  PASS SRAM clock u_event_buffer.u_sram0.u_ram FF: -2.8 ps from its registers' mean, within 25
+  PASS setup shift SS: worst 206.88 ps, at least 30
+  PASS hold shift FF: worst 12.23 ps at u_track_sum.sum_q[7]$_DFF_P_/SI, at least 10
+
+Every SRAM lies within -3.3 to +10.8 ps of its registers' mean arrival at
+SS and -2.8 to +3.3 ps at FF, as in release 1.1.
+
+Before and after
+----------------
+
+====================================== =================== ===================
+figure                                 release 1.1         release 1.2
+====================================== =================== ===================
+setup, func SS                         +35.77 ps           +35.77 ps
+setup, shift SS                        +284.66 ps          +206.88 ps
+hold at FF, both modes                 +12.23 ps           +12.23 ps
+hold ends at FF under 10 / 12 / 15 ps  0 / 0 / 1,649       0 / 0 / 1,649
+hold at SS                             +34.20 ps           +34.20 ps
+SRAM clock offset at SS                -3.3 to +10.8 ps    -3.3 to +10.8 ps
+SRAM clock offset at FF                -2.8 to +3.3 ps     -2.8 to +3.3 ps
+power, TT workload                     49.87 mW            49.87 mW
+IR drop VDD / VSS                      0.418% / 0.403%     0.418% / 0.403%
+placed cells, taps aside               45,870              45,870
+cell area                              6,862.2 um2         6,862.2 um2
+wire length                            296,901 um          297,471 um
+spares in use                          0                   32
+REVISION (0x02C)                       0, error            0x0102, no error
+====================================== =================== ===================
+
+The shift mode's worst setup moved because the raw ``presetn``, which the
+reset bypass passes to the APB registers in scan mode, now also reaches the
+read data registers through the REVISION strobe; it is timed against its
+1 ns maximum delay.
+
+DRC
+---
+
+The router also moved wires next to the changed nets, so the DRC coverage
+of release 1.1 does not carry over. The whole run's deck checked the same
+39 windows as every default run, and the seeds of runs/drc_windows.rst run
+again on the 1.2 layout's GDS, in the order of the windows they add, each
+with ``signoff run signoff/kecapi_trg_rev.toml --only drc --seed N -j 3``
+and its own output folder, three at a time beside the other runs. Each took
+about 16 to 18 minutes, and every one passed with no marker beyond the
+rules that stock blocks break too::
+
+  PASS  drc          3 of 3 items passed, 988 s
+
+When release 1.2 was committed, 18 seeds had run (1, 4, 7, 10, 11, 17, 18,
+22, 26, 30, 35, 47, 56, 81, 82, 86, 116 and 194), and with the whole run's
+draw they had checked 168 of the 192 windows of the 1.2 layout. The seeds
+185, 106, 104, 107, 124, 120, 125, 133, 135, 136, 148, 147, 15, 172, 161,
+186, 176, 195, 174 and 85, which add the last 21 windows that release 1.0's
+samples drew, were still running or queued; this section is completed
+when they end.
+
+Release run and clean clone
+---------------------------
+
+The run with the release bars and the clean-clone rebuild of the release
+commit are recorded in the commits after it.
+
+Not checked
+-----------
+
+* No testbench checks what releases 1.0 and 1.1 answer at 0x02C.
+* The free spares are exercised by no test.
+* The trial top checks the supply join and pin access only
+  (runs/top_join.rst); a top's own drop, bumps and timing are not part of
+  it.
