@@ -227,8 +227,51 @@ when they end.
 Release run and clean clone
 ---------------------------
 
-The run with the release bars and the clean-clone rebuild of the release
-commit are recorded in the commits after it.
+Release 1.2 is commit ``6fa7cb9``. The release run on the main build at
+that commit, 4 cores, 46 minutes beside three DRC seed runs and the clean
+clone::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      5 of 5 items passed, 5 s
+  PASS  frozen       5 of 5 items passed, 267 s
+  PASS  slack        42 of 42 items passed, 653 s
+  PASS  gatesim      22 of 22 items passed, 2102 s
+  PASS  drc          3 of 3 items passed, 2288 s
+  PASS  mutants      2 of 2 items passed, 2394 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kecapi_trg_rev: 32 passed; not applicable: antenna, levels
+
+A clean clone of ``6fa7cb9`` beside the locked limits, with an empty build
+folder, ran ``make signoff THREADS=4`` in 54 minutes: synthesis, release
+1.0's layout from its committed netlist, the ECO of release 1.1, the ECO of
+release 1.2, its views, the whole sign-off run (SIGNOFF PASS, 32 checks,
+the record compared) and ``make rev-checks`` (every check passed). It
+rebuilt the same layouts and views:
+
+============================== ==================================
+file                           MD5 in both builds
+============================== ==================================
+base ``6_final.def``           ``7f32e273679233998f69787e956d7566``
+release 1.1 ``6_final.def``    ``b890ed6f64f334a465f9be6518a82cca``
+release 1.1 ``6_final.v``      ``705a181ae9d1007b8c718cf8c16f518e``
+release 1.2 ``6_final.def``    ``2387882f197767a32b7d0d185749180d``
+release 1.2 ``6_final.v``      ``666ddf7c5aeb6e11ed5cccaca5f95ce6``
+============================== ==================================
+
+The release 1.2 SPEF is the same file in both builds, and the five views
+of ``build/views-rev`` equal those committed in ``views/``. The clone's
+sign-off figures equal the README's: setup +35.774 ps (func SS) and
++206.882 ps (shift SS), hold +34.197 ps at SS and +12.227 ps at FF, 45,870
+placed cells, 6,862.2 um2 of cells, 297,471 um of wire, 49.87 mW, IR drop
+0.418% and 0.403%, 0 router violations, and the frozen check's 0 cells
+added, removed, resized or moved and 66 nets rerouted.
+
+CI (``.ci/run`` with an empty HOME) on another clean clone of ``6fa7cb9``
+passed in 680 s: the testbench, coverage and mutant checks, the twelve unit
+testbenches, synthesis, release 1.0's layout through placement from its
+committed netlist (checksum ``OK``), equivalence of the synthesized netlist
+with the RTL (``EQUIVALENT``), the early sign-off run and the floorplan
+check (34 passed).
 
 Not checked
 -----------

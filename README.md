@@ -16,9 +16,12 @@ release 1.1 that adds the read-only REVISION register (APB 0x02C, 0x0102).
 Its whole sign-off run gives SIGNOFF PASS in both modes at SS, TT and FF
 (31 checks; antenna, levels and record not applicable), with the base layers
 of release 1.1 kept (no cell added, removed, moved or resized, fill
-included), and the project's own checks pass on it. The run with the
-release bars, the clean-clone rebuild and CI are recorded in
-runs/release_1_2.rst.
+included), and the project's own checks pass on it. Release 1.2 is commit
+`6fa7cb9`: the run with the release bars (`--release`) at it gives SIGNOFF
+PASS (32 checks), and a clean clone of it with an empty build folder
+rebuilt the same three layouts and the same views with `make signoff` in 54
+minutes and gave SIGNOFF PASS (32 checks) and the same figures
+(runs/release_1_2.rst).
 
 | target | specification | release 1.2 | run, commit |
 |---|---|---|---|
@@ -45,7 +48,11 @@ runs/release_1_2.rst.
 The figures come from the whole sign-off run of `signoff/kecapi_trg_rev.toml`
 on the release 1.2 layout built from the files of commit `b62a5dd`
 (runs/release_1_2.rst, runs/signoff.csv) and from the project's own checks
-on the same layout.
+on the same layout. The release commit `6fa7cb9` differs from `b62a5dd` in
+the trial top's grid script (tests/top), the integration notes, README.md
+and runs/, which neither the layout nor the sign-off run reads, and its
+release run and clean clone gave the same figures. Commits
+after `6fa7cb9` change README.md and runs/ only.
 
 ## Release 1.2
 
