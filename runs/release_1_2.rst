@@ -207,22 +207,54 @@ DRC
 
 The router also moved wires next to the changed nets, so the DRC coverage
 of release 1.1 does not carry over. The whole run's deck checked the same
-39 windows as every default run, and the seeds of runs/drc_windows.rst run
-again on the 1.2 layout's GDS, in the order of the windows they add, each
-with ``signoff run signoff/kecapi_trg_rev.toml --only drc --seed N -j 3``
-and its own output folder, three at a time beside the other runs. Each took
-about 16 to 18 minutes, and every one passed with no marker beyond the
-rules that stock blocks break too::
+39 windows as every default run, and the 38 seeds of runs/drc_windows.rst
+ran again on the 1.2 layout's GDS (DEF ``2387882f...``), in the order of
+the windows they add, each with ``signoff run signoff/kecapi_trg_rev.toml
+--only drc --seed N -j 3`` and its own output folder, three to eight at a
+time beside the other runs. Each took 13 to 20 minutes, and every one
+passed, with no marker beyond the rules that stock blocks break too (24,201
+to 27,274 such markers a run, in 12 to 14 rules)::
 
   PASS  drc          3 of 3 items passed, 988 s
 
-When release 1.2 was committed, 18 seeds had run (1, 4, 7, 10, 11, 17, 18,
-22, 26, 30, 35, 47, 56, 81, 82, 86, 116 and 194), and with the whole run's
-draw they had checked 168 of the 192 windows of the 1.2 layout. The seeds
-185, 106, 104, 107, 124, 120, 125, 133, 135, 136, 148, 147, 15, 172, 161,
-186, 176, 195, 174 and 85, which add the last 21 windows that release 1.0's
-samples drew, were still running or queued; this section is completed
-when they end.
+Seeds run in full: 1, 4, 7, 10, 11, 15, 17, 18, 22, 26, 30, 35, 47, 56, 81,
+82, 85, 86, 104, 106, 107, 116, 120, 124, 125, 133, 135, 136, 147, 148,
+161, 172, 174, 176, 185, 186, 194 and 195. When the dispatcher of the first
+30 was replaced by one that ran the last five at once, a second start of
+seeds 174, 176, 186 and 195 was refused at once ("another run is using" the
+output folder) and overwrote those seeds' console logs; their verdicts were
+read from each run's report.json (``drc`` pass, 0 wires, vias or pins
+missing from the GDS, 0 cells differing, 258 rules run).
+
+With the whole run's draw, the 39 runs checked 189 of the 192 windows of
+the 1.2 layout, every window that a sample of release 1.0 or 1.1 drew. The
+map gives the number of runs that checked each window, north at the top, as
+``scripts/drc_windows.py`` prints it::
+
+  row  0  1  2  3  4  5  6  7  8  9 10 11
+   15  0  5  7  8  7 10  6 11  4  3  4  1
+   14  2 10 10  6  5 12 10  9  9  7  3  2
+   13  5 12  7  6 11 16  7  9  2  3  3  7
+   12  7 11 11 11 13 11 13  9  1  1  1  2
+   11  7 12 20  9 19 10 10 14  2  1  1  1
+   10 13 10 13  9 16 13 15  8  1  1  1  1
+    9 15  4  9  7 10  9  6  9  1  1  1  1
+    8  5 11  5  6  3 12 15  6  1  1  1  1
+    7  7  8 14 11 19 13 11 12  1  2  2  1
+    6 11 24 16 24 11 10 12 15  1  1  1  1
+    5  6 23 23 13 15 13 10 17  1  1  1  1
+    4 11 24 20 22 14 13 10 13  1  1  1  2
+    3 15 14 17 17 14 15 10  9  1  1  1  1
+    2  4  8 13 19 17  5 14 10  0  0  1  2
+    1  4  6 20 12 14 12  9  8  1  1  1  1
+    0  3  2  8  9 14  7  8  8  1  1  1  1
+
+Never checked: windows (8,2), (9,2) and (0,15), which none of the 201
+samples of release 1.0's study (the default draw and seeds 1 to 200)
+picked (runs/drc_windows.rst). The first two lie over the western SRAM
+column and the channel beside it, the third is the north-west corner. The
+REVISION change lies in columns 0 to 3 and rows 0 to 7, where every window
+was checked 2 to 24 times.
 
 Release run and clean clone
 ---------------------------

@@ -24,3 +24,4 @@ top_join,40a8785,top_test,,,,,0,,,trial top of the views with the macro at (9.6 
 top_join_pdngen,f3a47ef,top_test,,,,,0,,,trial top: the supply join made by pdngen alone (macro grid defined first, M8 ring under the top's last straps west of the block); check_power_grid passes on VDD and VSS; 1002 of 1002 nets routed; bad inputs fail
 release_1_2,b62a5dd,signoff,35.8,0,12.2,,0,6862,63.5,metal-only ECO on release 1.1: REVISION on 32 spares; 0 cells added removed moved or resized; 66 nets rerouted; whole sign-off SIGNOFF PASS 31 checks (--record); own checks pass
 release_1_2_clone,6fa7cb9,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty build: make signoff in 54 min rebuilt the same three layouts and views; SIGNOFF PASS 32 checks and own checks pass; --release on the main build SIGNOFF PASS 32; CI passed in 680 s
+drc_windows_rev,b62a5dd,drc,,,,,0,,,38 DRC seed runs and the whole run's sample on the release 1.2 layout: all pass; 189 of 192 windows checked; (8 2) (9 2) (0 15) never drawn

@@ -40,7 +40,7 @@ minutes and gave SIGNOFF PASS (32 checks) and the same figures
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make rev-checks, `b62a5dd` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's 2.8 mW plus 4 mW each) | 0.42% VDD, 0.40% VSS at 49.9 mW | whole sign-off, `b62a5dd` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `b62a5dd` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in every sample run on the 1.2 layout (runs/release_1_2.rst) | whole sign-off and DRC seed runs, `b62a5dd` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 39 samples that checked 189 of 192 windows | whole sign-off and 38 DRC seed runs on the layout of `b62a5dd` (runs/release_1_2.rst) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 43 spare flops on none | make rev-checks, `b62a5dd` |
 | supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece with a trial top's grid, all 1,002 pins routed with 0 violations | make top-test, `f3a47ef` |
 | verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `b62a5dd` |
@@ -168,9 +168,11 @@ commands (doc/integration.rst, Supplies; runs/top_join.rst).
 
 Open, or checked only in part:
 
-- DRC coverage of the release 1.2 layout: the sampled windows checked so
-  far are listed in runs/release_1_2.rst; the deck checks 39 of the 192
-  windows a run, and seeds are drawn to cover the rest.
+- DRC windows (8,2), (9,2) and (0,15) of the 192 were never drawn by the
+  sign-off deck's sampling (201 samples tried on release 1.0). The other
+  189, every window that a sample of release 1.0 or 1.1 drew, were checked
+  on the release 1.2 layout in the whole run and 38 seed runs, all clean
+  (runs/release_1_2.rst).
 - SRAM timing, power and drop are estimates, because the SRAM has only a
   typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
 - Mutants: 29 of 30 at the top level; the survivor is caught only by the
