@@ -48,10 +48,11 @@ and adds no flop, so it can be made in metal:
 * ``apb_pslverr = old D & !rev_read``
 
 The synthesized netlist of release 1.0 decodes each status address from
-OR terms of the buffered address bits. The patch taps five of them and two
-control nets, and the stage finds each by the logic that drives it, starting
-from the APB ports and the registers, and stops if a description matches no
-net or several. In the release 1.1 database they resolved to:
+OR terms of the buffered address bits. The patch taps five nets of that
+decode and two control nets, and the stage finds each by the logic that
+drives it, starting from the APB ports and the registers, and stops if a
+description matches no net or several. In the release 1.1 database they
+resolved to:
 
 ======================= ======================================================== ===========
 tap                     function                                                 net
@@ -64,6 +65,12 @@ tap                     function                                                
 ``read_enable``         read access out of reset (``!prst & access & !pwrite``)  ``_09546_``
 ``pslverr_d``           D net of the error flag                                  ``net8149``
 ======================= ======================================================== ===========
+
+Both of the stage's own checks were seen to fail, on scratch copies of the
+stage run outside the flow's results: with ``addr_low`` described on
+address bits 0 and 2 it stopped with ``ECO revision: 0 cells match or {port
+apb_paddr[0]} {port apb_paddr[2]}``, and started on release 1.2's own
+database it stopped with ``ECO revision: spare_0_nor is not free``.
 
 The functions were first found by simulating the APB cone of the netlist
 with random and decoded addresses and comparing each net with the wanted
