@@ -22,6 +22,7 @@ release_1_1_clone,06c96bf,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty
 drc_windows_eco,0c38944,drc,,,,,0,,,28 DRC seed runs and the whole run's sample on the ECO layout: all pass; 179 of 192 windows checked; 13 not drawn (10 by seeds not run again; (8 2) (9 2) (0 15) never drawn)
 top_join,40a8785,top_test,,,,,0,,,trial top of the views with the macro at (9.6 9.6): top M9 straps carried across the macro after pdngen; check_power_grid passes on VDD and VSS; 1002 of 1002 nets routed; bad inputs fail (straps moved 5.4 um: PSM-0069; y = 60 um: DRT-0073; LEF strap moved: GDS check)
 top_join_pdngen,f3a47ef,top_test,,,,,0,,,trial top: the supply join made by pdngen alone (macro grid defined first, M8 ring under the top's last straps west of the block); check_power_grid passes on VDD and VSS; 1002 of 1002 nets routed; bad inputs fail
+release_1_2_first,2849682,signoff,35.8,0,12.2,,0,6862,63.5,first whole sign-off of the release 1.2 layout: SIGNOFF FAIL on faults only (the crossings unit bench listed 0x02C as unmapped); fixed in 82bf316; 30 other checks passed
 release_1_2,b62a5dd,signoff,35.8,0,12.2,,0,6862,63.5,metal-only ECO on release 1.1: REVISION on 32 spares; 0 cells added removed moved or resized; 66 nets rerouted; whole sign-off SIGNOFF PASS 31 checks (--record); own checks pass
 release_1_2_clone,6fa7cb9,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty build: make signoff in 54 min rebuilt the same three layouts and views; SIGNOFF PASS 32 checks and own checks pass; --release on the main build SIGNOFF PASS 32; CI passed in 680 s
 drc_windows_rev,b62a5dd,drc,,,,,0,,,38 DRC seed runs and the whole run's sample on the release 1.2 layout: all pass; 189 of 192 windows checked; (8 2) (9 2) (0 15) never drawn
