@@ -62,6 +62,12 @@ $(STAMPS)/bench.done: $(bench_inputs)
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench -j $(THREADS)
 	touch $@
 
+# the bench fails without its REVISION define and on a value that the RTL
+# does not read, and passes with design.json's value
+.PHONY: bench-revision-bad
+bench-revision-bad:
+	JOBS=$(THREADS) sh scripts/bench_revision_bad.sh
+
 # layout through placement and on to GDS
 -include tools/orfs.mk
 

@@ -34,6 +34,7 @@
     "top": "kt_trg_tb",
     "files": ["model/kt_model_pkg.sv", "tb/kt_trg_tb.sv"],
     "inc": [],
+    "defines": {"KT_REVISION": "16'h0102"},
     "data": [],
     "seconds": 5,
     "plusargs": [

@@ -58,8 +58,37 @@ interface, and was seen to fail on five broken copies of the unit (a wrong
 value, a write to REVISION answered without error or landing in PT_CLIP, a
 write that does not wait for a transfer, a lost reset of ``apb_pready``).
 The crossings' unit testbench lists 0x02C among the read-only registers
-since then. No testbench can check that releases 1.0 and 1.1 answer 0x02C
-as an unmapped address, because the testbenches run the RTL at HEAD.
+since then.
+
+The REVISION value that the top-level testbench expects is the bench define
+``KT_REVISION`` in design.json (``"bench": {"defines": {"KT_REVISION":
+"16'h0102"}}``), which the release of each layout sets; ``kt_pkg`` keeps
+the RTL's value, and the interface's table of REVISION by release stays the
+authority for both. The testbench names no release itself, and tb/ holds
+only the testbench's own sources: ``scripts/bench_sources.py`` derives the
+list of sources and defines from design.json for the runs outside the
+sign-off command (``scripts/bench_lanes.sh``), so an added RTL file needs an
+edit of design.json alone. ``make bench-revision-bad`` builds the testbench
+three times in Verilator and runs ``test=apb``: without the define every run
+fails at its start ("the bench define KT_REVISION ... is not set"), with
+the value 0x0103 the run fails on "REVISION reads 00000102, expected
+00000103", and with design.json's value it passes.
+
+Releases 1.0 and 1.1 answer at 0x02C as at an unmapped address, as the
+interface states. This rests on these runs:
+
+- The testbench of release 1.0 (commit ``caf24e7``) lists 0x02C among its
+  unmapped addresses (``unmapped[3]`` in ``test=apb``): it writes the
+  address and reads it back, and expects ``apb_pslverr`` high on both, read
+  data 0 and no configuration register changed. The whole sign-off of
+  release 1.0 at that commit passed its bench and gate-level checks, so this
+  ran on the RTL, on the synthesized netlist and on the final netlist of
+  release 1.0 (runs/release_1_0.rst, Verdicts).
+- The testbench at release 1.1's commit ``06c96bf`` has the same entry, and
+  the whole sign-off of release 1.1 passed its gate-level check on the final
+  netlist of release 1.1. Its equivalence check proved that netlist equal to
+  the synthesized netlist of release 1.0, all 486 outputs, 8,211 registers
+  and 450 SRAM inputs (runs/release_1_1.rst, Sign-off).
 
 Coverage and mutants
 --------------------

@@ -10,7 +10,7 @@ cycles_goal=25.0
 latency_goal=58
 
 cd "$root"
-sources=$(grep -v '^tb/kt_trg_tb.sv$' tb/bench.f)
+sources=$(python3 scripts/bench_sources.py --exclude tb/kt_trg_tb.sv)
 status=0
 
 for lanes in 2 3 4; do

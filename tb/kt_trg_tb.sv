@@ -13,9 +13,18 @@ module kt_trg_tb;
   localparam int MAX_ERRORS = 30;
   localparam int NEVER = -1000000000;
 
-  // REVISION as the interface gives it, kept apart from the RTL package
+  // REVISION as the interface gives it, kept apart from the RTL package.
+  // The value that the layout under test must read is the bench define
+  // KT_REVISION, which design.json sets for each release; the bench itself
+  // names no release. Without the define every run fails at its start.
   localparam logic [11:0] REVISION_ADDRESS = 12'h02C;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+`ifdef KT_REVISION
+  localparam bit REVISION_GIVEN = 1'b1;
+  localparam logic [31:0] REVISION_VALUE = 32'(`KT_REVISION);
+`else
+  localparam bit REVISION_GIVEN = 1'b0;
+  localparam logic [31:0] REVISION_VALUE = '0;
+`endif
 
   // The reset synchronizers act a few cycles after an edge of rst_n. Results
   // may still leave during RESET_GRACE cycles after the falling edge, and the
@@ -2377,6 +2386,12 @@ module kt_trg_tb;
   initial begin
     int seed;
     real watchdog_us;
+
+    if (!REVISION_GIVEN) begin
+      $display("BENCH FAIL: the bench define KT_REVISION (the REVISION value of the layout under test) is not set");
+      $error("bench failed");
+      $finish;
+    end
 
     // every variable starts known, as gate-level runs fill the rest at random
     errors = 0;

@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Sources and defines of the top-level testbench, from design.json.
+
+Prints one simulator argument per line: the RTL files of design.json, the
+simulation models of the kit's clock gate and of the SRAM (tests/models),
+the bench's own files, and one +define+NAME=VALUE for each of the bench's
+defines. Nothing under tb/ lists RTL files, so an added RTL file needs an
+edit of design.json alone.
+
+  python3 scripts/bench_sources.py [--exclude FILE]...
+"""
+import argparse
+import glob
+import json
+import os
+import sys
+
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument("--exclude", action="append", default=[], help="leave this file out")
+args = parser.parse_args()
+
+with open(os.path.join(root, "design.json")) as handle:
+    design = json.load(handle)
+bench = design["bench"]
+models = sorted(os.path.relpath(path, root) for path in glob.glob(os.path.join(root, "tests/models/*.sv")))
+if not models:
+    sys.exit("bench_sources: no simulation models in tests/models")
+
+sources = design["files"] + models + bench["files"]
+for name in args.exclude:
+    if name not in sources:
+        sys.exit(f"bench_sources: {name} is not a source of the bench")
+for path in sources:
+    if not os.path.isfile(os.path.join(root, path)):
+        sys.exit(f"bench_sources: {path} is missing")
+
+defines = dict(design.get("defines") or {})
+defines.update(bench.get("defines") or {})
+for path in sources:
+    if path not in args.exclude:
+        print(path)
+for name, value in defines.items():
+    print(f"+define+{name}" if value is None else f"+define+{name}={value}")
