@@ -10,6 +10,11 @@ with M9 straps on the macro's own strap positions. The block's GDS from
 ``make eco-views`` is read only to compare its M9 straps with the LEF. The
 run was made at commit ``40a8785`` with 4 threads.
 
+The sections from The first fix to Bad inputs record that first version,
+whose join was a scripted edit of the top's wiring. The current test, from
+commit ``f3a47ef``, lets pdngen make the join (section Join by the grid
+generator); its bad inputs were run again there.
+
 .. image:: img/top_join.png
    :alt: Trial top with the macro, the M9 straps across it, the M8 ring around it and the routed pins on M4, M5 and M6
 
@@ -52,15 +57,20 @@ OpenROAD and in the router:
 pdngen joins layers only through vias, and M9 has no routing layer above it
 but the bump layer, so a join on M9 itself is outside what it builds.
 
-The fix
--------
+The first fix, since replaced
+-----------------------------
 
-pdngen still builds the whole top grid. After it, the test carries each top
-M9 strap that lies over a block strap of its own net, and is at least as
+This section describes the first version of the join, made at commit
+``40a8785``. Commit ``f3a47ef`` removed it: pdngen now makes the join by
+itself (section Join by the grid generator), and the integration notes
+(Supplies) give that method only. The scripted join below is not the
+current method and is kept as the record of the run that used it.
+
+pdngen still built the whole top grid. After it, the test carried each top
+M9 strap that lay over a block strap of its own net, and was at least as
 wide, across the macro as one rectangle of the net's special wiring. A
-strap that misses is left cut, so that a misaligned grid still fails. The
-block needs no change. The commands and offsets are in the integration
-notes (Supplies).
+strap that missed was left cut, so that a misaligned grid still failed. The
+block needed no change.
 
 The test passes only when all of these pass: the GDS straps equal the LEF
 pins (traced per net from the block's labels through M8 and V8 in KLayout),
