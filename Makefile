@@ -80,6 +80,9 @@ bench-revision-bad:
 # the project's own checks on the routed layout
 include scripts/checks.mk
 
+# power breakdown of the release 1.2 layout on the workload
+include scripts/power.mk
+
 # synthesis, and equivalence of the synthesized netlist with the RTL
 include tools/synth.mk
 
