@@ -370,7 +370,10 @@ at every corner with twice the cells' derate (10%). These figures rest on it:
   SRAMs inside the block;
 * the clock pin loads of the SRAMs in the clock tree;
 * the power, where 40.9 mW of the 49.9 mW on the workload at TT is SRAM
-  power (whole sign-off run of release 1.2);
+  power (whole sign-off run of release 1.2): 24 mW added by the sign-off
+  limits, 16.1 mW of clock pin energy that the view charges on every clock
+  edge, enabled or not, and 0.8 mW of other pins and leakage
+  (runs/power_breakdown.rst);
 * the IR drop, whose worst points are at the SRAMs.
 
 No port path passes through an SRAM, since every input is registered and

@@ -312,10 +312,42 @@ committed netlist (checksum ``OK``), equivalence of the synthesized netlist
 with the RTL (``EQUIVALENT``), the early sign-off run and the floorplan
 check (34 passed).
 
+After the release: the testbench at ``aae075f``
+-----------------------------------------------
+
+Commit ``aae075f`` changed the testbench and nothing the layout reads: the
+expected REVISION comes from the bench define ``KT_REVISION`` in
+design.json, and tb/bench.f gave way to ``scripts/bench_sources.py``. On a
+new machine the layout chain rebuilt the base, release 1.1 and release 1.2
+DEFs with the checksums above and views equal to ``views/``. The whole run
+of ``signoff/kecapi_trg_rev.toml`` at that commit, 4 cores, 43 minutes,
+without ``--record``, so that its record check compared the figures with
+runs/signoff.csv::
+
+  PASS  rebuilt      5 of 5 items passed, 12 s
+  PASS  frozen       5 of 5 items passed, 245 s
+  PASS  equiv        6 of 6 items passed, 739 s
+  PASS  slack        42 of 42 items passed, 1077 s
+  PASS  power        4 of 4 items passed, 1153 s
+  PASS  bench        15 of 15 items passed, 1388 s
+  PASS  gatesim      22 of 22 items passed, 2393 s
+  PASS  drc          3 of 3 items passed, 2444 s
+  PASS  mutants      2 of 2 items passed, 2591 s
+  PASS  faults       1 of 1 items passed, 56 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: ... power_mw=49.874 period_ns=1 setup_slack_ns=0.035774 hold_slack_ns=0.012227 ...
+  SIGNOFF PASS kecapi_trg_rev: 32 passed; not applicable: antenna, levels
+
+``make rev-checks`` on the same layout passed (49 scan shift checks, 6
+reset checks, SLVT 5.42%, slices, and setup +35.77 / +206.88 ps at SS and
+hold +34.20 ps at SS and +12.23 ps at FF in func and shift). The layout
+picture (runs/img/layout_rev.png) is unchanged.
+
 Not checked
 -----------
 
-* No testbench checks what releases 1.0 and 1.1 answer at 0x02C.
+* What releases 1.0 and 1.1 answer at 0x02C rests on their own runs
+  (doc/verification.rst), not on the testbench at HEAD.
 * The free spares are exercised by no test.
 * The trial top checks the supply join and pin access only
   (runs/top_join.rst); a top's own drop, bumps and timing are not part of

@@ -26,3 +26,5 @@ release_1_2_first,2849682,signoff,35.8,0,12.2,,0,6862,63.5,first whole sign-off 
 release_1_2,b62a5dd,signoff,35.8,0,12.2,,0,6862,63.5,metal-only ECO on release 1.1: REVISION on 32 spares; 0 cells added removed moved or resized; 66 nets rerouted; whole sign-off SIGNOFF PASS 31 checks (--record); own checks pass
 release_1_2_clone,6fa7cb9,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty build: make signoff in 54 min rebuilt the same three layouts and views; SIGNOFF PASS 32 checks and own checks pass; --release on the main build SIGNOFF PASS 32; CI passed in 680 s
 drc_windows_rev,b62a5dd,drc,,,,,0,,,38 DRC seed runs and the whole run's sample on the release 1.2 layout: all pass; 189 of 192 windows checked; (8 2) (9 2) (0 15) never drawn
+release_1_2_head_bench,aae075f,signoff,35.8,0,12.2,,0,6862,63.5,testbench takes REVISION from design.json (bench define KT_REVISION) and tb/ names no RTL file: whole sign-off of release 1.2 SIGNOFF PASS 32 checks in 43 min with the recorded figures; make rev-checks pass
+power_breakdown,1bbdb81,power,,,,,,,,make power-breakdown on release 1.2 at TT: rows add up to the check's 49.874 mW; SRAM clock pins 16.14 mW at SRAM enable duty 0.0385; SRAM clock gating estimated to save 15.6 mW

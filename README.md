@@ -21,7 +21,11 @@ included), and the project's own checks pass on it. Release 1.2 is commit
 PASS (32 checks), and a clean clone of it with an empty build folder
 rebuilt the same three layouts and the same views with `make signoff` in 54
 minutes and gave SIGNOFF PASS (32 checks) and the same figures
-(runs/release_1_2.rst). CI passed on a clean clone of it in 680 s.
+(runs/release_1_2.rst). CI passed on a clean clone of it in 680 s. After
+the release the testbench was changed so that it stays the same across
+layouts, with no change to the RTL or the layout; the whole sign-off of
+release 1.2 at that commit, `aae075f`, gives SIGNOFF PASS (32 checks) with
+the same figures (section After release 1.2).
 
 | target | specification | release 1.2 | run, commit |
 |---|---|---|---|
@@ -51,8 +55,10 @@ on the release 1.2 layout built from the files of commit `b62a5dd`
 on the same layout. The release commit `6fa7cb9` differs from `b62a5dd` in
 the trial top's grid script (tests/top), the integration notes, README.md
 and runs/, which neither the layout nor the sign-off run reads, and its
-release run and clean clone gave the same figures. Commits
-after `6fa7cb9` change README.md and runs/ only.
+release run and clean clone gave the same figures. Commits after `6fa7cb9`
+change no RTL, constraint, layout script or view: they change the
+testbench, its source list, the records and the power breakdown's scripts
+(section After release 1.2).
 
 ## Release 1.2
 
@@ -116,6 +122,36 @@ address OR), and `pclk` arrives up to 0.5 ps earlier (doc/integration.rst).
 views/ holds the views of release 1.2; its LEF is byte for byte that of
 releases 1.0 and 1.1.
 
+## After release 1.2
+
+These commits prepare a power re-spin from the RTL and change neither the
+RTL nor the layout; the release 1.2 layout and views are unchanged.
+
+- **Testbench.** The REVISION value that the testbench expects is the bench
+  define `KT_REVISION` in design.json (`16'h0102`), which each layout's
+  release sets, and tb/ holds only the testbench's own sources:
+  `scripts/bench_sources.py` derives the source list from design.json, in
+  place of tb/bench.f, so an added RTL file needs no edit under tb/. `make
+  bench-revision-bad` sees the testbench fail without the define and on
+  0x0103, and pass on design.json's value (doc/verification.rst). The whole
+  sign-off of `signoff/kecapi_trg_rev.toml` at `aae075f` gives SIGNOFF PASS
+  (32 checks, 43 minutes) with the figures of the table above unchanged (its
+  record check compared them), and `make rev-checks` passes.
+- **Power breakdown** (runs/power_breakdown.rst, tables in runs/power/,
+  `make power-breakdown` at `1bbdb81`). On the workload at TT the
+  rows add up to the power check's 49.874 mW. 24 mW of it is the limits'
+  fixed 4 mW for each SRAM, and of the 25.87 mW from Liberty, 16.14 mW is
+  the six SRAMs' clock pins, which the SRAM's typical view charges on every
+  edge while the SRAMs are enabled on only 3.85% of the cycles (400 writes
+  and 15 reads in 10,782 cycles). Gating each SRAM's clock on its enable
+  would save about 15.6 mW, and gating the 256 slot-valid registers, which
+  hold on 99.99% of their edges, up to 0.26 mW more; the rest of the
+  registers without a clock gate hold about 0.5 mW of clock pins in all.
+  The SRAM figure rests on the typical view's clock energy, so a real
+  memory would save less.
+- **Records.** runs/top_join.rst marks its scripted strap join as the first
+  version, replaced by the join that pdngen makes at `f3a47ef`.
+
 ## Release 1.1 (previous release)
 
 Release 1.1 is commit `06c96bf`, a scripted ECO on the routed database of
@@ -177,8 +213,16 @@ Open, or checked only in part:
   typical view (each SRAM counts 2.8 mW from it plus 4 mW from the limits).
 - Mutants: 29 of 30 at the top level; the survivor is caught only by the
   unit testbench of the crossings (planted as a fault in sign-off).
-- No testbench checks what releases 1.0 and 1.1 answer at 0x02C, since the
-  testbenches run the RTL at HEAD; the interface states it.
+- What releases 1.0 and 1.1 answer at 0x02C rests on their own runs, not on
+  the testbench at HEAD: release 1.0's testbench lists 0x02C as unmapped and
+  passed on its RTL and netlists, and release 1.1 passed the same testbench
+  on its final netlist and was proved equal to release 1.0's netlist
+  (doc/verification.rst).
+- Power: 16.1 of the 25.9 mW that Liberty gives on the workload are the
+  SRAMs' clock pins, clocked on every cycle while enabled on 3.85% of them;
+  the SRAM wrapper has no clock gate. Gating them would save about 15.6 mW
+  by the SRAM's typical view (runs/power_breakdown.rst). The 24 mW that the
+  limits add for the SRAMs stay whatever the design does.
 
 The limits file's `cells = 100000` is a ceiling at twice the planned count,
 since synthesis settings alone move the count by half; it is not a target.
@@ -203,7 +247,10 @@ unknown, SLVT share, slice sites, and setup, hold and SRAM clock arrival at
 SS and FF). `make rev-views-update` copies the committed views into
 `views/` after a layout change. `make top-test` and `make top-test-bad` run
 the trial top of the views. `make spares-table` writes doc/spares.csv,
-`make rev-picture` the layout picture. `make eco-views`, `make views` and
+`make rev-picture` the layout picture. `make power-breakdown` runs the
+power check in its own folder and writes the breakdown of its total into
+runs/power/, and `make bench-revision-bad` shows the testbench failing
+without its REVISION define and on a wrong value. `make eco-views`, `make views` and
 `make eco-checks`, `make own-checks` still serve the layouts of releases 1.1
 and 1.0. Give `build/` a link to a folder outside the checkout if space is
 short.
@@ -234,7 +281,7 @@ them runs each step.
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | layout settings and scripts, ECO stages (flow/eco), view scripts, layout picture |
 | views/ | committed LEF and Liberty views of release 1.2 for integration, generated by `make rev-views` |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the testbench's source list, the power breakdown |
 | signoff/ | sign-off configuration of release 1.2, its shared settings, locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, and release 1.0's synthesized netlist |
 | doc/ | specification, interface, integration notes, design review, verification |
