@@ -449,6 +449,13 @@ serves every corner. The SDC files source the sign-off command's procedures
 for the mean clock arrival and expect ``::clock_tree_built`` to be 1 once a
 tree is built.
 
+Each Liberty view is written in a session of its own, with only its
+corner's Liberty loaded and from its mode's SDC without the input driver
+(``flow/views_timing.tcl``), so that no corner's delays reach another's view
+and no driver cell is counted into the arcs. The clock-to-output arc of
+``res_valid``, for instance, starts at 229.8 ps in ``kecapi_trg_func_ff.lib``
+and at 433.4 ps in ``kecapi_trg_func_ss.lib`` (first table entry).
+
 ``make views`` checks what it writes. The LEF is read in OpenROAD, and its
 pins are held to their edges and layers and compared with the Liberty ports.
 Each Liberty view is timed in OpenSTA in a wrapper and compared with flat
