@@ -343,6 +343,13 @@ reset checks, SLVT 5.42%, slices, and setup +35.77 / +206.88 ps at SS and
 hold +34.20 ps at SS and +12.23 ps at FF in func and shift). The layout
 picture (runs/img/layout_rev.png) is unchanged.
 
+The whole run was repeated on the files of ``8eb8bc4``, which adds the
+power breakdown's scripts (``make power-breakdown``) and records, 4 cores,
+42 minutes: SIGNOFF PASS (32 checks; antenna and levels not applicable),
+with the record check passing on the same figures. CI (``.ci/run`` with an
+empty HOME) passed on a clean clone of ``8eb8bc4`` in 898 s, while that run
+took the other cores.
+
 Not checked
 -----------
 

@@ -28,3 +28,4 @@ release_1_2_clone,6fa7cb9,signoff,35.8,0,12.2,,0,6862,63.5,clean clone and empty
 drc_windows_rev,b62a5dd,drc,,,,,0,,,38 DRC seed runs and the whole run's sample on the release 1.2 layout: all pass; 189 of 192 windows checked; (8 2) (9 2) (0 15) never drawn
 release_1_2_head_bench,aae075f,signoff,35.8,0,12.2,,0,6862,63.5,testbench takes REVISION from design.json (bench define KT_REVISION) and tb/ names no RTL file: whole sign-off of release 1.2 SIGNOFF PASS 32 checks in 43 min with the recorded figures; make rev-checks pass
 power_breakdown,1bbdb81,power,,,,,,,,make power-breakdown on release 1.2 at TT: rows add up to the check's 49.874 mW; SRAM clock pins 16.14 mW at SRAM enable duty 0.0385; SRAM clock gating estimated to save 15.6 mW
+release_1_2_head_power,8eb8bc4,signoff,35.8,0,12.2,,0,6862,63.5,whole sign-off of release 1.2 after the power breakdown's scripts and records: SIGNOFF PASS 32 checks in 42 min with the recorded figures; CI on a clean clone passed in 898 s

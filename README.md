@@ -24,8 +24,11 @@ minutes and gave SIGNOFF PASS (32 checks) and the same figures
 (runs/release_1_2.rst). CI passed on a clean clone of it in 680 s. After
 the release the testbench was changed so that it stays the same across
 layouts, with no change to the RTL or the layout; the whole sign-off of
-release 1.2 at that commit, `aae075f`, gives SIGNOFF PASS (32 checks) with
-the same figures (section After release 1.2).
+release 1.2 at that commit, `aae075f`, and again on the files of
+`8eb8bc4`, after the power breakdown's scripts and records, gives SIGNOFF
+PASS (32 checks) with the same figures, and CI passed on a clean clone of
+`8eb8bc4` in 898 s (section After release 1.2). Later commits change the
+documents only.
 
 | target | specification | release 1.2 | run, commit |
 |---|---|---|---|
@@ -136,7 +139,10 @@ RTL nor the layout; the release 1.2 layout and views are unchanged.
   0x0103, and pass on design.json's value (doc/verification.rst). The whole
   sign-off of `signoff/kecapi_trg_rev.toml` at `aae075f` gives SIGNOFF PASS
   (32 checks, 43 minutes) with the figures of the table above unchanged (its
-  record check compared them), and `make rev-checks` passes.
+  record check compared them), and `make rev-checks` passes. The whole run on
+  the files of `8eb8bc4` gave SIGNOFF PASS (32 checks) with the same
+  figures, and CI (`.ci/run`, empty HOME) passed on a clean clone of
+  `8eb8bc4` in 898 s, beside that run.
 - **Power breakdown** (runs/power_breakdown.rst, tables in runs/power/,
   `make power-breakdown` at `1bbdb81`). On the workload at TT the
   rows add up to the power check's 49.874 mW. 24 mW of it is the limits'
@@ -145,8 +151,8 @@ RTL nor the layout; the release 1.2 layout and views are unchanged.
   edge while the SRAMs are enabled on only 3.85% of the cycles (400 writes
   and 15 reads in 10,782 cycles). Gating each SRAM's clock on its enable
   would save about 15.6 mW, and gating the 256 slot-valid registers, which
-  hold on 99.99% of their edges, up to 0.26 mW more; the rest of the
-  registers without a clock gate hold about 0.5 mW of clock pins in all.
+  hold on 99.99% of their edges, up to 0.26 mW more; the other registers without a clock gate
+  spend 0.47 mW of clock-pin power on edges at which they hold.
   The SRAM figure rests on the typical view's clock energy, so a real
   memory would save less.
 - **Records.** runs/top_join.rst marks its scripted strap join as the first
