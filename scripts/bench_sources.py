@@ -8,16 +8,21 @@ defines. Nothing under tb/ lists RTL files, so an added RTL file needs an
 edit of design.json alone.
 
   python3 scripts/bench_sources.py [--exclude FILE]...
+  python3 scripts/bench_sources.py --defines     (the defines alone, quoted
+                                                  for a shell command line,
+                                                  as in a make recipe)
 """
 import argparse
 import glob
 import json
 import os
+import shlex
 import sys
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--exclude", action="append", default=[], help="leave this file out")
+parser.add_argument("--defines", action="store_true", help="print the defines alone")
 args = parser.parse_args()
 
 with open(os.path.join(root, "design.json")) as handle:
@@ -38,7 +43,8 @@ for path in sources:
 defines = dict(design.get("defines") or {})
 defines.update(bench.get("defines") or {})
 for path in sources:
-    if path not in args.exclude:
+    if path not in args.exclude and not args.defines:
         print(path)
 for name, value in defines.items():
-    print(f"+define+{name}" if value is None else f"+define+{name}={value}")
+    argument = f"+define+{name}" if value is None else f"+define+{name}={value}"
+    print(shlex.quote(argument) if args.defines else argument)
