@@ -12,9 +12,11 @@ UNIT_SOURCES := $(wildcard rtl/*.sv tests/models/*.sv)
 UNIT_FIRST := rtl/kt_pkg.sv rtl/kt_tables_pkg.sv tests/models/asap7_icg.sv
 
 # Some testbenches carry a timescale and the RTL does not, so every module
-# gets 1ns/1ps.
+# gets 1ns/1ps. The testbenches take the bench defines of design.json (the
+# REVISION value that kt_apb_regs_tb expects).
+UNIT_DEFINES := $(shell python3 scripts/bench_sources.py --defines)
 UNIT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 1 \
-  -y rtl -y tests/models +libext+.sv
+  -y rtl -y tests/models +libext+.sv $(UNIT_DEFINES)
 
 UNIT_BINARIES := $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/obj/sim)
 UNIT_RUNS := $(addprefix unit/,$(UNIT_BENCHES))
@@ -28,7 +30,7 @@ unit:
 unit-cdc: unit/kt_cdc_tb
 
 # build
-$(UNIT_BINARIES): $(UNIT_DIR)/%/obj/sim: tests/unit/%.sv $(UNIT_SOURCES) tools/unit.mk
+$(UNIT_BINARIES): $(UNIT_DIR)/%/obj/sim: tests/unit/%.sv $(UNIT_SOURCES) tools/unit.mk design.json
 	@mkdir -p $(UNIT_DIR)/$*
 	@$(UNIT_VERILATOR) --top-module $* --Mdir $(UNIT_DIR)/$*/obj -o sim $(UNIT_FIRST) $< \
 	  > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -20 $(UNIT_DIR)/$*/build.log; echo "FAIL $*: build"; exit 1; }
@@ -45,3 +47,24 @@ $(UNIT_RUNS): unit/%: $(UNIT_DIR)/%/obj/sim
 	else \
 	  tail -5 run.log; echo "FAIL $*: exit status $$status after $$seconds s, see $(UNIT_DIR)/$*/run.log"; exit 1; \
 	fi
+
+# kt_apb_regs_tb fails without the REVISION define and on a value that the
+# RTL does not read (259, which is 0x103); each case builds it in a folder of
+# its own and must fail for its own reason.
+.PHONY: unit-revision-bad
+unit-revision-bad:
+	@status=0; \
+	for case in absent wrong; do \
+	  if [ $$case = absent ]; then defines=""; reason="KT_REVISION .* is not set"; \
+	  else defines="+define+KT_REVISION=259"; reason="read of 02c: read data 00000102, expected 00000103"; fi; \
+	  dir=$(UNIT_DIR)-revision-$$case; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit/kt_apb_regs_tb \
+	       UNIT_DIR=$$dir UNIT_DEFINES="$$defines" > $$dir.log 2>&1; then \
+	    echo "FAIL unit-revision-bad $$case: kt_apb_regs_tb passed"; status=1; \
+	  elif grep -qE "$$reason" $$dir/kt_apb_regs_tb/run.log 2>/dev/null; then \
+	    echo "ok   unit-revision-bad $$case: kt_apb_regs_tb failed on \"$$reason\""; \
+	  else \
+	    echo "FAIL unit-revision-bad $$case: kt_apb_regs_tb failed, but not on \"$$reason\" (see $$dir.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
