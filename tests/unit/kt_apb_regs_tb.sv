@@ -22,7 +22,15 @@ module kt_apb_regs_tb;
   localparam logic [11:0] DROP_COUNT_ADDRESS = 12'h024;
   localparam logic [11:0] CORE_STATUS_ADDRESS = 12'h028;
   localparam logic [11:0] REVISION_ADDRESS = 12'h02C;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+  // The expected value is the bench define KT_REVISION of design.json, as in
+  // the top-level testbench; without it the run fails at its start.
+`ifdef KT_REVISION
+  localparam bit REVISION_GIVEN = 1'b1;
+  localparam logic [31:0] REVISION_VALUE = 32'(`KT_REVISION);
+`else
+  localparam bit REVISION_GIVEN = 1'b0;
+  localparam logic [31:0] REVISION_VALUE = '0;
+`endif
 
   // Unmapped addresses next to the map, off the word grid, and those that
   // differ from a mapped one in a single bit
@@ -454,6 +462,10 @@ module kt_apb_regs_tb;
   initial begin
     logic [31:0] data;
 
+    if (!REVISION_GIVEN) begin
+      $error("the bench define KT_REVISION (the REVISION value of the layout under test) is not set");
+      $finish;
+    end
     prst = 1'b1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
