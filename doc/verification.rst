@@ -72,7 +72,13 @@ edit of design.json alone. ``make bench-revision-bad`` builds the testbench
 three times in Verilator and runs ``test=apb``: without the define every run
 fails at its start ("the bench define KT_REVISION ... is not set"), with
 the value 0x0103 the run fails on "REVISION reads 00000102, expected
-00000103", and with design.json's value it passes.
+00000103", and with design.json's value it passes. The unit testbench
+``kt_apb_regs_tb`` takes the same define (``make unit`` passes the bench
+defines of design.json to every unit testbench), and ``make
+unit-revision-bad`` sees it fail without the define and on 259 (0x103),
+each for its own reason. Against the copies that typed 0x0102, both
+scripts failed: the top-level testbench passed without the define, and
+``kt_apb_regs_tb`` passed in both bad cases.
 
 Releases 1.0 and 1.1 answer at 0x02C as at an unmapped address, as the
 interface states. This rests on these runs:

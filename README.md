@@ -60,8 +60,8 @@ the trial top's grid script (tests/top), the integration notes, README.md
 and runs/, which neither the layout nor the sign-off run reads, and its
 release run and clean clone gave the same figures. Commits after `6fa7cb9`
 change no RTL, constraint, layout script or view: they change the
-testbench, its source list, the records and the power breakdown's scripts
-(section After release 1.2).
+testbench and the APB unit testbench, their source list and defines, the
+records and the power breakdown's scripts (section After release 1.2).
 
 ## Release 1.2
 
@@ -136,7 +136,8 @@ RTL nor the layout; the release 1.2 layout and views are unchanged.
   `scripts/bench_sources.py` derives the source list from design.json, in
   place of tb/bench.f, so an added RTL file needs no edit under tb/. `make
   bench-revision-bad` sees the testbench fail without the define and on
-  0x0103, and pass on design.json's value (doc/verification.rst). The whole
+  0x0103, and pass on design.json's value; the APB unit testbench takes
+  the same define (`make unit-revision-bad`, doc/verification.rst). The whole
   sign-off of `signoff/kecapi_trg_rev.toml` at `aae075f` gives SIGNOFF PASS
   (32 checks, 43 minutes) with the figures of the table above unchanged (its
   record check compared them), and `make rev-checks` passes. The whole run on
@@ -255,8 +256,9 @@ SS and FF). `make rev-views-update` copies the committed views into
 the trial top of the views. `make spares-table` writes doc/spares.csv,
 `make rev-picture` the layout picture. `make power-breakdown` runs the
 power check in its own folder and writes the breakdown of its total into
-runs/power/, and `make bench-revision-bad` shows the testbench failing
-without its REVISION define and on a wrong value. `make eco-views`, `make views` and
+runs/power/, and `make bench-revision-bad` and `make unit-revision-bad` show the
+top-level and APB unit testbenches failing without their REVISION define
+and on a wrong value. `make eco-views`, `make views` and
 `make eco-checks`, `make own-checks` still serve the layouts of releases 1.1
 and 1.0. Give `build/` a link to a folder outside the checkout if space is
 short.
