@@ -350,6 +350,20 @@ with the record check passing on the same figures. CI (``.ci/run`` with an
 empty HOME) passed on a clean clone of ``8eb8bc4`` in 898 s, while that run
 took the other cores.
 
+It was run once more on the files of ``3ee35fc``, at which the APB unit
+testbench takes the same define and ``make unit`` passes the bench defines
+to the unit testbenches (the faults check runs ``make unit-cdc``), 4 cores,
+45 minutes::
+
+  PASS  gatesim      22 of 22 items passed, 2272 s
+  PASS  drc          3 of 3 items passed, 2311 s
+  PASS  mutants      2 of 2 items passed, 2583 s
+  PASS  faults       1 of 1 items passed, 124 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kecapi_trg_rev: 32 passed; not applicable: antenna, levels
+
+CI passed on a clean clone of ``3ee35fc`` in 857 s, beside that run.
+
 Not checked
 -----------
 

@@ -29,3 +29,4 @@ drc_windows_rev,b62a5dd,drc,,,,,0,,,38 DRC seed runs and the whole run's sample 
 release_1_2_head_bench,aae075f,signoff,35.8,0,12.2,,0,6862,63.5,testbench takes REVISION from design.json (bench define KT_REVISION) and tb/ names no RTL file: whole sign-off of release 1.2 SIGNOFF PASS 32 checks in 43 min with the recorded figures; make rev-checks pass
 power_breakdown,1bbdb81,power,,,,,,,,make power-breakdown on release 1.2 at TT: rows add up to the check's 49.874 mW; SRAM clock pins 16.14 mW at SRAM enable duty 0.0385; SRAM clock gating estimated to save 15.6 mW
 release_1_2_head_power,8eb8bc4,signoff,35.8,0,12.2,,0,6862,63.5,whole sign-off of release 1.2 after the power breakdown's scripts and records: SIGNOFF PASS 32 checks in 42 min with the recorded figures; CI on a clean clone passed in 898 s
+release_1_2_head_unit,3ee35fc,signoff,35.8,0,12.2,,0,6862,63.5,APB unit testbench takes KT_REVISION from design.json: whole sign-off of release 1.2 SIGNOFF PASS 32 checks in 45 min with the recorded figures; CI on a clean clone passed in 857 s

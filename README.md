@@ -24,11 +24,11 @@ minutes and gave SIGNOFF PASS (32 checks) and the same figures
 (runs/release_1_2.rst). CI passed on a clean clone of it in 680 s. After
 the release the testbench was changed so that it stays the same across
 layouts, with no change to the RTL or the layout; the whole sign-off of
-release 1.2 at that commit, `aae075f`, and again on the files of
-`8eb8bc4`, after the power breakdown's scripts and records, gives SIGNOFF
-PASS (32 checks) with the same figures, and CI passed on a clean clone of
-`8eb8bc4` in 898 s (section After release 1.2). Later commits change the
-documents only.
+release 1.2 at that commit, `aae075f`, and again at `8eb8bc4` and
+`3ee35fc`, after the power breakdown's scripts and the APB unit testbench's
+change, gives SIGNOFF PASS (32 checks) with the same figures, and CI passed
+on a clean clone of `3ee35fc` in 857 s (section After release 1.2). Later
+commits change README.md and runs/ only.
 
 | target | specification | release 1.2 | run, commit |
 |---|---|---|---|
@@ -140,10 +140,11 @@ RTL nor the layout; the release 1.2 layout and views are unchanged.
   the same define (`make unit-revision-bad`, doc/verification.rst). The whole
   sign-off of `signoff/kecapi_trg_rev.toml` at `aae075f` gives SIGNOFF PASS
   (32 checks, 43 minutes) with the figures of the table above unchanged (its
-  record check compared them), and `make rev-checks` passes. The whole run on
-  the files of `8eb8bc4` gave SIGNOFF PASS (32 checks) with the same
-  figures, and CI (`.ci/run`, empty HOME) passed on a clean clone of
-  `8eb8bc4` in 898 s, beside that run.
+  record check compared them), and `make rev-checks` passes. The whole runs on
+  the files of `8eb8bc4` and of `3ee35fc` gave SIGNOFF PASS (32 checks)
+  with the same figures, and CI (`.ci/run`, empty HOME) passed on clean
+  clones of `8eb8bc4` in 898 s and of `3ee35fc` in 857 s, beside those
+  runs.
 - **Power breakdown** (runs/power_breakdown.rst, tables in runs/power/,
   `make power-breakdown` at `1bbdb81`). On the workload at TT the
   rows add up to the power check's 49.874 mW. 24 mW of it is the limits'
