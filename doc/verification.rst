@@ -60,6 +60,23 @@ write that does not wait for a transfer, a lost reset of ``apb_pready``).
 The crossings' unit testbench lists 0x02C among the read-only registers
 since then.
 
+The event buffer's unit testbench (``kt_event_buffer_tb``) checks the
+store, the slot-valid register and every beat of the readout port against
+its own model. Each SRAM holds its read data behind its clock gate, so a
+response buffer that loaded one cycle late would still take the right
+record in most cycles. The stimulus therefore writes a record to another
+address in the cycle after every read, and every response must carry the
+record that was in the store in the read cycle. Inside the unit, the
+testbench also checks that the response buffer holds the whole record
+until beat 0 is taken and changes only at the edge after a read or on a
+taken beat. With ``tests/faults/response_load_late.patch`` applied, which
+loads the buffer one cycle late and takes beat 0 straight from the SRAM
+output, it fails at the first read after the store is filled ("response
+buffer misloaded"). Without the write after every read and the checks
+inside the unit, the testbench failed on that patch only once a random
+write fell in the cycle after a read, at 8,775 ns of simulated time
+instead of 2,745 ns.
+
 The REVISION value that the top-level testbench expects is the bench define
 ``KT_REVISION`` in design.json (``"bench": {"defines": {"KT_REVISION":
 "16'h0102"}}``), which the release of each layout sets; ``kt_pkg`` keeps

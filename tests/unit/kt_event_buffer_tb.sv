@@ -58,6 +58,8 @@ module kt_event_buffer_tb;
   logic expect_ready;
   logic expect_valid;
   logic model_live = 1'b0;
+  logic [RECORD_W-1:0] last_response;
+  logic response_steady = 1'b0;
 
   // Handshake events for the stimulus
   logic request_taken;
@@ -72,6 +74,8 @@ module kt_event_buffer_tb;
   int multi_updates = 0;
   int resets_in_response = 0;
   int early_requests = 0;
+  int reads_then_write = 0;
+  int reads_then_idle = 0;
 
   function automatic logic [RECORD_W-1:0] random_record();
     logic [RECORD_W-1:0] record;
@@ -89,6 +93,16 @@ module kt_event_buffer_tb;
     logic [SLOTS-1:0] clear_mask;
 
     if (model_live) begin
+      // response buffer, loaded only at the edge after the read
+      if (read_state == RESPONDING && beat_index == 0 && dut.response !== expected_record) begin
+        $fatal(1, "t=%0t response buffer misloaded for address %0d: %h, expected %h", $time, read_addr,
+               dut.response, expected_record);
+      end
+      if (response_steady && dut.response !== last_response) begin
+        $fatal(1, "t=%0t response buffer misloaded: it changed with no read in the cycle before and no beat taken",
+               $time);
+      end
+
       if (rdo_req_ready !== expect_ready) begin
         $fatal(1, "t=%0t rdo_req_ready %b, expected %b", $time, rdo_req_ready, expect_ready);
       end
@@ -109,6 +123,8 @@ module kt_event_buffer_tb;
       end
     end
 
+    last_response = dut.response;
+    response_steady = 1'b0;
     request_taken = 1'b0;
     response_done = 1'b0;
 
@@ -127,6 +143,7 @@ module kt_event_buffer_tb;
       if (expect_valid && !rdo_rsp_ready) begin
         stalled_beats++;
       end
+      response_steady = read_state != LOADING && !taken;
 
       // response beats
       if (read_state == RESPONDING && taken) begin
@@ -138,6 +155,11 @@ module kt_event_buffer_tb;
         end
       end
       if (read_state == LOADING) begin
+        if (mem_write && mem_addr != read_addr) begin
+          reads_then_write++;
+        end else begin
+          reads_then_idle++;
+        end
         read_state = RESPONDING;
         beat_index = 0;
       end
@@ -213,6 +235,20 @@ module kt_event_buffer_tb;
     slot_clear_addr = 'x;
   endtask
 
+  // A record write to another address follows every read, so that the SRAM
+  // output moves on from the record read and a late load of the response
+  // buffer takes other data.
+  task automatic follow_read();
+    if (!rst && read_state == LOADING) begin
+      mem_write = 1'b1;
+      mem_addr = pick_address();
+      if (mem_addr == read_addr) begin
+        mem_addr = mem_addr + 8'd1;
+      end
+      mem_data = random_record();
+    end
+  endtask
+
   // One cycle of random traffic, driven after the falling edge
   task automatic random_cycle();
     drive_idle();
@@ -227,8 +263,10 @@ module kt_event_buffer_tb;
     end
     rdo_rsp_ready = $urandom_range(99) < ready_percent;
 
-    // a write in the read cycle, to the address being read
-    if (request_taken && $urandom_range(99) < collide_percent) begin
+    // a write after the read, in the read cycle to the address being read, or at random
+    if (read_state == LOADING) begin
+      follow_read();
+    end else if (request_taken && $urandom_range(99) < collide_percent) begin
       mem_write = 1'b1;
       mem_addr = read_addr;
       mem_data = random_record();
@@ -268,6 +306,7 @@ module kt_event_buffer_tb;
     while (!response_done) begin
       @(negedge clk);
       drive_idle();
+      follow_read();
       rdo_rsp_ready = 1'b1;
       if (request_taken) begin
         rdo_req_valid = 1'b0;
@@ -323,12 +362,16 @@ module kt_event_buffer_tb;
     rdo_rsp_ready = 1'b1;
     while (read_state != IDLE) begin
       @(negedge clk);
+      drive_idle();
+      follow_read();
     end
     rdo_req_valid = 1'b1;
     rdo_req_bx = {4'd0, pool[0]};
     rdo_rsp_ready = 1'b0;
     while (!expect_valid) begin
       @(negedge clk);
+      drive_idle();
+      follow_read();
       if (request_taken) begin
         rdo_req_valid = 1'b0;
       end
@@ -380,12 +423,15 @@ module kt_event_buffer_tb;
     rdo_rsp_ready = 1'b1;
     repeat (20) begin
       @(negedge clk);
+      drive_idle();
+      follow_read();
     end
 
     $display("responses %0d (zero %0d), postponed reads %0d (same address %0d), stalled beats %0d",
              responses, zero_responses, postponed_reads, same_address_collisions, stalled_beats);
     $display("cycles with several store updates %0d, resets in a response %0d, requests right after reset %0d",
              multi_updates, resets_in_response, early_requests);
+    $display("reads followed by a write to another address %0d, by none %0d", reads_then_write, reads_then_idle);
 
     errors = 0;
     if (responses < 1000 || zero_responses == 0 || zero_responses == responses) begin
@@ -395,6 +441,9 @@ module kt_event_buffer_tb;
       errors++;
     end
     if (stalled_beats == 0 || multi_updates == 0 || resets_in_response < 2 || early_requests < 3) begin
+      errors++;
+    end
+    if (reads_then_write < 1000 || reads_then_idle != 0) begin
       errors++;
     end
     if (errors != 0) begin
