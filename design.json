@@ -6,6 +6,7 @@
     "rtl/kt_clock_gate.sv",
     "rtl/kt_sync.sv",
     "rtl/kt_reset_sync.sv",
+    "rtl/kt_revision_bit.sv",
     "rtl/kt_apb_regs.sv",
     "rtl/kt_config_cdc.sv",
     "rtl/kt_status_cdc.sv",
@@ -34,7 +35,7 @@
     "top": "kt_trg_tb",
     "files": ["model/kt_model_pkg.sv", "tb/kt_trg_tb.sv"],
     "inc": [],
-    "defines": {"KT_REVISION": "16'h0102"},
+    "defines": {"KT_REVISION": "16'h0200"},
     "data": [],
     "seconds": 5,
     "plusargs": [

@@ -36,6 +36,12 @@ module kt_apb_regs
   logic respond;
   logic [15:0] read_data;
   logic [15:0] read_hold;
+  logic [15:0] revision;
+
+  // REVISION value, one kept tie cell a bit
+  for (genvar b = 0; b < 16; b++) begin : g_revision
+    kt_revision_bit #(.VALUE(REVISION[b])) u_bit (.value(revision[b]));
+  end
 
   // Address decode
   assign select_config = apb_paddr == ADDR_Z0_WINDOW
@@ -61,7 +67,7 @@ module kt_apb_regs
       ADDR_RECORD_COUNT:  read_data[STATUS_W-1:0] = record_count_apb;
       ADDR_DROP_COUNT:    read_data[STATUS_W-1:0] = drop_count_apb;
       ADDR_CORE_STATUS:   read_data[1:0] = {transfer_busy, core_in_reset_apb};
-      ADDR_REVISION:      read_data = REVISION;
+      ADDR_REVISION:      read_data = revision;
       default:            read_data = '0;
     endcase
   end

@@ -3,7 +3,9 @@
 // slot-valid register marks the addresses written since the last core reset.
 // A readout request reads all six SRAMs in one cycle into a 384-bit response
 // buffer, which then shifts out word 0 first. A record write takes the SRAMs
-// in its own cycle, and a waiting read goes in the next one.
+// in its own cycle, and a waiting read goes in the next one. Each SRAM's
+// clock is gated on its enable, and the slot-valid register's on the causes
+// of its change.
 module kt_event_buffer
   import kt_pkg::*;
 (
@@ -37,6 +39,8 @@ module kt_event_buffer
   logic [SLOTS-1:0] slot_written;
   logic [SLOTS-1:0] slot_dropped;
   logic [SLOTS-1:0] slot_ended;
+  logic slot_change;
+  logic slot_clk;
 
   logic request_accept;
   logic request_clk;
@@ -65,9 +69,20 @@ module kt_event_buffer
     end
   end
 
+  // The register changes only on a write, a drop, a slot clear or the core
+  // reset, so its clock passes only then.
+  assign slot_change = mem_write || drop_clear || slot_clear || rst;
+
+  kt_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (slot_change),
+    .test_enable(test_en),
+    .gated_clk  (slot_clk)
+  );
+
   // A clear and a write never meet at one address in operation, because they
   // belong to events 256 crossings apart. The clear would win.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (rst) begin
       slot_valid <= '0;
     end else begin
@@ -95,6 +110,7 @@ module kt_event_buffer
 
   kt_sram_256x64 u_sram0 (
     .clk       (clk),
+    .test_en   (test_en),
     .enable    (sram_enable),
     .write     (mem_write),
     .addr      (sram_addr),
@@ -104,6 +120,7 @@ module kt_event_buffer
 
   kt_sram_256x64 u_sram1 (
     .clk       (clk),
+    .test_en   (test_en),
     .enable    (sram_enable),
     .write     (mem_write),
     .addr      (sram_addr),
@@ -113,6 +130,7 @@ module kt_event_buffer
 
   kt_sram_256x64 u_sram2 (
     .clk       (clk),
+    .test_en   (test_en),
     .enable    (sram_enable),
     .write     (mem_write),
     .addr      (sram_addr),
@@ -122,6 +140,7 @@ module kt_event_buffer
 
   kt_sram_256x64 u_sram3 (
     .clk       (clk),
+    .test_en   (test_en),
     .enable    (sram_enable),
     .write     (mem_write),
     .addr      (sram_addr),
@@ -131,6 +150,7 @@ module kt_event_buffer
 
   kt_sram_256x64 u_sram4 (
     .clk       (clk),
+    .test_en   (test_en),
     .enable    (sram_enable),
     .write     (mem_write),
     .addr      (sram_addr),
@@ -140,6 +160,7 @@ module kt_event_buffer
 
   kt_sram_256x64 u_sram5 (
     .clk       (clk),
+    .test_en   (test_en),
     .enable    (sram_enable),
     .write     (mem_write),
     .addr      (sram_addr),

@@ -85,7 +85,7 @@ package kt_pkg;
   localparam logic [11:0] ADDR_REVISION = 12'h02C;
 
   // layout release, major in 15:8 and minor in 7:0
-  localparam logic [15:0] REVISION = 16'h0102;
+  localparam logic [15:0] REVISION = 16'h0200;
 
   // register defaults
   localparam logic [Z0_W-1:0] DEFAULT_Z0_WINDOW = 12'd200;
