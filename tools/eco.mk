@@ -1,10 +1,9 @@
-# ECO on the routed layout of release 1.0, run by laypnr within
+# Release 2.0's ECO stages on the routed base layout, run by laypnr within
 # OpenROAD-flow-scripts as the flow variant "eco"
 #
-# Three stages (flow/eco), each from the database of the one before:
+# Two stages (flow/eco), each from the database of the one before:
 #   1 SRAM clock buffers re-driven  eco_1_clock.odb
-#   2 spare cells                   eco_2_spares.odb
-#   3 hold at FF, then fill         6_1_fill.odb
+#   2 hold at FF, then fill         6_1_fill.odb
 # The flow's final report and GDS merge then write the variant's 6_final.*.
 # A stage restarts when the content of its scripts or constraints changes.
 
@@ -20,7 +19,6 @@ eco_env = ECO_SDC=$(abspath $(FUNC_SDC)) ECO_WORK=$(ECO_RESULTS)/eco_work
 eco_common := flow/eco/eco_load.tcl scripts/timing_extract.tcl scripts/timing_load.tcl tools/eco.mk $(FUNC_SDC)
 
 eco_clock_inputs := $(call content_stamp,eco_clock,$(eco_common) flow/eco/eco_clock.tcl,$(ECO_THREADS))
-eco_spares_inputs := $(call content_stamp,eco_spares,$(eco_common) flow/eco/eco_spares.tcl,$(ECO_THREADS))
 eco_hold_inputs := $(call content_stamp,eco_hold,$(eco_common) flow/eco/eco_hold.tcl,$(ECO_THREADS))
 
 .PHONY: eco eco-final
@@ -33,17 +31,11 @@ $(ECO_RESULTS)/eco_1_clock.odb: $(ECO_START) $(eco_clock_inputs)
 	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco_clock.tcl) RUN_LOG_NAME_STEM=eco_1_clock
 	mv $@.tmp $@
 
-$(ECO_RESULTS)/eco_2_spares.odb: $(ECO_RESULTS)/eco_1_clock.odb $(eco_spares_inputs)
-	$(eco_env) ECO_START=$< ECO_OUT=$@.tmp \
-	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco_spares.tcl) RUN_LOG_NAME_STEM=eco_2_spares
-	mv $@.tmp.fill $@.fill
-	mv $@.tmp $@
-
 # The start database's constraints and the layout's by-products that the ECO
 # leaves as they are go with the variant.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_spares.odb $(eco_hold_inputs)
-	$(eco_env) ECO_START=$< ECO_FILL=$<.fill ECO_OUT=$@.tmp \
-	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_3_hold
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_clock.odb $(eco_hold_inputs)
+	$(eco_env) ECO_START=$< ECO_OUT=$@.tmp \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_2_hold
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(LAYOUT_RESULTS)/slices.txt $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_RESULTS)/

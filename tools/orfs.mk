@@ -2,9 +2,7 @@
 
 LAYOUT_WORK ?= $(abspath build/flow)
 LAYOUT_CONFIG ?= $(abspath flow/config.mk)
-LAYOUT_NETLIST_PACKED ?= tools/release_1_0/kecapi_trg.v.xz
-LAYOUT_NETLIST_SUM ?= tools/release_1_0/kecapi_trg.v.sha256
-LAYOUT_NETLIST ?= $(BUILD)/release_1_0/kecapi_trg.v
+LAYOUT_NETLIST ?= $(BUILD)/synth/kecapi_trg.v
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/kecapi_trg_func.sdc)
 LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/kecapi_trg/base
@@ -27,19 +25,6 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makef
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-# The base layout is release 1.0's and is built from its committed netlist,
-# not from the RTL at HEAD.
-$(LAYOUT_NETLIST): $(LAYOUT_NETLIST_PACKED) $(LAYOUT_NETLIST_SUM)
-	mkdir -p $(dir $@)
-	xz -dc $(LAYOUT_NETLIST_PACKED) > $(dir $@)kecapi_trg.v.new
-	cd $(dir $@) && sed 's/kecapi_trg.v$$/kecapi_trg.v.new/' $(abspath $(LAYOUT_NETLIST_SUM)) | sha256sum --check --strict
-	$(call update_if_changed,$(dir $@)kecapi_trg.v.new,$@)
-	rm $(dir $@)kecapi_trg.v.new
-
-.PHONY: release-1-0-netlist
-
-release-1-0-netlist: $(LAYOUT_NETLIST)
-
 # The hook scripts are not among the flow's own dependencies, so any change
 # of netlist, constraints or settings starts the layout again from scratch.
 define layout_start
@@ -58,9 +43,7 @@ layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 layout-place: $(PLACED_DEF)
 
 # The layout restarts when the content of its inputs changes, not their dates.
-# The stamp reads the packed netlist, which is always there, so that unpacking
-# it does not start the layout again.
-layout_inputs := $(call content_stamp,layout,$(LAYOUT_NETLIST_PACKED) $(LAYOUT_SDC) $(LAYOUT_INPUTS),\
+layout_inputs := $(call content_stamp,layout,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_INPUTS),\
   $(LAYOUT_DONT_USE) $(LAYOUT_THREADS))
 
 $(PLACED_DEF): $(layout_inputs) | $(LAYOUT_NETLIST)

@@ -27,12 +27,9 @@ $(STAMPS)/synth.done: $(synth_inputs)
 
 $(SYNTH_NETLIST) $(SYNTH_SDC): $(STAMPS)/synth.done ;
 
-# equivalence of the synthesized netlist with the RTL
-# The layouts are metal-only changes of release 1.0's, so the placed design
-# no longer follows the RTL at HEAD; the ECO sign-off proves the final
-# netlist against this synthesized one. eqcheck refuses paths through links
-# and inputs in its own folder, so it runs in the real build folder with its
-# inputs one level down.
+# equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
 EQ_DIR := $(SYNTH_DIR)/eqcheck
 EQ_IN := $(EQ_DIR)/in
 
@@ -42,6 +39,7 @@ space := $(empty) $(empty)
 EQ_LIBERTY := [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBS) $(SRAM_LIB)))]
 
 eq_reference := $(call content_stamp,eq-reference,$(RTL_FILES),LANES=$(LANES))
+eq_placed := $(call content_stamp,eq-placed,tools/eqcheck/placed_netlist.tcl tools/eqcheck/drop_ports.tcl)
 
 equivalence: $(STAMPS)/eqcheck.done
 
@@ -55,15 +53,22 @@ $(STAMPS)/eq-reference.done: $(eq_reference)
 	$(call update_if_changed,$(EQ_DIR)/reference/kecapi_trg.ref.v.boxes,$(EQ_IN)/kecapi_trg.ref.v.boxes)
 	touch $@
 
-$(EQ_IN)/synth.v: $(SYNTH_NETLIST) tools/eqcheck/drop_ports.tcl
-	mkdir -p $(EQ_DIR)/synth $(EQ_IN)
-	tclsh tools/eqcheck/drop_ports.tcl $(SYNTH_NETLIST) $(EQ_DIR)/synth/without_scan_out.v scan_out
-	$(call update_if_changed,$(EQ_DIR)/synth/without_scan_out.v,$@)
+$(STAMPS)/eq-placed.done: $(eq_placed) $(PLACED_ODB)
+	mkdir -p $(EQ_DIR)/placed $(EQ_IN)
+	PLACED_ODB=$(PLACED_ODB) NETLIST_OUT=$(EQ_DIR)/placed/kecapi_trg.v \
+	  laypnr -exit -no_splash -threads $(THREADS) -log $(EQ_DIR)/placed/netlist.log tools/eqcheck/placed_netlist.tcl
+	tclsh tools/eqcheck/drop_ports.tcl $(EQ_DIR)/placed/kecapi_trg.v $(EQ_DIR)/placed/without_scan_out.v scan_out
+	$(call update_if_changed,$(EQ_DIR)/placed/without_scan_out.v,$(EQ_IN)/placed.v)
+	touch $@
 
 $(EQ_IN)/kecapi_trg.ref.v: $(STAMPS)/eq-reference.done ;
+$(EQ_IN)/placed.v: $(STAMPS)/eq-placed.done ;
 
-# The hints come from the same synthesis run as the netlist.
-$(STAMPS)/eqcheck.done: $(EQ_IN)/kecapi_trg.ref.v $(EQ_IN)/synth.v tools/eqcheck/kecapi_trg.yaml
+# The hints come from the synthesis run, so the placed design must have
+# started from the current netlist.
+$(STAMPS)/eqcheck.done: $(EQ_IN)/kecapi_trg.ref.v $(EQ_IN)/placed.v $(SYNTH_NETLIST) tools/eqcheck/kecapi_trg.yaml
+	cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || \
+	  { echo "the placed design was not built from $(SYNTH_NETLIST); run make layout-place first"; exit 1; }
 	rm -rf $(EQ_IN)/stages
 	cp -r $(SYNTH_DIR)/run/stages $(EQ_IN)/stages
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/kecapi_trg.yaml > $(EQ_DIR)/job.yaml

@@ -51,6 +51,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # A clock gate whose enable turns out constant would be dropped, so every
 # kt_clock_gate cell stays as written.
 set_dont_touch [get_cells -hierarchical *.u_icg]
+# Each REVISION bit keeps its tie cell and the spare tie cell of the other
+# value beside it (kt_revision_bit), for a metal-only change of the value.
+set_dont_touch [get_cells -hierarchical *.u_bit.*.u_tie]
+set_dont_touch [get_cells -hierarchical *.u_bit.*.u_other]
 
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages

@@ -6,7 +6,7 @@ TOP_DIR := $(BUILD)/top
 TOP_RUN ?= $(TOP_DIR)/run
 TOP_THREADS ?= 4
 TOP_LEF ?= views/kecapi_trg.lef
-TOP_GDS ?= $(BUILD)/views-rev/kecapi_trg.gds
+TOP_GDS ?= $(BUILD)/views-eco/kecapi_trg.gds
 TOP_ORIGIN ?= 9.6 9.6
 TOP_MARGIN ?= 9.6
 TOP_STRAP_SHIFT ?= 0
@@ -15,10 +15,10 @@ TOP_PICTURE ?= $(TOP_DIR)/img/top_join.png
 
 .PHONY: top-test top-test-bad top-picture
 
-# The GDS comes from make rev-views, which this target does not run. Both
+# The GDS comes from make eco-views, which this target does not run. Both
 # checks run, and the test passes only when both do.
 top-test:
-	@test -f $(TOP_GDS) || { echo "FAIL top-test: $(TOP_GDS) is missing (make rev-views)"; exit 1; }
+	@test -f $(TOP_GDS) || { echo "FAIL top-test: $(TOP_GDS) is missing (make eco-views)"; exit 1; }
 	rm -rf $(TOP_RUN)
 	mkdir -p $(TOP_RUN)
 	@status=0; start=$$(date +%s%3N); \

@@ -6,10 +6,11 @@ UNIT_TIME_LIMIT ?= 600
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
 
 # Modules are found by file name in rtl/ and tests/models/. The packages are
-# read first because the testbenches import them, and the ICG model is named
-# after the cell, not its file, so it is always given.
+# read first because the testbenches import them, and the models of the ICG
+# and tie cells are named after the cells, not their files, so they are
+# always given.
 UNIT_SOURCES := $(wildcard rtl/*.sv tests/models/*.sv)
-UNIT_FIRST := rtl/kt_pkg.sv rtl/kt_tables_pkg.sv tests/models/asap7_icg.sv
+UNIT_FIRST := rtl/kt_pkg.sv rtl/kt_tables_pkg.sv tests/models/asap7_icg.sv tests/models/asap7_tie.sv
 
 # Some testbenches carry a timescale and the RTL does not, so every module
 # gets 1ns/1ps. The testbenches take the bench defines of design.json (the
@@ -56,7 +57,7 @@ unit-revision-bad:
 	@status=0; \
 	for case in absent wrong; do \
 	  if [ $$case = absent ]; then defines=""; reason="KT_REVISION .* is not set"; \
-	  else defines="+define+KT_REVISION=259"; reason="read of 02c: read data 00000102, expected 00000103"; fi; \
+	  else defines="+define+KT_REVISION=259"; reason="read of 02c: read data 00000200, expected 00000103"; fi; \
 	  dir=$(UNIT_DIR)-revision-$$case; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit/kt_apb_regs_tb \
 	       UNIT_DIR=$$dir UNIT_DEFINES="$$defines" > $$dir.log 2>&1; then \
