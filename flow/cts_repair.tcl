@@ -1,4 +1,4 @@
-# SRAM clock pins onto the register tree, then timing repair against the built tree
+# SRAM clock gates onto the register tree, then timing repair against the built tree
 
 set block [ord::get_db_block]
 
@@ -30,14 +30,14 @@ while {[llength $pending]} {
 puts "Free clock leaf nets: [llength $leaf_nets]"
 
 # SRAM clock buffers
-# Each SRAM gets a buffer of its own, a copy of the nearest leaf buffer fed
-# from the same net. Hanging the SRAMs on a leaf itself delayed that leaf's
-# registers, among them the clock gate of the result record, by up to 70 ps.
-# The copy is placed just west of the pin row and legalized.
+# Each SRAM clock gate gets a buffer of its own, a copy of the nearest leaf
+# buffer fed from the same net. Hanging the gates on a leaf itself delayed
+# that leaf's registers, among them the clock gate of the result record, by
+# up to 70 ps. The copy is placed just west of the gate and legalized.
 set sram_count 0
 set offset [expr {2 * [$block getDbUnitsPerMicron]}]
-foreach inst_name $::sram_clock_pins {
-  set pin [[$block findInst $inst_name] findITerm clk]
+foreach inst_name $::sram_gate_pins {
+  set pin [[$block findInst $inst_name] findITerm CLK]
   lassign [$pin getAvgXY] -> pin_x pin_y
   set leaf_driver "NULL"
   set best_distance 0
@@ -93,6 +93,9 @@ report_clock_skew -digits 1
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement
+
+# spare cells, before routing
+source [file join [file dirname [info script]] spares.tcl]
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

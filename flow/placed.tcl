@@ -1,5 +1,6 @@
 # Placed design as DEF, and the worst paths at the slow corner
 
+source [file join [file dirname [info script]] revision_pairs.tcl]
 write_def $::env(RESULTS_DIR)/3_place.def
 
 estimate_parasitics -placement

@@ -1,14 +1,16 @@
 # ECO stage 1: each SRAM clock buffer re-driven from a tree net of the right
 # latency
 #
-# The SRAM clock buffers of the clock tree stage (clkbuf_sram_N) copy the leaf
-# buffer nearest to each SRAM, and five of those leaves drive clock gates, so
-# five SRAMs were clocked 37 to 109 ps before the registers that drive and
-# take their data, at SS, and the sixth 28 ps after them. Here each buffer's input moves to the net of the
-# free part of the tree (reached from clk through buffers alone, so never a
-# gated clock) on which the SRAM's clock comes closest to the mean arrival of
-# the SRAM's own registers. The buffers keep their places and sizes. Timing
-# is read at SS alone, one corner a session.
+# Each SRAM is clocked through its own clock gate, whose clock pin the clock
+# tree stage hangs on an SRAM clock buffer (clkbuf_sram_N), a copy of the
+# leaf buffer nearest to the gate. Those copies clock the SRAMs up to about
+# 150 ps before the registers that drive and take their data. Here each
+# buffer's input moves to the net of the free part of the tree (reached from
+# clk through buffers alone, so never a gated clock) on which the SRAM's
+# clock pin, behind buffer and gate, comes closest to the mean arrival of
+# the SRAM's own registers. The buffers keep their places and sizes, and the
+# SRAM clock pins stay on their gates. Timing is read at SS alone, one
+# corner a session.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 
@@ -91,6 +93,18 @@ proc apply_moves {moves} {
   eco_extract
 }
 
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # SRAM clock buffers and their targets
 set srams {}
 foreach inst [$block getInsts] {
@@ -98,14 +112,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set sram_name [$inst getName]
-  set buffer "NULL"
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
+  set gate [net_driver [[$inst findITerm clk] getNet]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "ECO clock: no clock gate drives $sram_name"
   }
+  set buffer [net_driver [[$gate findITerm CLK] getNet]]
   if {$buffer eq "NULL" || ![string match clkbuf_sram_* [$buffer getName]]} {
-    error "ECO clock: no SRAM clock buffer drives $sram_name"
+    error "ECO clock: no SRAM clock buffer drives [$gate getName]"
   }
   lassign [sram_target $sram_name] target registers
   puts [format "ECO clock: %s at %.1f ps, its %d registers at %.1f ps, on %s from %s" \

@@ -1,7 +1,8 @@
-# ECO stage 3: hold at FF, then fill
+# ECO stage 2: hold at FF, then fill
 #
 # Hold is repaired at both corners with buffers only, on the parasitics that
 # sign-off reads, and the cells of the earlier database stay where they are.
+# Fill is taken out first and laid again at the end.
 # The target is 10 ps of hold slack at every endpoint at FF, after the 10 ps
 # hold uncertainty; the repair aims at 12 ps. A round repairs on the
 # extracted wires (new nets on estimates), legalizes the new cells, routes
@@ -21,6 +22,16 @@ eco_extract
 set block [ord::get_db_block]
 set before [eco_snapshot]
 puts [format "ECO hold: start, setup %.2f ps, hold %.2f ps" [eco_worst max] [eco_worst min]]
+
+# fill out
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match FILLER_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+}
+remove_fillers
 
 set held [eco_hold_cells]
 for {set round 1} {$round <= 3} {incr round} {
@@ -76,11 +87,10 @@ proc clear_of_cells {y x0 x1} {
   return 1
 }
 set db [ord::get_db]
-set fill_file [open $::env(ECO_FILL)]
 set restored 0
 set dropped 0
-while {[gets $fill_file line] >= 0} {
-  lassign $line name master_name x y orient
+foreach item $fill {
+  lassign $item name master_name x y orient
   set master [$db findMaster $master_name]
   if {[clear_of_cells $y $x [expr {$x + [$master getWidth]}]]} {
     set inst [odb::dbInst_create $block $master $name]
@@ -92,7 +102,6 @@ while {[gets $fill_file line] >= 0} {
     incr dropped
   }
 }
-close $fill_file
 puts "ECO fill: $restored fill cells of the start database laid again, $dropped gave way"
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
