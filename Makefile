@@ -8,7 +8,7 @@ SHELL := /bin/bash
 BUILD := build
 STAMPS ?= $(BUILD)/stamps
 THREADS ?= 4
-SIGNOFF_CONFIG := signoff/kecapi_trg_rev.toml
+SIGNOFF_CONFIG := signoff/kecapi_trg.toml
 SIGNOFF_COMMON := signoff/kecapi_trg.common.toml
 SIGNOFF_LIMITS := signoff/kecapi_trg.limits.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
@@ -37,7 +37,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture rev-picture clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -74,16 +74,13 @@ bench-revision-bad:
 # scripted ECO on the routed layout
 -include tools/eco.mk
 
-# release 1.2, a metal-only ECO on the layout of release 1.1
--include tools/rev.mk
-
 # the project's own checks on the routed layout
 include scripts/checks.mk
 
-# power breakdown of the release 1.2 layout on the workload
+# power breakdown of the release layout on the workload
 include scripts/power.mk
 
-# synthesis, and equivalence of the synthesized netlist with the RTL
+# synthesis, and equivalence of the placed netlist with the RTL
 include tools/synth.mk
 
 # hand-off views of the routed block
@@ -104,19 +101,12 @@ picture: $(FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(PICTURE))
 	$(call picture_run,$(LAYOUT_RESULTS),$(PICTURE),0)
 
-# the ECO layout, with the spare cells marked
+# the release layout, with the spare cells marked
 ECO_PICTURE ?= $(BUILD)/img/layout_eco.png
 
 eco-picture: $(ECO_FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(ECO_PICTURE))
 	$(call picture_run,$(ECO_RESULTS),$(ECO_PICTURE),1)
-
-# the release 1.2 layout, with the spare cells marked
-REV_PICTURE ?= $(BUILD)/img/layout_rev.png
-
-rev-picture: $(REV_FINAL_GDS) flow/picture.py
-	mkdir -p $(dir $(REV_PICTURE))
-	$(call picture_run,$(REV_RESULTS),$(REV_PICTURE),1)
 
 # constraints and taps on the placed design
 early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
@@ -148,19 +138,20 @@ ci:
 	$(MAKE) layout-place
 	$(MAKE) equivalence early floorplan-check
 
-# full sign-off of release 1.2: synthesis of the RTL, the base layout from
-# release 1.0's netlist, the ECO of release 1.1, the metal-only ECO of
-# release 1.2, its hand-off views, the sign-off run and the own checks
+# full sign-off of release 2.0: synthesis of the RTL, the base layout, the
+# ECO stages on the routed database, the hand-off views, the sign-off run
+# and the own checks. SIGNOFF_ARGS=--release adds the release bars.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
 	$(MAKE) eco-final
-	$(MAKE) rev-final
-	$(MAKE) rev-views
+	$(MAKE) eco-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) rev-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/checks-rev
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco

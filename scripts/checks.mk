@@ -2,7 +2,7 @@
 # and setup, hold and SRAM clock arrival
 
 CHECKS_DIR := $(BUILD)/checks
-CHECKS_RESULTS ?= $(or $(LAYOUT_RESULTS),build/flow/results/asap7/kecapi_trg/base)
+CHECKS_RESULTS ?= $(or $(ECO_RESULTS),build/flow/results/asap7/kecapi_trg/eco)
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 
@@ -10,13 +10,13 @@ CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 # router that wrote it.
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: own-checks scan-shift-sim xprop-sim slvt-check slices-check timing-checks
+.PHONY: own-checks scan-shift-sim xprop-sim slvt-check slices-check sram-gates-check timing-checks
 
 # The checks never start the flow. Each runs even when an earlier one fails,
 # and the target fails if any did.
 own-checks:
 	@status=0; \
-	for target in scan-shift-sim xprop-sim slvt-check slices-check timing-checks; do \
+	for target in scan-shift-sim xprop-sim slvt-check slices-check sram-gates-check timing-checks; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -34,6 +34,24 @@ slvt-check:
 
 slices-check:
 	CHECK_DEF=$(CHECKS_DEF) CHECK_SLICES=$(CHECKS_RESULTS)/slices.txt $(CHECKS_OPENROAD) scripts/check_slices.tcl
+
+sram-gates-check:
+	CHECK_DEF=$(CHECKS_DEF) $(CHECKS_OPENROAD) scripts/check_sram_gates.tcl
+
+# The SRAM clock gate check fails on a copy of the layout in which SRAM 0 is
+# clocked ahead of its gate.
+.PHONY: sram-gates-bad
+
+sram-gates-bad:
+	mkdir -p $(CHECKS_DIR)/sram_gates_bad
+	CHECK_DEF=$(CHECKS_DEF) BAD_DEF=$(CHECKS_DIR)/sram_gates_bad/bad.def \
+	  $(CHECKS_OPENROAD) scripts/sram_gates_bad.tcl > $(CHECKS_DIR)/sram_gates_bad/make.log 2>&1
+	if CHECK_DEF=$(CHECKS_DIR)/sram_gates_bad/bad.def $(CHECKS_OPENROAD) scripts/check_sram_gates.tcl \
+	    > $(CHECKS_DIR)/sram_gates_bad/check.log 2>&1; then \
+	  echo "FAIL sram-gates-bad: the check passed on the bad layout"; exit 1; \
+	fi
+	grep '^FAIL SRAM clock gate u_event_buffer.u_sram0.u_ram' $(CHECKS_DIR)/sram_gates_bad/check.log
+	! grep '^FAIL SRAM clock gate u_event_buffer.u_sram[1-5]' $(CHECKS_DIR)/sram_gates_bad/check.log
 
 # Timing of both modes at SS and FF, one OpenROAD session each, on
 # parasitics extracted from the DEF. Setup at SS keeps 30 ps, hold keeps
@@ -82,12 +100,22 @@ timing-checks:
 
 # table of the spare cells, committed as doc/spares.csv
 SPARES_TABLE ?= $(CHECKS_DIR)/spares.csv
+SPARES_REVISION_TABLE ?= $(CHECKS_DIR)/revision_ties.csv
 
 .PHONY: spares-csv
 
 spares-csv:
 	mkdir -p $(dir $(SPARES_TABLE))
-	SPARES_DEF=$(CHECKS_DEF) SPARES_OUT=$(SPARES_TABLE) $(CHECKS_OPENROAD) scripts/spares_table.tcl
+	SPARES_DEF=$(CHECKS_DEF) SPARES_OUT=$(SPARES_TABLE) SPARES_REVISION_OUT=$(SPARES_REVISION_TABLE) \
+	  $(CHECKS_OPENROAD) scripts/spares_table.tcl
+
+# the committed tables of spare cells and REVISION tie cells, from the
+# release layout's DEF
+.PHONY: spares-table
+
+spares-table: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(ECO_RESULTS) SPARES_TABLE=doc/spares.csv \
+	  SPARES_REVISION_TABLE=doc/revision_ties.csv
 
 # clock insertion delay of the hand-off views at SS and FF (doc/integration.rst)
 .PHONY: insertion-delay

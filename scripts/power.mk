@@ -1,4 +1,4 @@
-# Power breakdown of the release 1.2 layout on the workload (runs/power/)
+# Power breakdown of the release layout on the workload (runs/power/)
 #
 # The sign-off power check runs in its own output folder and gives the
 # parasitics at TT, the port loads and the workload's activity. The dump
@@ -19,10 +19,10 @@ power_libs = $(filter-out %/fakeram_256x64.lib,$(call views_libs,tt)) $(abspath 
 
 .PHONY: power-breakdown
 
-power-breakdown: $(REV_FINAL_DEF)
+power-breakdown: $(ECO_FINAL_DEF)
 	$(if $(filter 1,$(POWER_RUN)),signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_SIGNOFF) -j $(THREADS))
 	mkdir -p $(POWER_DIR)
-	POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF)) POWER_DEF=$(REV_FINAL_DEF) POWER_LIBS="$(power_libs)" \
+	POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF)) POWER_DEF=$(ECO_FINAL_DEF) POWER_LIBS="$(power_libs)" \
 	  POWER_OUT=$(POWER_DIR)/dump.tsv $(CHECKS_OPENROAD) scripts/power_dump.tcl > $(POWER_DIR)/dump.log 2>&1 \
 	  || { tail -5 $(POWER_DIR)/dump.log; exit 1; }
 	python3 scripts/power_breakdown.py --dump $(POWER_DIR)/dump.tsv --signoff $(POWER_SIGNOFF) \
