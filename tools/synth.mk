@@ -46,7 +46,8 @@ equivalence: $(STAMPS)/eqcheck.done
 $(STAMPS)/eq-reference.done: $(eq_reference)
 	mkdir -p $(EQ_DIR)/reference $(EQ_IN)
 	gatesyn ref --top kecapi_trg $(if $(LANES),-G LANES=$(LANES)) \
-	  $(addprefix --lib ,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SRAM_LIB)) \
+	  $(addprefix --lib ,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(SRAM_LIB)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/reference/findings.txt \
 	  -o $(EQ_DIR)/reference/kecapi_trg.ref.v $(RTL_FILES)
 	$(call update_if_changed,$(EQ_DIR)/reference/kecapi_trg.ref.v,$(EQ_IN)/kecapi_trg.ref.v)
