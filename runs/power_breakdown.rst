@@ -26,7 +26,8 @@ Setup
    so that the internal power left in them is their clock pins'. All
    184,725 connected pins took the workload's activity.
 3. ``scripts/power_breakdown.py`` sorts the instances into the rows below
-   and writes the tables in ``runs/power/``. It fails when the rows miss the
+   and writes the tables, which stand in ``runs/power_1_2/`` since release
+   2.0 wrote its own into ``runs/power/``. It fails when the rows miss the
    check's total by more than 1%.
 
 Corner TT, mode func, clocks at 1 GHz and 100 MHz, activity of the whole
@@ -42,7 +43,7 @@ Breakdown
 ---------
 
 The rows add up to the power check's total: 49.8738 mW against
-``power_mw=49.874`` (runs/power/breakdown.csv).
+``power_mw=49.874`` (runs/power_1_2/breakdown.csv).
 
 =============================================== ======== =======
 row                                             mW       share
@@ -102,7 +103,7 @@ or the layout moves it.
 Measured activity
 -----------------
 
-SRAMs (runs/power/srams.csv). The enable duty is the share of the run's
+SRAMs (runs/power_1_2/srams.csv). The enable duty is the share of the run's
 time with ``ce_in`` high, which in a run without delays is the share of
 cycles; writes and reads follow from ``we_in``. They agree with the
 testbench's own count (400 records, 15 readouts):
@@ -120,7 +121,7 @@ and the SRAM's typical view charges 1.345 pJ on each clock edge whatever
 ``ce_in`` is, so 96% of the 16.14 mW is spent on cycles with the SRAMs
 disabled.
 
-Clock gates (runs/power/clock_gates.csv, each gate's enable duty, the share
+Clock gates (runs/power_1_2/clock_gates.csv, each gate's enable duty, the share
 of ``clk`` edges that it passes and the registers behind it). The two agree
 within 0.0007 for every gate:
 
@@ -140,8 +141,8 @@ record and event buffer        5     850       0.001 / 0.024 / 0.037 2.4
 Over the 99 gates, a gate's own power fits 0.459 uW plus 1.743 uW times the
 share of edges that it passes.
 
-Registers without a clock gate (runs/power/registers.csv by unit,
-runs/power/free_registers.csv by name). The held share is the share of their
+Registers without a clock gate (runs/power_1_2/registers.csv by unit,
+runs/power_1_2/free_registers.csv by name). The held share is the share of their
 clock edges at which the output does not change:
 
 ============================== ===== ===== ====== =========== ===================
@@ -170,7 +171,7 @@ Recovery candidates
 -------------------
 
 Savings at TT on the workload, from the tables above
-(runs/power/candidates.csv), against the check's 49.87 mW:
+(runs/power_1_2/candidates.csv), against the check's 49.87 mW:
 
 ========================================= ========= =========================================
 candidate                                 saving    risk

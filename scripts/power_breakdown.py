@@ -254,7 +254,7 @@ def main():
             elif kind in ("register", "sram") and pin in ("CLK", "clk"):
                 sinks[(load, pin)] = (root, gate)
                 continue
-            elif kind == "logic" and re.match(r"(BUF|INV|HB)", cells[load]) and len(outputs[load]) == 1:
+            elif kind == "logic" and re.match(r"(BUF|INV|CKINV|HB)", cells[load]) and len(outputs[load]) == 1:
                 clock_cells.add(load)
                 new = (root, gate)
             else:
@@ -346,6 +346,15 @@ def main():
         we = activity[(name, "we_in")][1]
         clock_net = next(net for pin, _, net, *_ in pins[name] if pin == "clk")
         buffer = driver[clock_net][0]
+        gate = ""
+        if kinds[buffer] == "gate":
+            # from release 2.0 the SRAM's own clock gate stands between
+            gate = buffer
+            if len(loads[clock_net]) != 1:
+                fail(f"{name}: its clock gate {gate} drives other loads")
+            gate_net = next(net for pin, _, net, *_ in pins[gate] if pin == "CLK")
+            buffer = driver[gate_net][0]
+            clock_net = gate_net
         if buffer not in clock_cells or len(loads[clock_net]) != 1:
             fail(f"{name}: its clock buffer {buffer} is not a clock buffer of its own")
         sram_rows.append({
@@ -353,6 +362,7 @@ def main():
             "writes": round(we * cycles), "reads": round((ce - we) * cycles), "cycles": cycles,
             "clock_pin_mw": f"{clock_internal * 1e3:.4f}", "other_pins_mw": f"{(internal - clock_internal + switching) * 1e3:.4f}",
             "leakage_mw": f"{leakage * 1e3:.4f}",
+            "clock_gate": gate,
             "clock_buffer": buffer, "clock_buffer_cell": cells[buffer],
             "clock_buffer_mw": f"{dynamic(buffer) * 1e3:.4f}",
         })
@@ -462,16 +472,18 @@ def main():
     candidates = []
     duty = sum(float(row["enable_duty"]) for row in sram_rows) / len(sram_rows)
     gate_uw = intercept + slope * duty
-    sram_clock_mw = sum(float(row["clock_pin_mw"]) for row in sram_rows)
-    sram_buffer_mw = sum(float(row["clock_buffer_mw"]) for row in sram_rows)
-    candidates.append({
-        "candidate": "gate each SRAM's clock on its enable (one gate per SRAM, ahead of its clock buffer)",
-        "now_mw": f"{sram_clock_mw + sram_buffer_mw:.4f}",
-        "after_mw": f"{(sram_clock_mw + sram_buffer_mw) * duty + len(sram_rows) * gate_uw * 1e-3:.4f}",
-        "saving_mw": f"{(sram_clock_mw + sram_buffer_mw) * (1 - duty) - len(sram_rows) * gate_uw * 1e-3:.4f}",
-        "basis": f"SRAM clock pins and their clock buffers at the measured enable duty {duty:.4f}, "
-                 f"plus {len(sram_rows)} gates at {gate_uw:.3f} uW each",
-    })
+    ungated = [row for row in sram_rows if not row["clock_gate"]]
+    if ungated:
+        sram_clock_mw = sum(float(row["clock_pin_mw"]) for row in ungated)
+        sram_buffer_mw = sum(float(row["clock_buffer_mw"]) for row in ungated)
+        candidates.append({
+            "candidate": "gate each SRAM's clock on its enable (one gate per SRAM, ahead of its clock buffer)",
+            "now_mw": f"{sram_clock_mw + sram_buffer_mw:.4f}",
+            "after_mw": f"{(sram_clock_mw + sram_buffer_mw) * duty + len(ungated) * gate_uw * 1e-3:.4f}",
+            "saving_mw": f"{(sram_clock_mw + sram_buffer_mw) * (1 - duty) - len(ungated) * gate_uw * 1e-3:.4f}",
+            "basis": f"SRAM clock pins and their clock buffers at the measured enable duty {duty:.4f}, "
+                     f"plus {len(ungated)} gates at {gate_uw:.3f} uW each",
+        })
     for row in register_rows_of(register_stats):
         if float(row["free_held_clock_pin_mw"]) <= 0.0:
             continue
