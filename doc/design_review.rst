@@ -159,3 +159,80 @@ Second review
        requester could read an overwritten slot as in flight.
      - D = (requested BX - record BX) mod 4096 is defined in the interface.
      - ``test=readout``: an in-flight and an overwritten request.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (each SRAM's clock and the slot-valid register
+behind a clock gate, a new layout from the RTL in the frozen outline) was
+reviewed in the same way before its RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - The clock tree scripts of releases 1.0 to 1.2 take every macro clock
+       pin off the clock and hang it on an SRAM clock buffer of the free
+       tree, so the new gates would be bypassed. The SRAMs would still be
+       clocked on every edge, the gates' outputs would float, and the power
+       check would stay near 49.6 mW; only the final equivalence would see
+       it.
+     - The SRAM clock scripts act on each gate's clock pin and leave the
+       macro's clock pin on the gate's output. The first ECO stage taps the
+       SRAM clock buffers about 21 ps earlier in the tree.
+     - ``make sram-gates-check`` on the routed DEF: each SRAM clock pin
+       driven by its own gate, the gate clocked from ``clk`` through
+       buffers alone (fails on a copy with SRAM 0 ahead of its gate, ``make
+       sram-gates-bad``); equivalence of the placed and final netlists with
+       the RTL; the power check.
+   * - R2-2
+     - high
+     - The slot-valid gate's enable listed a response end, which never
+       changes the register, and left out ``slot_clear``. A slot cleared at
+       offset 22 with no jet frame then stays valid, and a request 256
+       crossings later returns the old record with its valid bit set.
+     - The enable is ``mem_write``, ``drop_clear``, ``slot_clear`` or the
+       core reset.
+     - ``test=readout``: a slot without an accepted jet frame, then a
+       readout of that BX. The fault ``tests/faults/slot_gate_no_clear.patch``
+       (enable without ``slot_clear``) is planted in every sign-off run and
+       fails the bench there; the event buffer's unit testbench fails on it
+       too.
+   * - R2-3
+     - medium
+     - Release 1.0's flow repaired hold on placement parasitics and signed
+       off at +5.5 ps at FF. Balancing the SRAM clocks to 25 ps took away
+       early clocks that helped hold at the SRAM inputs (-25.5 ps before
+       repair in release 1.1), so the same flow would land under +10 ps.
+     - A hold stage after routing, on the sign-off extraction with a 12 ps
+       margin, is part of the flow (second ECO stage).
+     - Whole sign-off at FF in both modes, and the count of endpoints under
+       12 ps in ``make timing-checks``.
+   * - R2-4
+     - medium
+     - The rule of gating where the saving beats the gate's power selects
+       a synchronizer's first flop (held on 96.7% of its edges) and the
+       track input register. A gate on an asynchronous enable gives runt
+       clock pulses, and a gate's 17 to 28 ps on a port register breaks the
+       50 ps hold to the mean arrival.
+     - Synchronizers and port registers are never gated. Release 2.0 gates
+       no register beyond the SRAMs and the slot-valid register.
+     - The crossings check of sign-off, and its port budgets, which are
+       taken from the mean arrival at the port registers.
+   * - R2-5
+     - low
+     - Behind its gate the SRAM model no longer makes its read data unknown
+       on disabled edges, so a response buffer that loads one cycle late is
+       seen only when a write lands in that cycle, about 1 in 25.
+     - The event buffer's unit testbench asserts the load cycle and writes
+       a record in the cycle after every read.
+     - ``make unit/kt_event_buffer_tb``, which fails on
+       ``tests/faults/response_load_late.patch`` with "response buffer
+       misloaded"; that fault is planted in every sign-off run.

@@ -143,7 +143,7 @@ address name              bits  reset      function
 0x024   DROP_COUNT        15:0  0          drops since core reset, read-only
 0x028   CORE_STATUS       1:0   --         bit 0 core in reset, bit 1 transfer in progress,
                                            read-only
-0x02C   REVISION          15:0  0x0102     layout release, major in 15:8 and minor in 7:0,
+0x02C   REVISION          15:0  0x0200     layout release, major in 15:8 and minor in 7:0,
                                            read-only, from release 1.2
 ======= ================= ===== ========== ======================================================
 
@@ -153,16 +153,25 @@ used from the next track start-of-event after that. RECORD_COUNT and
 DROP_COUNT wrap at 65536 and are copies at most 100 ns old.
 
 REVISION gives the release of the layout that a part carries, with the major
-number in bits 15:8 and the minor number in bits 7:0. Release 1.2 reads
-0x0102 (``apb_prdata`` = 0x0000_0102). A read completes with ``apb_pslverr``
-low, and a write completes with ``apb_pslverr`` high and changes no register,
-as for the status registers. Neither reset changes the value, because it is
-not stored in a flop. It is wired into the layout, and every later metal-only
-change of the layout sets a number of its own (specification, Spare cells).
+number in bits 15:8 and the minor number in bits 7:0. A read completes with
+``apb_pslverr`` low, and a write completes with ``apb_pslverr`` high and
+changes no register, as for the status registers. Neither reset changes the
+value, because it is not stored in a flop. In release 2.0 each bit comes from
+a tie cell of its own with a spare tie cell of the other value beside it, so
+a later metal-only change of the layout sets a number of its own by moving
+one connection for each bit that changes (specification, Spare cells).
 
-Releases 1.0 and 1.1 have no REVISION register. There 0x02C is unmapped, so a
-read returns 0 with ``apb_pslverr`` high. Software can therefore tell these
-two releases from later ones, but not from each other.
+======= ============================ ===============
+release read at 0x02C                ``apb_pslverr``
+======= ============================ ===============
+1.0     0 (unmapped)                 high
+1.1     0 (unmapped)                 high
+1.2     0x0102                       low
+2.0     0x0200                       low
+======= ============================ ===============
+
+Releases 1.0 and 1.1 have no REVISION register, so software can tell them
+from later releases, but not from each other.
 
 Resets
 ------

@@ -290,7 +290,9 @@ BX. The block reads all six SRAMs at bx[7:0] in one cycle into a response
 buffer, so a later write can't tear the record, and returns six 64-bit beats
 on a valid/ready port, word 0 first, with ``rdo_rsp_last`` on the sixth. A
 record write has priority over the read in the same cycle, and the read
-follows in the next cycle with the new data. A request for an address that
+follows in the next cycle with the new data. The response buffer takes the
+read data in the cycle after the read, the only cycle in which the SRAM's
+read data is defined. A request for an address that
 is not valid returns six zero words, whose valid bit (record bit 383) is
 therefore 0. Only one request is served at a time, and ``rdo_req_ready`` is
 low from the acceptance of a request until its last beat has been taken.
@@ -349,6 +351,54 @@ anchors the grid.
 An APB reset alone returns the APB registers to their defaults and sends the
 defaults to the core, which uses them from its next track start after they
 arrive. The core keeps running throughout.
+
+Clock gating and power
+----------------------
+
+Registers that load on an enable are clocked through clock gates. Each gate
+is an ICG cell behind ``kt_clock_gate``, whose enable is the register
+group's load condition and whose test enable is ``scan_en``, so that every
+gate passes the clock while the chains shift. Releases 1.0 to 1.2 have 99
+gates, on the pipeline stages of the track sum, the lanes, the sorter, the
+divider and the pairing scan, and on the record and the response buffer.
+Registers without a gate are clocked on every edge.
+
+Release 2.0 adds seven gates, because the power breakdown of release 1.2
+showed most of the clock power in registers and SRAMs that hold
+(runs/power_breakdown.rst). The six SRAM clock pins took 16.1 mW of the
+25.9 mW that Liberty gives on the workload at TT, while the SRAMs are
+enabled on 3.85% of the cycles.
+
+* Each SRAM has its own gate in front of the macro's clock pin, inside
+  ``kt_sram_256x64``. Its enable is the SRAM's enable,
+  ``mem_write || read_pending``, both register outputs. The macro samples
+  ``ce_in`` at the edge that the gate passes, so a write or a read happens
+  in exactly the cycle in which it happened without the gate, and the read
+  data is taken by the response buffer in the next cycle as before. Between
+  enabled edges the macro sees no clock and holds its read data.
+* The 256-bit slot-valid register has one gate. Its enable is every cause
+  of a change: a record write (``mem_write``), a drop at record assembly
+  (``drop_clear``), a slot that ends without an accepted jet frame or whose
+  jet frame breaks (``slot_clear``), and the synchronous core reset. A
+  response end never changes the register and is not in the enable.
+
+The test enable of the new gates is ``scan_en``, as for the other 99, so in
+shift mode the SRAMs are clocked on every edge, as they were in releases 1.0
+to 1.2.
+
+Other registers without a gate would be gated only where the power
+breakdown shows a saving larger than the gate's own power, which is
+0.459 uW plus 1.743 uW times the share of edges that the gate passes.
+Synchronizers (``kt_sync``, ``kt_reset_sync``) and the port registers are
+never gated. A synchronizer changes only on its asynchronous input, which
+a gate's enable would have to sample, and a gate's 17 to 28 ps at SS would
+move a port register away from the mean arrival that the port budgets
+count from. The track input register, held on 57% of its edges, is such a
+port register. The rows that pass the rule without being synchronizers or
+port registers are 53 groups, from the 58 configuration copy registers
+(59 uW) down to single control flops, and together they would save at most
+0.28 mW. Each needs an enable of its own and another branch of a tree that
+is balanced to 30 ps, so release 2.0 leaves them free.
 
 Scan
 ----
@@ -438,18 +488,17 @@ column.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.1 the block holds 430 spare cells for functional changes in
-metal only, about 1% of its 44,198 cells. They stand in 43 groups of ten on a
-grid of 7 columns and 10 rows over the core, about 16.6 um apart across and
-15.1 um apart up, wherever a grid point lies on rows and at least 4 um from
-an SRAM: four columns of ten groups, at x = 9, 26, 42 and 59 um, over the
-logic west of the SRAM band from the south edge to the top rows (the track
-gate, the jet capture and the sorter in the west, the lanes further east),
-and three groups in the top rows above the band, at x = 75, 92 and 109 um.
-The strip between x = 59 um and the band (about 18 um wide), with the
-lanes' eastern columns and the readout, has its nearest groups in the fourth
-column; the record and the pairing scan above the band have the top groups.
-Each group has
+The block holds 530 spare cells for functional changes in metal only, about
+1.1% of its cells. They stand in 53 groups of ten on a grid of 8 columns
+and 10 rows over the core, about 14.5 um apart across and 15.1 um apart up,
+wherever a grid point lies on rows and at least 4 um from an SRAM. Five
+columns, at x = 8, 23, 37, 52 and 66 um, cover the logic west of the SRAM
+band from the south edge to the top rows, and the fifth stands in the strip
+of about 18 um between the lanes and the band, where the readout and the
+lanes' eastern columns are. Three more groups stand in the top rows above
+the band, at x = 81, 95 and 110 um, near the record and the pairing scan.
+The spares are placed by the flow at the end of the clock tree stage, before
+routing, and the router then treats them as any other cell. Each group has
 
 * two inverters (INVx2) and two buffers (BUFx2),
 * a 2-input NAND (NAND2x1) and NOR (NOR2x1),
@@ -475,23 +524,24 @@ clock pin to the nearest leaf net of ``clk`` and taking its data off the tie
 net; it then needs its own place on a scan chain, or stays off the chains as
 a listed exception. Unused inputs stay tied.
 
-Release 1.2 made the first such change. The REVISION register
-(interface, APB registers) uses 32 spares of groups 0, 4, 5, 8, 9, 12, 13 and
-16, the eight groups nearest the APB read data registers, and keeps no flop
-of its own. A NAND and NOR tree decodes a read of 0x02C from nets of the
-existing address decode, and its buffered output drives one AND-OR cell
-(the group's AO21 or AO22) in front of the D pin of each of the 16 read
-data registers, which ORs bit i of the value into the read data. A NOR in
-front of the error flag clears ``apb_pslverr`` on that read.
-``flow/eco/revision_patch.tcl`` lists every spare used, its pins and its
-function.
+REVISION (interface, APB registers) is set in the same way. Each of its 16
+bits is driven by a tie cell of its own (``kt_revision_bit``), kept through
+synthesis and layout, into the read data multiplexer of the APB slave, and a
+tie cell of the other value stands beside it with its output free. The
+flow puts the spare tie cell on the sites next to the bit's own after
+detailed placement, legalizes it and fixes both, so each pair stands in one
+row or in two neighbouring rows, at most 1 um apart. A later metal-only
+change sets another number by moving, for each bit that changes, the one
+connection from the bit's tie cell to its neighbour. Going from 0x0200 to
+0x0201, for example, moves the load of ``u_apb_regs.g_revision[0].u_bit.g_zero.u_tie``
+(a TIELO) to ``u_apb_regs.g_revision[0].u_bit.g_zero.u_other`` (a TIEHI)
+beside it. doc/revision_ties.csv lists the 16 pairs with their masters,
+sites and nets; ``make spares-table`` writes it too.
 
-Each bit of the value is set by one connection. The AND-OR cell of bit i
-takes the value on its A2 pin: from the group's tie net for a 0, or from the
-output of the group's first inverter (``spare_G_inv0``, whose input stays
-tied low) for a 1. A later metal-only change sets its own number by moving
-the A2 pins of the bits that change between these two nets. Going from 0x0102 to 0x0103, for example, moves bit 0's A2 (``spare_9_ao21``)
-from ``spare_9_tielo`` to the output of ``spare_9_inv0``.
+Release 1.2 made the first metal-only change, on the layout of release
+1.1: its REVISION value 0x0102 came from 32 spares wired to the existing
+read decode (README.md, release 1.2). Release 2.0 has the register in its
+RTL, so all its spares are free.
 
 Power grid
 ~~~~~~~~~~
@@ -501,9 +551,11 @@ whole core that also reach the SRAMs' M4 supply pins, and a mesh on M8 and
 M9. The block's supply pins are its M9 straps. Static drop must stay within
 3% of the supply on each rail at the power of the sign-off workload at TT. In
 that power each SRAM counts with what its typical Liberty view gives on the
-workload (about 2.8 mW) plus 4 mW that the sign-off limits add to every SRAM
-instance, so each SRAM is taken at about 6.8 mW and the six at 41 mW of the
-block's 50 mW. An SRAM-only M5 grid could not be built by the grid generator,
+workload plus 4 mW that the sign-off limits add to every SRAM instance. In
+release 2.0 the view gives about 0.23 mW an SRAM, because the gated clock
+pin is charged only on enabled edges, so the six SRAMs are taken at 25.4 mW
+of the block's 33.6 mW (about 2.8 mW from the view and 41 mW in all, of
+50 mW, in releases 1.0 to 1.2). An SRAM-only M5 grid could not be built by the grid generator,
 and stacking the rails straight to M9 would have blocked M3 to M7 under every
 M9 strap.
 
@@ -518,42 +570,54 @@ port paths are held near the mean arrival, from which the port budgets
 count. ``pclk`` has a small tree of its own along the west edge, in the
 southern half of the core.
 
-The SRAM clock pins are taken off the clock before the tree is built, because
-the tree builder would otherwise give the macros a tree of their own. Once the
-tree exists, each SRAM gets a clock buffer of its own (``clkbuf_sram_0`` to
-``clkbuf_sram_5``, six in all) that drives only its clock pin. The buffer is a
-copy of the buffer on the free-running clock, driving registers or clock
-gates, that stands nearest to that pin, and is placed 2 um west of the pin
-and legalized. No rows are left in the channel between the SRAM columns, so
-the buffers of SRAMs 3 and 4 stand west of the western column, about 29 um
-from their pins. The others stand about 5 um or less from their pins, that of
-SRAM 5 in the rows above the band.
+Each SRAM clock pin hangs on its own clock gate (Clock gating and power).
+The gates' clock pins are taken off the clock before the tree is built,
+because the tree builder would otherwise give them a tree of their own,
+clocked well ahead of the registers, and the SRAM clock pins stay on the
+gates' outputs. Once the tree exists, each gate gets a clock buffer of its
+own (``clkbuf_sram_0`` to ``clkbuf_sram_5``) that drives only its clock pin.
+The buffer is a copy of the buffer on the free-running clock that stands
+nearest to the gate, placed 2 um west of the gate's clock pin and legalized.
+No rows are left in the channel between the SRAM columns, so the gates of
+SRAMs 3 and 4 stand west of the western column, about 26 and 28 um from their
+macro pins. The others stand 4 to 10 um from their pins, those of SRAMs 2
+and 5 in the rows above the band.
 
-In release 1.0 each buffer took its input from the same net as the buffer it
-copies. Five of those copy buffers that drive clock gates, which stand a clock
-gate and one or more buffers ahead of the registers, so five SRAMs were
-clocked 37 to 109 ps before the registers around them at SS and SRAM 2 28 ps
-after them. Release 1.1 corrects this by ECO (flow/eco): each buffer keeps
+The copy is fed from the net of the leaf buffer that it copies, which is
+chosen by distance alone, so after the tree stage the SRAMs were clocked
+from 37 ps before to 70 ps after the registers around them at SS. The first ECO stage on the routed database (flow/eco) corrects this, as
+release 1.1 did for the SRAM clock buffers of release 1.0. Each buffer keeps
 its place and size, and its input moves to the net of the free-running tree
 (reached from ``clk`` through buffers alone, never behind a clock gate) on
-which the SRAM's clock lands nearest the mean arrival of its own registers,
-those that drive its inputs and take its outputs. Each SRAM clock pin must
-arrive within 25 ps of that mean at SS and at FF (``make timing-checks``).
-Arrivals are the mean of early and late arrival, measured on the routed
-layout of each release:
+which the SRAM's clock pin, behind buffer and gate, lands nearest the mean
+arrival of its own registers, those that drive its inputs and take its
+outputs. The gate adds about 21 ps at SS, so the chosen taps lie that much
+earlier in the tree than those of release 1.1. The gates' enables come from
+``mem_write`` and ``read_pending`` beside the SRAM band, and their setup is
+taken at the gate's clock pin, about 21 ps earlier than at the SRAM's.
 
-==== ====================== ========= ========= ========= ========= =========
-SRAM fed from (1.1)         registers 1.0, SS   1.1, SS   1.0, FF   1.1, FF
-==== ====================== ========= ========= ========= ========= =========
-0    ``clknet_leaf_37_clk`` 211       -43.9 ps  -3.3 ps   -22.7 ps  -2.8 ps
-1    ``clknet_5_1_0_clk``   211       -109.4 ps +6.3 ps   -61.4 ps  -1.2 ps
-2    ``clknet_leaf_49_clk`` 211       +28.1 ps  +2.4 ps   +14.0 ps  +0.8 ps
-3    ``clknet_leaf_37_clk`` 171       -36.7 ps  +3.4 ps   -16.3 ps  +3.3 ps
-4    ``clknet_leaf_38_clk`` 131       -98.6 ps  +10.8 ps  -54.3 ps  +2.9 ps
-5    ``clknet_leaf_49_clk`` 86        -80.0 ps  -2.8 ps   -38.7 ps  +2.6 ps
-==== ====================== ========= ========= ========= ========= =========
+Each SRAM clock pin must arrive within 25 ps of its registers' mean arrival
+at SS and at FF (``make timing-checks``). Arrivals are the mean of early and
+late arrival, measured on the routed layout of release 2.0:
+
+==== ======================== ========= ========= =========
+SRAM buffer fed from          registers SS        FF
+==== ======================== ========= ========= =========
+0    ``clknet_leaf_9_clk``    211       -1.4 ps   -5.9 ps
+1    ``clknet_3_0__f_clk``    211       +10.6 ps  -1.9 ps
+2    ``clknet_leaf_12_clk``   211       +15.1 ps  +0.5 ps
+3    ``clknet_leaf_9_clk``    171       +3.8 ps   -3.6 ps
+4    ``clknet_2_0__f_clk``    131       -12.4 ps  -15.7 ps
+5    ``clknet_2_2__f_clk``    86        -11.5 ps  -9.4 ps
+==== ======================== ========= ========= =========
 
 The offsets are the SRAM's clock arrival less the mean arrival at its
-registers (about 290 to 294 ps at SS and 162 to 164 ps at FF). Later SRAM
-clocks cost hold on the SRAM inputs, which the ECO's hold repair restored:
-every hold endpoint of both modes keeps at least 12 ps at FF in release 1.1.
+registers (about 333 to 339 ps at SS and 180 to 184 ps at FF). Later SRAM
+clocks cost hold on the SRAM inputs, which the second ECO stage repairs on
+the sign-off extraction with a 12 ps margin, so every hold endpoint of both
+modes keeps at least 12 ps at FF.
+
+In releases 1.0 to 1.2 the SRAMs had no gate and their clock buffers drove
+the macro pins directly. Release 1.1's ECO moved those buffers' inputs in
+the same way and brought the SRAMs from -109.4 to +28.1 ps to -3.3 to
++10.8 ps at SS (runs/release_1_1.rst).

@@ -79,7 +79,7 @@ instead of 2,745 ns.
 
 The REVISION value that the top-level testbench expects is the bench define
 ``KT_REVISION`` in design.json (``"bench": {"defines": {"KT_REVISION":
-"16'h0102"}}``), which the release of each layout sets; ``kt_pkg`` keeps
+"16'h0200"}}`` in release 2.0), which the release of each layout sets; ``kt_pkg`` keeps
 the RTL's value, and the interface's table of REVISION by release stays the
 authority for both. The testbench names no release itself, and tb/ holds
 only the testbench's own sources: ``scripts/bench_sources.py`` derives the
@@ -88,8 +88,8 @@ sign-off command (``scripts/bench_lanes.sh``), so an added RTL file needs an
 edit of design.json alone. ``make bench-revision-bad`` builds the testbench
 three times in Verilator and runs ``test=apb``: without the define every run
 fails at its start ("the bench define KT_REVISION ... is not set"), with
-the value 0x0103 the run fails on "REVISION reads 00000102, expected
-00000103", and with design.json's value it passes. The unit testbench
+design.json's value plus one (0x0201) the run fails on "REVISION reads
+00000200, expected 00000201", and with design.json's value it passes. The unit testbench
 ``kt_apb_regs_tb`` takes the same define (``make unit`` passes the bench
 defines of design.json to every unit testbench), and ``make
 unit-revision-bad`` sees it fail without the define and on 259 (0x103),
@@ -116,13 +116,15 @@ interface states. This rests on these runs:
 Coverage and mutants
 --------------------
 
-The sign-off command measured 99.86% of lines and 99.05% of branches over
-all runs (commit ``544236d``). The uncovered points are the scan-mode arm of
-the reset synchronizer's bypass and the default arm of the shadow write, which
-no write reaches because only configuration addresses enable it.
+On the RTL of release 2.0 the sign-off command measured 99.86% of lines
+(703 of 704) and 99.06% of branches (210 of 212) over all runs, as on the
+RTL of release 1.0 (commit ``544236d``). The uncovered points are the
+scan-mode arm of the reset synchronizer's bypass and the default arm of the
+shadow write, which no write reaches because only configuration addresses
+enable it. The new gates' enables and the REVISION tie cells are covered.
 
-Of the drawn mutants, 29 of 30 over all modules and 20 of 20 in control
-logic are caught by the top-level testbench. The survivor drops the
+Of the drawn mutants of the release 2.0 RTL, 29 of 30 over all modules and
+20 of 20 in control logic are caught by the top-level testbench. The survivor drops the
 acknowledge term of the configuration copy (``kt_config_cdc``), so the core
 copies the shadow in every cycle in which it sees the request, not only the
 first. The shadow is held from the request's rise until one ``pclk`` edge
@@ -147,12 +149,17 @@ reset. Scan shift and the four-state reset behaviour of the routed netlist
 are checked by the project's own scripts (``make own-checks``), not by the
 testbench.
 
-The spare cells had no function until release 1.2, which builds the
-REVISION register from 32 of them. The testbench reads REVISION in its APB
-runs, and the sign-off gate-level run simulates the same testbench on the
-final netlist of release 1.2, so the spares in use are exercised there.
-The free spares are still exercised by no test. The scan trace checks that
-the spare flops are on no chain and every other scan flop is on one, and
-``make spares-table`` fails if an input of a free spare is not on its
-group's tie net. The sign-off equivalence and RTL checks of release 1.2
-prove the final netlist, spares included, equal to the RTL at HEAD.
+The SRAM simulation model turns its read data unknown on a clock edge with
+``ce_in`` low. Behind its clock gate the SRAM sees no such edge, so that
+model no longer exposes a design that uses the read data later than the
+cycle after the access. The event buffer's unit testbench covers that case
+(above); the top-level testbench, which is held fixed for release 2.0,
+catches it only when a record write falls in the cycle after a read.
+
+The spare cells and the spare tie cells of the REVISION bits have no
+function in release 2.0 and are exercised by no test. The scan trace checks
+that the spare flops are on no chain and every other scan flop is on one,
+and ``make spares-table`` fails if an input of a free spare is not on its
+group's tie net, if a REVISION bit's tie cell drives no net or if its spare
+tie cell is connected. The REVISION tie cells in use are read in the APB
+runs of the testbench on the RTL and on the synthesized and final netlists.
