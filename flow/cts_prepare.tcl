@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 # so the gates' clock pins are taken off the clock here and fed from the
 # register tree once it exists. The SRAM clock pins stay on the gates.
 set block [ord::get_db_block]
-set ::sram_gate_pins {}
+set ::sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
     error "[$inst getName] clk is not driven by a clock gate"
   }
-  lappend ::sram_gate_pins [$gate getName]
+  lappend ::sram_gates [$gate getName]
   [$gate findITerm CLK] disconnect
 }
-puts "Clock pins of [llength $::sram_gate_pins] SRAM clock gates taken off the clock"
+puts "Clock pins of [llength $::sram_gates] SRAM clock gates taken off the clock"

@@ -31,12 +31,13 @@ puts "Free clock leaf nets: [llength $leaf_nets]"
 
 # SRAM clock buffers
 # Each SRAM clock gate gets a buffer of its own, a copy of the nearest leaf
-# buffer fed from the same net. Hanging the gates on a leaf itself delayed
-# that leaf's registers, among them the clock gate of the result record, by
-# up to 70 ps. The copy is placed just west of the gate and legalized.
+# buffer fed from the same net. In release 1.0, SRAMs hung on a leaf itself
+# delayed that leaf's registers, among them the clock gate of the result
+# record, by up to 70 ps. The copy is placed just west of the gate and
+# legalized.
 set sram_count 0
 set offset [expr {2 * [$block getDbUnitsPerMicron]}]
-foreach inst_name $::sram_gate_pins {
+foreach inst_name $::sram_gates {
   set pin [[$block findInst $inst_name] findITerm CLK]
   lassign [$pin getAvgXY] -> pin_x pin_y
   set leaf_driver "NULL"
