@@ -7,13 +7,15 @@ supplies on M9. The streams come in on the west edge, the result record
 leaves on the east edge, and the readout port, APB, clocks, resets and scan
 sit on the south edge. This page gives what the correlator top needs to
 place, connect, time and test it, and the files it gets for that. It
-describes release 1.2, the layout of the stage eco_revision of
-``flow/eco`` (flow variant ``rev``), whose outline, pins and supplies are
-those of release 1.0. Unless a figure names another source, it was measured
-on the committed LEF abstract or on the views that ``make rev-views`` writes
-from that layout, whose scripts are those of commit ``65efb1f`` (the
-clean-clone build of the release commit gave the same layout, run record
-"Release 1.2"). Where release 1.1 differs, its figure is given beside.
+describes release 2.0, which was laid out anew from the RTL in the outline,
+pins, SRAM placement and power grid of release 1.0, so its LEF abstract is
+that of releases 1.0 to 1.2 byte for byte. The layout is that of the flow
+variant ``eco``, the base flow followed by the two ECO stages of
+``flow/eco`` (run record runs/release_2_0.rst). Unless a figure names
+another source, it was measured on the committed LEF abstract or on the
+views that ``make eco-views`` writes from that layout into
+``build/views-eco/``, which are the views committed at ``4242889``. Where it
+helps, the figure of release 1.2 is given beside.
 
 Outline and pins
 ----------------
@@ -51,12 +53,14 @@ both is the simplest choice.
 every side, so the die is 137.664 x 172.608 um. Each signal pin gets a port
 of the same name, layer and size on the nearest top edge, on the track
 nearest to the pin's centre, and the router routes all nets globally and in
-detail on M2 to M7. At commit ``40a8785`` all 1,002 nets were routed with 0
-violations, and the macro at (57.6, 57.6) um or at x = 60 um gave the same
-result, since 60 um is a multiple of 0.048 um. At y = 60 um the origin is
-off the M6 grid (60 / 0.064 = 937.5), the 323 M6 pins of the east edge lie
-half a track off, and the router stops with no access point for them
-(DRT-0073).
+detail on M2 to M7. With the views of release 1.2 at commit ``40a8785``
+all 1,002 nets were routed with 0 violations, and the macro at
+(57.6, 57.6) um or at x = 60 um gave the same result, since 60 um is a
+multiple of 0.048 um. At y = 60 um the origin is off the M6 grid
+(60 / 0.064 = 937.5), the 323 M6 pins of the east edge lie half a track off,
+and the router stops with no access point for them (DRT-0073). The LEF of
+release 2.0 is the same file, and with its views the test again routed all
+1,002 nets with 0 violations (runs/release_2_0.rst, Own checks).
 
 The track and jet finders should abut the west edge, because the input
 budget of 350 ps leaves little for wire.
@@ -133,8 +137,8 @@ no room for the top grid's M8 straps, so the ring takes their place there.
 The grid check needs a resistance on M8 and M9 (``set_layer_rc``, as in
 ``flow/supply_rc.tcl``). The block itself needs no change.
 
-The test passes only if every check below passes. At commit ``f3a47ef`` it
-gave:
+The test passes only if every check below passes. With the views of
+release 1.2 at commit ``f3a47ef`` it gave:
 
 ===================================== ==========================================
 check                                 result
@@ -153,19 +157,23 @@ the block's VDD and VSS cut off from the grid (PSM-0069). The router also
 reports 21 M9 spacing violations, because those straps lie 0.6 um from the
 block's straps of the other net. ``make top-test-bad`` runs this and the
 other bad inputs and passes only if each of them fails for its own reason.
-The top's own grid must still be checked for connectivity into the macro
-before it is signed off.
+With the views of release 2.0, whose LEF is unchanged, ``make top-test``
+passed again with the supplies joined, and ``make top-test-bad`` failed as it
+must (runs/release_2_0.rst, Own checks). The top's own grid must still be
+checked for connectivity into the macro before it is signed off.
 
 The specification allows the block a static drop of 3% of the supply on
-each rail at the power of the sign-off workload, 49.9 mW at TT. In it each
-SRAM counts about 6.8 mW, the 2.8 mW that its typical view gives on the
-workload plus 4 mW that the sign-off limits add to every SRAM. The whole
-sign-off run of release 1.2 (run record "Release 1.2") measured 0.42% on VDD
-(0.41814%) and 0.40% on VSS (0.40271%), as for releases 1.0 and 1.1, with
-the M9 straps held at the supply over their whole length. That is the
-share the block takes of the chip's limit, and the top's own drop up to the
-straps comes on top of it. The worst points are at the SRAMs, so the figure
-rests on their estimated power.
+each rail at the power of the sign-off workload, 33.6 mW at TT in release
+2.0 (release 1.2: 49.9 mW). In it each SRAM counts about 4.2 mW, the
+0.23 mW that its typical view gives on the workload, now that its clock pin
+sees only the edges that its gate passes, plus 4 mW that the sign-off limits
+add to every SRAM. The whole sign-off run of release 2.0
+(runs/release_2_0.rst, Sign-off) measured 0.26% on VDD (0.25957%) and 0.25%
+on VSS at 33.60 mW, with the M9 straps held at the supply over their whole
+length (release 1.2: 0.42% and 0.40%). That is the share the block takes of
+the chip's limit, and the top's own drop up to the straps comes on top of
+it. The worst points are at the SRAMs, so the figure rests on their
+estimated power.
 
 Clocks
 ------
@@ -175,10 +183,20 @@ treat every path between them as a crossing. Inside the block every crossing
 passes a two-flop synchronizer or is qualified by one. ``clk`` enters at the
 middle of the south edge and ``pclk`` near its west end.
 
+Each SRAM's clock pin sits behind a clock gate of its own inside the block,
+which passes the clock only in the cycles in which the SRAM is written or
+read, and the 256 slot-valid registers sit behind one more gate
+(specification, Clock gating and power). The gates are new in release 2.0
+and lie wholly inside the macro. They have no effect at its ports, so the
+clock pins, the port budgets and the top's connections are as before. Like
+the other clock gates they are held open while the chains shift (see Test).
+
 The insertion delay below was measured in OpenSTA on the netlist and SPEF of
-``make rev-views``, one corner a session, from the clock pin with no input
-slew and no derate. The registers' figures are the late rise arrival at their
-clock pins. The Liberty views carry the same tree as clock-tree arcs
+``make eco-views``, one corner a session, from the clock pin with no input
+slew and no derate. The registers' figures are the late rise arrival at the
+clock pins of 8,088 registers of ``clk`` and 123 of ``pclk``, and the SRAM
+figures those at the six macros' clock pins, behind their gates. The
+Liberty views carry the same tree as clock-tree arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``), whose first table
 entry is given for comparison.
 
@@ -186,41 +204,28 @@ entry is given for comparison.
 clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
              / max (ps)              (ps)              min / max (ps)
 ===== ====== ======================= ================= ===================
-clk   SS     274.0 / 282.2 / 295.7   280.3 to 290.7    257.9 / 295.7
-clk   FF     151.9 / 158.5 / 166.1   156.3 to 162.4    144.8 / 166.1
-pclk  SS     144.8 / 146.9 / 147.7   none              140.2 / 147.7
-pclk  FF      81.6 / 83.1 / 83.8     none               78.9 / 83.8
+clk   SS     311.0 / 326.2 / 342.0   316.4 to 340.7    294.2 / 341.8
+clk   FF     165.3 / 175.0 / 187.3   164.1 to 176.5    157.2 / 187.3
+pclk  SS     126.3 / 128.0 / 128.5   none              120.9 / 128.5
+pclk  FF      69.8 / 71.5 / 72.2     none               67.0 / 72.2
 ===== ====== ======================= ================= ===================
 
 ``make insertion-delay`` prints the registers' and SRAMs' columns from the
-views (``VIEWS_DIR=build/views-rev`` for this release).
+views (``VIEWS_DIR=build/views-eco`` for this release). Run on the views of
+release 1.2 (``build/views-rev``), it gave that release's figures again.
 
-Release 1.2 rerouted no clock net, and the figures of ``clk`` are those of
-release 1.1. Some of the APB read data nets that it rerouted ran beside the
-root net and the first branch of the ``pclk`` tree, which lost part of their
-coupling capacitance (``clknet_0_pclk`` went from 6.64 to 6.52 fF). The
-registers of ``pclk`` therefore arrive 0.2 to 0.5 ps earlier than in
-release 1.1, whose figures were 145.3 / 147.3 / 148.1 ps at SS and
-81.8 / 83.3 / 84.1 ps at FF, with Liberty arcs of 140.6 / 148.1 ps and
-79.2 / 84.0 ps.
-
-From release 1.1 the SRAM clock pins arrive with the registers around them
-(specification, Clock tree). Its ECO moved the SRAM clock buffers off three
-upper tree nets, so the registers of ``clk`` arrive up to 2 ps earlier than
-in release 1.0, whose figures were:
-
-===== ====== ======================= ================= ===================
-clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
-             / max (ps), 1.0         (ps), 1.0         min / max (ps), 1.0
-===== ====== ======================= ================= ===================
-clk   SS     274.0 / 284.1 / 298.0   172.1 to 316.4    166.9 / 316.3
-clk   FF     152.5 / 159.6 / 168.0    96.5 to 175.2     93.5 / 175.2
-===== ====== ======================= ================= ===================
-
-That ECO left ``pclk`` as it was. The Liberty arcs of ``clk`` span the
-earliest and the latest clock pin of the block, registers and SRAMs
-together. The top's tree should be balanced to the registers' mean, 282 ps
-at SS and 159 ps at FF, because the port budgets count from it.
+The clock trees were built anew with the layout. The registers of ``clk``
+arrive later than in release 1.2, by 44.0 ps at SS and 16.5 ps at FF on
+average (release 1.2: 282.2 and 158.5 ps), and those of ``pclk`` earlier, by
+18.9 and 11.6 ps (release 1.2: 146.9 and 83.1 ps). Each SRAM clock pin
+arrives within 25 ps of the mean of its own registers at SS and at FF
+(specification, Clock tree). The first entry of each maximum arc lies
+within 0.2 ps of the latest register's arrival, and that of each minimum arc
+lies below the earliest register's, for ``clk`` by 16.8 ps at SS and 8.1 ps
+at FF. The top's trees should be balanced to the registers' mean, because
+the port budgets count from it. For ``clk`` that is 326.2 ps at SS and
+175.0 ps at FF (release 1.2: 282.2 and 158.5 ps), and for ``pclk`` 128.0 and
+71.5 ps.
 
 Port budgets
 ------------
@@ -253,45 +258,36 @@ cell (``set_timing_derate -early 0.95 -late 1.05``).
 
 With zero port delays, the views give these needs and delays at the pins,
 counted from the clock edge at the block's clock pin. They are the view
-column of the functional reports at SS and FF that ``make rev-views``
-writes (``build/views-rev/check/func_ss.rpt`` and ``func_ff.rpt``), where
-each agrees with flat timing of the netlist within 5.3 ps.
+column of the functional reports at SS and FF that ``make eco-views``
+writes (``build/views-eco/check/func_ss.rpt`` and ``func_ff.rpt``), where
+each agrees with flat timing of the netlist within 0.5 ps (release 1.2:
+5.3 ps). The last two columns give the same figures of release 1.2.
 
-=============== ============ ================ ================
-group           figure       SS (ps)          FF (ps)
-=============== ============ ================ ================
-west inputs     setup, hold  -43.0, 193.8     -45.9, 118.4
-readout inputs  setup, hold  -7.1, 170.4      -15.9, 108.3
-APB inputs      setup, hold  800.8, 70.7      363.8, 47.3
-result outputs  late, early  634.3, 384.8     324.6, 208.2
-readout outputs late, early  492.6, 362.4     258.0, 197.7
-APB outputs     late, early  352.0, 270.9     181.4, 143.7
-=============== ============ ================ ================
+=============== ============ ============== ============== ============== ==============
+group           figure       SS (ps)        FF (ps)        1.2, SS (ps)   1.2, FF (ps)
+=============== ============ ============== ============== ============== ==============
+west inputs     setup, hold  -80.9, 232.8   -54.2, 131.3   -43.0, 193.8   -45.9, 118.4
+readout inputs  setup, hold  -65.6, 218.5   -39.6, 123.8   -7.1, 170.4    -15.9, 108.3
+APB inputs      setup, hold  599.4, 50.1    274.9, 38.2    800.8, 70.7    363.8, 47.3
+result outputs  late, early  632.5, 422.4   322.7, 226.2   634.3, 384.8   324.6, 208.2
+readout outputs late, early  553.4, 403.3   284.7, 215.2   492.6, 362.4   258.0, 197.7
+APB outputs     late, early  343.9, 263.6   174.5, 138.0   352.0, 270.9   181.4, 143.7
+=============== ============ ============== ============== ============== ==============
 
-Against release 1.1 only the APB figures moved by more than 0.1 ps. The
-APB inputs need 10.4 ps more setup at SS and 5.5 ps more at FF (790.4 and
-358.3 ps in release 1.1). The worst of their paths starts at
-``apb_paddr[11]`` and passes the OR of ``apb_paddr[11:8]`` in the address
-decode. That OR now also drives a NOR of the REVISION decode (see Spare
-cells), so its output carries 10.5 fF instead of 8.5 fF and switches later.
-Their hold need fell by 0.4 ps at SS
-and 0.2 ps at FF (71.1 and 47.5 ps), as much as ``pclk`` moved. The APB
-outputs leave 1.9 ps earlier at SS and 1.0 ps at FF (353.9 and 182.4 ps).
-The worst of them is ``apb_pslverr``, whose register output net lost its
-coupling to a rerouted net and whose clock arrives earlier. The west inputs'
-setup at FF, the readout outputs' late delay at FF and the APB outputs'
-early delay at FF moved by 0.1 ps (-45.8, 257.9 and 143.8 ps).
-
-Release 1.1 had added 9.8 ps to the setup need of the west inputs at SS
-against release 1.0 (-52.8 ps then), because its hold repair put delay
-cells on some of their paths, and moved every other figure by 6 ps or
-less, mostly with the earlier register clock.
+Every figure moved with the new layout, so a top that was timed against
+release 1.2 must be timed again. The largest changes are in the inputs.
+The west and readout inputs may arrive 37.9 and 58.5 ps later at SS than in
+release 1.2 and need 39.0 and 48.1 ps more hold, close to the 44.0 ps by
+which the registers of ``clk`` are clocked later on average. The APB inputs
+need 201.4 ps less setup at SS and 88.9 ps less at FF.
 
 A negative setup need means that the data may arrive that long after the
 edge at the pin, because the registers are clocked later. The large hold
 needs are the same insertion delay seen from the other side. Each is below
 the registers' mean arrival at its corner, so a top whose tree is balanced
-to that mean keeps the difference as hold margin.
+to that mean keeps the difference as hold margin. For the west and readout
+inputs that margin is at least 93.4 ps at SS and 43.7 ps at FF, and for the
+APB inputs 77.9 and 33.3 ps (release 1.2: 88.4, 40.1, 76.2 and 35.8 ps).
 
 Resets
 ------
@@ -339,7 +335,8 @@ is a scan flop, 8,207 in 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 ASAP7's scan flop has only an inverted output, so a chain inverts when its
 flops and the inverters on it add up to an odd number. The table gives each
 chain as the flow's chain report and the scan shift check on the routed
-netlist (``make scan-shift-sim``) found it.
+netlist (``make scan-shift-sim``) found it in release 2.0 (``make
+eco-checks``, runs/release_2_0.rst). The chains are those of release 1.2.
 
 ============ ======= ======= ===========================
 chains       clock   flops   scan_in to scan_out
@@ -352,13 +349,13 @@ chains       clock   flops   scan_in to scan_out
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz (10 ns). The shift views (``kecapi_trg_shift_*.lib``) are written
 from the shift constraints, which give every port 4 ns of the period.
-Clock gates are held open by their test enable on ``scan_en``. With
-``scan_mode`` at 1 the raw reset ports replace the synchronized resets, so
-the tester must hold ``rst_n`` and ``presetn`` steady while the chains
-shift. In functional operation ``scan_mode`` and ``scan_en`` must both be 0.
-The chain order can be traced in the netlist of ``make rev-views``. The 43
-spare flops are on no chain, and release 1.2 uses none of them (see Spare
-cells).
+Clock gates are held open by their test enable on ``scan_en``, those of
+the SRAMs included, so the SRAMs are clocked on every edge while the chains
+shift. With ``scan_mode`` at 1 the raw reset ports replace the synchronized
+resets, so the tester must hold ``rst_n`` and ``presetn`` steady while the
+chains shift. In functional operation ``scan_mode`` and ``scan_en`` must both be 0.
+The chain order can be traced in the netlist of ``make eco-views``. The 53
+spare flops are on no chain (see Spare cells).
 
 SRAM estimates
 --------------
@@ -368,11 +365,13 @@ at every corner with twice the cells' derate (10%). These figures rest on it:
 
 * the setup and hold slack at SS and FF of the paths into and out of the
   SRAMs inside the block;
-* the clock pin loads of the SRAMs in the clock tree;
-* the power, where 40.9 mW of the 49.9 mW on the workload at TT is SRAM
-  power (whole sign-off run of release 1.2): 24 mW added by the sign-off
-  limits, 16.1 mW of clock pin energy that the view charges on every clock
-  edge, enabled or not, and 0.8 mW of other pins and leakage
+* the clock pin loads of the SRAMs on their clock gates;
+* the power, where 25.4 mW of the 33.6 mW on the workload at TT is SRAM
+  power (power breakdown of release 2.0 in runs/power/breakdown.csv, which
+  adds up to the power check of its sign-off run): 24 mW added by the
+  sign-off limits, 0.6 mW of clock pin energy that the view charges on each
+  edge that the gate passes, and 0.8 mW of other pins and leakage. In
+  release 1.2 the clock pins took 16.1 mW of 40.9 mW, charged on every edge
   (runs/power_breakdown.rst);
 * the IR drop, whose worst points are at the SRAMs.
 
@@ -383,34 +382,32 @@ depend on the SRAM view.
 Spare cells
 -----------
 
-The block holds 430 spare cells in 43 groups spread over the standard-cell
-area, added in release 1.1: in each, two inverters, two buffers, a NAND2, a
-NOR2, an AO21, an AO22 (in place of a multiplexer, which the library lacks),
-a scan flop and a tie-low cell that holds all their inputs at 0. Their names
-begin with ``spare_``. doc/spares.csv lists each with its master and site
-and marks those in use with their output nets (``make spares-table`` writes
-it), and the specification (Floorplan, Spare cells) says how a metal-only
-change uses them.
+The block holds 530 spare cells in 53 groups, placed by the flow before
+routing: in each, two inverters, two buffers, a NAND2, a NOR2, an AO21, an
+AO22 (in place of a multiplexer, which the library lacks), a scan flop and a
+tie-low cell that holds all their inputs at 0. Their names begin with
+``spare_``. doc/spares.csv lists each with its master and site and marks
+those in use with their output nets (``make spares-table`` writes it), and
+the specification (Floorplan, Spare cells) says how a metal-only change uses
+them.
 
-Release 1.2 uses 32 of them, in eight groups near the APB read data
-registers, for the read-only REVISION register at 0x02C (interface, APB
-registers), which reads 0x0102 and has no flop of its own. They decode a
-read of 0x02C from nets of the existing address decode and OR the value
-into the D pins of the read data registers and the error flag. No spare
-drives a port. The APB inputs reach the spares in use, but only on paths
-that end at those registers, and the APB figures under Port budgets include
-them. The other 398 spares do not
-change the views: their outputs are free and no port reaches them.
+Release 2.0 uses none of them. REVISION at 0x02C (interface, APB registers)
+reads 0x0200 from 16 tie cells of the RTL, each with a tie cell of the other
+value beside it, so that a later metal-only change can set another number by
+moving, for each bit that changes, one connection to the neighbouring cell
+(doc/revision_ties.csv). Release 1.2 had built its REVISION value 0x0102
+from 32 of its 430 spares. No spare drives a port and no port reaches one,
+so the spares do not change the views.
 
 Hand-off
 --------
 
 The LEF abstract and the Liberty views of both modes at SS and FF are
-committed in ``views/``, those of release 1.2. Each begins with a line that
-marks it as written by ``make views``, and none carries a date, a path or a
-tool version, so a rebuild of the same layout gives the same file. The LEF
-is byte for byte that of release 1.0, and only the Liberty views changed
-against release 1.1, in their APB timing.
+committed in ``views/``, those of release 2.0 (commit ``4242889``). Each
+begins with a line that marks it as written by ``make views``, and none
+carries a date, a path or a tool version, so a rebuild of the same layout
+gives the same file. The LEF is byte for byte that of releases 1.0 to 1.2,
+and the Liberty views changed with the new layout.
 
 ============================== ==============================================
 file in ``views/``             content
@@ -424,14 +421,13 @@ file in ``views/``             content
 ============================== ==============================================
 
 Each Liberty view holds one cell, ``kecapi_trg``, in a library named after
-its mode and corner (``kecapi_trg_func_ss``). ``make rev-views`` writes
-these and the rest of the views of the release 1.2 layout into
-``build/views-rev/``. ``make eco-views`` still writes those of release 1.1
-into ``build/views-eco/``, and ``make views`` those of the base layout
-(release 1.0) into ``build/views/``.
+its mode and corner (``kecapi_trg_func_ss``). ``make eco-views`` writes
+these and the rest of the views of the release 2.0 layout into
+``build/views-eco/``, and ``make views`` those of the base layout, before
+the ECO stages, into ``build/views/``.
 
 =================================== ==============================================
-file in ``build/views-rev/``        content
+file in ``build/views-eco/``        content
 =================================== ==============================================
 ``kecapi_trg.gds``                  layout, top cell ``kecapi_trg``
 ``kecapi_trg.lef``                  abstract, as committed
@@ -449,23 +445,26 @@ serves every corner. The SDC files source the sign-off command's procedures
 for the mean clock arrival and expect ``::clock_tree_built`` to be 1 once a
 tree is built.
 
-Each Liberty view is written in a session of its own, with only its
+Each Liberty view is still written in a session of its own, with only its
 corner's Liberty loaded and from its mode's SDC without the input driver
 (``flow/views_timing.tcl``), so that no corner's delays reach another's view
 and no driver cell is counted into the arcs. The clock-to-output arc of
-``res_valid``, for instance, starts at 229.8 ps in ``kecapi_trg_func_ff.lib``
-and at 433.4 ps in ``kecapi_trg_func_ss.lib`` (first table entry).
+``res_valid``, for instance, starts at 266.2 ps in ``kecapi_trg_func_ff.lib``
+and at 514.9 ps in ``kecapi_trg_func_ss.lib`` (first table entry, release
+1.2: 229.8 and 433.4 ps).
 
 ``make views`` checks what it writes. The LEF is read in OpenROAD, and its
 pins are held to their edges and layers and compared with the Liberty ports.
 Each Liberty view is timed in OpenSTA in a wrapper and compared with flat
 timing of the netlist and SPEF at the same corner, with zero port delays and
 the 5% derates. A view may be up to 10 ps more pessimistic than flat timing
-and never more than 3 ps less. After a layout change, ``make
-rev-views-update`` rebuilds and checks the views of the release 1.2 layout
-and copies the five committed files into ``views/``. It must be run before
-sign-off, whose rebuilt check (in signoff/kecapi_trg_rev.toml) compares the
-committed views with the built ones.
+and never more than 3 ps less. In release 2.0 the LEF passed its six
+checks, and every port group of both modes at SS, TT and FF agreed with
+flat timing within 0.7 ps (``build/views-eco/check/``). After a layout
+change, ``make eco-views-update`` rebuilds and checks the views of the
+release layout and copies the five committed files into ``views/``. It must
+be run before sign-off, whose rebuilt check (in signoff/kecapi_trg.toml)
+compares the committed views with the built ones.
 
 The pins, the SRAM band and the register slices are placed by three
 scripts of the layout. The pin plan and the band fix the pin edges and the
