@@ -30,3 +30,6 @@ release_1_2_head_bench,aae075f,signoff,35.8,0,12.2,,0,6862,63.5,testbench takes 
 power_breakdown,1bbdb81,power,,,,,,,,make power-breakdown on release 1.2 at TT: rows add up to the check's 49.874 mW; SRAM clock pins 16.14 mW at SRAM enable duty 0.0385; SRAM clock gating estimated to save 15.6 mW
 release_1_2_head_power,8eb8bc4,signoff,35.8,0,12.2,,0,6862,63.5,whole sign-off of release 1.2 after the power breakdown's scripts and records: SIGNOFF PASS 32 checks in 42 min with the recorded figures; CI on a clean clone passed in 898 s
 release_1_2_head_unit,3ee35fc,signoff,35.8,0,12.2,,0,6862,63.5,APB unit testbench takes KT_REVISION from design.json: whole sign-off of release 1.2 SIGNOFF PASS 32 checks in 45 min with the recorded figures; CI on a clean clone passed in 857 s
+release_2_0_layout,91ca241,6_final,42.95,0,12.82,4,0,6895,63.7,"release 2.0 from the RTL: SRAM clocks on their own gates, 530 spares before routing, ECO stages for SRAM clock (-12.4 to +15.1 ps at SS) and hold (1303 cells); make eco-checks pass; global route ended at an overflow of 4 tracks, detailed route 0 violations"
+release_2_0_whole,4242889,signoff,42.96,0,12.83,,0,6895,63.7,"first whole sign-off of release 2.0 in 52 min: 30 checks pass, record fails on release 1.0's recorded figures; power_mw 33.603 (goal at most 35), IR drop 0.26%"
+power_breakdown_2_0,0c2155b,power,,,,,,,,"make power-breakdown on release 2.0 at TT: rows add up to the check's 33.603 mW; SRAM clock pins 0.62 mW (16.14 in release 1.2)"

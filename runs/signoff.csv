@@ -1,19 +1,19 @@
 name,figure,value
 kecapi_trg,bench_cycles_per_event,25
 kecapi_trg,bench_latency_cycles,47
-kecapi_trg,cell_area_um2,6743.7
+kecapi_trg,cell_area_um2,6894.75
 kecapi_trg,core_area_um2,17539.3
 kecapi_trg,die_area_um2,18139.1
-kecapi_trg,excepted_endpoints,1726
+kecapi_trg,excepted_endpoints,1750
 kecapi_trg,exceptions,16
-kecapi_trg,hold_slack_ns,0.005464
+kecapi_trg,hold_slack_ns,0.012825
 kecapi_trg,max_delays_ns,1
 kecapi_trg,period_ns,1
-kecapi_trg,power_mw,49.8356
-kecapi_trg,setup_slack_ns,0.03522
-kecapi_trg,synth_cells,38457
-kecapi_trg,timed_endpoints,34629
-kecapi_trg,wire_length_um,294851
+kecapi_trg,power_mw,33.6026
+kecapi_trg,setup_slack_ns,0.042955
+kecapi_trg,synth_cells,38414
+kecapi_trg,timed_endpoints,34654
+kecapi_trg,wire_length_um,300789
 kecapi_trg_eco,bench_cycles_per_event,25
 kecapi_trg_eco,bench_latency_cycles,47
 kecapi_trg_eco,cell_area_um2,6862.22
