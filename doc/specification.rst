@@ -433,7 +433,8 @@ them), and the SRAMs add 6 x 16.72 x 42 = 4,213 um2:
 
 The die adds a margin of 1.08 um (four rows) on each side, which keeps the
 tracks of every layer in step with the rows. Taps, scan, the clock tree and
-repair raise the utilization to about 61% after placement.
+repair raise the utilization to about 61% after placement. Release 2.0's
+netlist (5,612 um2) starts at 56.0% in the same core and ends at 63.7% routed.
 
 SRAM band
 ~~~~~~~~~

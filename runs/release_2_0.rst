@@ -71,6 +71,17 @@ stage needed one round::
 threads. The LEF of the views is byte for byte that of releases 1.0 to 1.2,
 so pins and outline are unchanged.
 
+The clock tree came out smaller and later than release 1.0's. With the same
+settings the tree builder made 396 buffers in 8 levels for ``clk`` and 7
+for ``pclk``, where release 1.0, rebuilt at ``caf24e7`` on this machine to
+the same DEF as released (``7f32e273...``), has 612 in 9 levels and 14. The
+registers of ``clk`` now arrive at 326.2 ps on average at SS (282.2 ps in
+release 1.2) and those of ``pclk`` at 128.0 ps (146.9 ps), by ``make
+insertion-delay`` on the views (doc/integration.rst). The tree's power fell
+from 2.08 to 1.53 mW. The cause of the smaller tree was not established
+beyond the different placement. Setup, hold, skew and the port budgets,
+which count from the registers' mean arrival, all pass at sign-off.
+
 ``make sram-gates-check`` on the routed DEF::
 
   PASS SRAM clock gate u_event_buffer.u_sram0.u_ram: clk driven by u_event_buffer.u_sram0.u_clock_gate.u_icg (ICGx2_ASAP7_75t_L/GCLK), 1 load, gate clocked from clk through 5 buffers (clkbuf_sram_0)
@@ -100,6 +111,32 @@ In the same run::
   PASS  mutants      2 of 2 items passed, 2725 s   29 of 30, 20 of 20
   PASS  coverage     3 of 3 items passed, 2153 s   99.858% lines, 99.057% branches
   PASS  ir           2 of 2 items passed, 1969 s   0.260% VDD, 0.250% VSS
+
+A run of the checks that give the recorded figures (``--only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``,
+36 minutes) then wrote release 2.0's 15 figures into runs/signoff.csv,
+which ``c7cc09c`` commits. The run with the release bars on the files of
+``c7cc09c`` (-j 4, 52 minutes, beside a clean-clone rebuild and DRC seed
+runs) passed every check, the record included::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      5 of 5 items passed, 17 s
+  PASS  equiv        6 of 6 items passed, 458 s
+  PASS  slack        42 of 42 items passed, 716 s
+  PASS  drc          3 of 3 items passed, 2599 s
+  PASS  mutants      2 of 2 items passed, 2760 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 339 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kecapi_trg: 31 passed; not applicable: frozen, antenna, levels
+
+A clean clone of ``c7cc09c`` with an empty build folder ran ``make
+signoff`` in 73 minutes beside the release run. It rebuilt the same base
+DEF (``8c7986ee...``), final DEF (``63bb915c...``) and LEF, its whole run
+gave ``SIGNOFF PASS kecapi_trg: 31 passed`` with the same 15 figures (the
+record check compared them), and ``make eco-checks`` passed. CI
+(``.ci/run`` with an empty HOME) passed on a clean clone of ``ea1ed40`` in
+1,192 s, beside the record run and a DRC seed run.
 
 The three planted faults were caught: the crossings' survivor
 (``make unit-cdc``), the slot-valid gate without ``slot_clear`` (the bench
@@ -150,10 +187,11 @@ total (power check)                    49.874 mW   33.603 mW
 
 The SRAM clock pins fell by exactly their enable duty (0.0385), as the
 SRAM's view charges its clock energy on each edge that reaches the pin. The
-clock tree lost 0.56 mW, since the SRAM clock buffers now drive a gate's
-clock pin rather than a macro's and the 256 slot-valid registers sit behind
-one gate, and the register clock pins 0.24 mW, close to the 0.26 mW that
-the breakdown gave for the slot-valid register. The estimate before the
+clock tree lost 0.56 mW. It has 396 buffers where release 1.0's tree has
+612 (see Layout), and the SRAM clock buffers now drive a gate's clock pin
+rather than a macro's; the share of each was not measured. The register
+clock pins lost 0.24 mW, close to the 0.26 mW that the breakdown gave for
+the slot-valid register, which now sits behind its gate. The estimate before the
 re-spin was 34.0 mW. All SRAM figures rest on the SRAM's typical-only view
 and are estimates: a real memory's clock energy on a disabled edge, and its
 saving, may differ.

@@ -33,3 +33,6 @@ release_1_2_head_unit,3ee35fc,signoff,35.8,0,12.2,,0,6862,63.5,APB unit testbenc
 release_2_0_layout,91ca241,6_final,42.95,0,12.82,4,0,6895,63.7,"release 2.0 from the RTL: SRAM clocks on their own gates, 530 spares before routing, ECO stages for SRAM clock (-12.4 to +15.1 ps at SS) and hold (1303 cells); make eco-checks pass; global route ended at an overflow of 4 tracks, detailed route 0 violations"
 release_2_0_whole,4242889,signoff,42.96,0,12.83,,0,6895,63.7,"first whole sign-off of release 2.0 in 52 min: 30 checks pass, record fails on release 1.0's recorded figures; power_mw 33.603 (goal at most 35), IR drop 0.26%"
 power_breakdown_2_0,0c2155b,power,,,,,,,,"make power-breakdown on release 2.0 at TT: rows add up to the check's 33.603 mW; SRAM clock pins 0.62 mW (16.14 in release 1.2)"
+release_2_0_record,c7cc09c,signoff,42.96,0,12.83,,,6895,63.7,"--only the checks that give the recorded figures with --record: release 2.0's 15 figures written to runs/signoff.csv; CI on a clean clone of ea1ed40 passed in 1192 s"
+release_2_0_release,c7cc09c,signoff,42.96,0,12.83,,0,6895,63.7,"sign-off with the release bars: SIGNOFF PASS 31 checks in 52 min, record included; power_mw 33.603"
+release_2_0_clone,c7cc09c,signoff,42.96,0,12.83,,0,6895,63.7,"clean clone make signoff in 73 min: same base and final DEF (63bb915c...) and views, whole run SIGNOFF PASS 31 checks with the recorded figures, make eco-checks pass"

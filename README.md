@@ -15,11 +15,16 @@ ASAP7 as `kecapi_trg`, with four pair-mass lanes.
 each SRAM's clock is gated on its enable, the slot-valid register's clock
 on the causes of its change, REVISION reads 0x0200, and the layout is built
 anew from the RTL in release 1.0's outline, pins, SRAM placement, slice
-script and grid. Its first whole sign-off run (files of `4242889`) passed
-every check but the record, which still held release 1.0's figures; a
-run of its own recorded release 2.0's figures in runs/signoff.csv. The run
-with the release bars and a clean-clone `make signoff` are not yet done, so
-release 2.0 is not yet signed off.
+script and grid. The run of `signoff/kecapi_trg.toml` with the release
+bars (`--release`) on the files of `c7cc09c` gives SIGNOFF PASS (31 checks;
+frozen, antenna and levels not applicable), the record check included,
+after a first whole run at `4242889` had passed every check but the
+record, which still held release 1.0's figures (runs/release_2_0.rst).
+A clean clone of `c7cc09c` with an empty build folder rebuilt the same base
+and final layouts (final DEF MD5 `63bb915c...`) and the same views with
+`make signoff` in 73 minutes, gave SIGNOFF PASS (31 checks) with the same
+figures, and passed the project's own checks. **Release 2.0 is signed off.**
+CI passed on a clean clone of `ea1ed40` in 1,192 s.
 
 | target | specification | release 2.0 | run, commit |
 |---|---|---|---|
