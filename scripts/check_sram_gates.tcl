@@ -6,27 +6,14 @@
 
 set script_dir [file dirname [info script]]
 source $script_dir/check_count.tcl
+source $script_dir/timing_load.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set def_file [setting CHECK_DEF build/flow/results/asap7/kecapi_trg/eco/6_final.def]
 if {![file readable $def_file]} {
   puts "FAIL SRAM clock gates: cannot read $def_file"
   exit 1
 }
-
-# layout
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_def $def_file
+read_layout $def_file
 set block [ord::get_db_block]
 
 proc driver {net} {

@@ -11,7 +11,7 @@ ASAP7 as `kecapi_trg`, with four pair-mass lanes.
 
 ![Routed layout of release 2.0: cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange and the 530 spare cells in magenta](runs/img/layout_2_0.png)
 
-**Release 2.0, in sign-off.** Release 2.0 is the power re-spin of the block:
+**Signed off: release 2.0**, the power re-spin of the block:
 each SRAM's clock is gated on its enable, the slot-valid register's clock
 on the causes of its change, REVISION reads 0x0200, and the layout is built
 anew from the RTL in release 1.0's outline, pins, SRAM placement, slice
@@ -23,8 +23,7 @@ record, which still held release 1.0's figures (runs/release_2_0.rst).
 A clean clone of `c7cc09c` with an empty build folder rebuilt the same base
 and final layouts (final DEF MD5 `63bb915c...`) and the same views with
 `make signoff` in 73 minutes, gave SIGNOFF PASS (31 checks) with the same
-figures, and passed the project's own checks. **Release 2.0 is signed off.**
-CI passed on a clean clone of `ea1ed40` in 1,192 s.
+figures, and passed the project's own checks. CI passed on a clean clone of `ea1ed40` in 1,192 s.
 
 | target | specification | release 2.0 | run, commit |
 |---|---|---|---|
@@ -49,7 +48,8 @@ CI passed on a clean clone of `ea1ed40` in 1,192 s.
 
 The figures come from the whole sign-off run of `signoff/kecapi_trg.toml`
 on the files of commit `4242889` and from the project's own checks on the
-same layout (runs/release_2_0.rst). Later commits change no RTL,
+same layout (runs/release_2_0.rst). The release run and the clean-clone run
+at `c7cc09c` gave the same figures, since later commits change no RTL,
 constraint, layout command or view.
 
 ## Release 2.0
