@@ -136,7 +136,8 @@ DEF (``8c7986ee...``), final DEF (``63bb915c...``) and LEF, its whole run
 gave ``SIGNOFF PASS kecapi_trg: 31 passed`` with the same 15 figures (the
 record check compared them), and ``make eco-checks`` passed. CI
 (``.ci/run`` with an empty HOME) passed on a clean clone of ``ea1ed40`` in
-1,192 s, beside the record run and a DRC seed run.
+1,192 s, beside the record run and a DRC seed run, and on a clean clone of
+``1ddbfda`` in 1,071 s.
 
 The three planted faults were caught: the crossings' survivor
 (``make unit-cdc``), the slot-valid gate without ``slot_clear`` (the bench
@@ -219,7 +220,7 @@ REVISION tie pairs                     none                    16
 SLVT share                             5.42%                   5.39%
 IR drop VDD / VSS                      0.418% / 0.403%         0.260% / 0.250%
 routed wire                            297,471 um              300,789 um
-DRC windows checked                    189 of 192 (39 runs)    see below
+DRC windows checked                    189 of 192 (39 runs)    167 of 192 (21 runs)
 ====================================== ======================= =======================
 
 Setup and hold are sign-off's; the SRAM offsets and the counts of hold ends
@@ -228,13 +229,35 @@ stage whose delay the ECO's tap choice can only approach in steps of the
 tree's nets; they stay within the 25 ps of the specification at both
 corners.
 
+DRC windows
+-----------
+
+The deck checks 39 of the die's 192 windows a run. Besides the whole run's
+default sample, 20 runs of ``signoff run signoff/kecapi_trg.toml --only drc
+--seed N -j 3``, three at a time and each with its own output folder, took
+the seeds that drew the most new windows on release 1.0 (runs/drc_windows.rst):
+1, 26, 4, 11, 30, 22, 7, 35, 17, 10, 47, 18, 185, 194, 116, 86, 82, 106, 104
+and 107. Every run passed, and ``scripts/drc_windows.py`` counts the
+windows they checked::
+
+  checked 167 of 192 windows in 21 runs
+  never checked (column, row): (10,0) (11,0) (8,1) (11,1) (8,2) (9,2) (10,2) (11,2) (9,4) (8,5) (10,5) (11,5) (10,6) (11,6) (9,8) (10,8) (11,8) (8,10) (9,10) (10,10) (11,11) (8,12) (9,12) (10,12) (0,15)
+
+All but (0,15), the north-west corner, lie in columns 8 to 11, over the
+SRAM band and its channel. The runs were stopped at the landing of the
+release, with about 170 of release 1.0's seeds not tried.
+
 What failed or went unchecked
 -----------------------------
+
+* 25 DRC windows were not checked (above).
 
 * The first whole run failed the record check, as described above, because
   the figures of release 1.0 were still recorded.
 * SRAM power, drop and timing rest on the typical-only view (estimates).
-* The power breakdown script's new branch for a gated SRAM was not seen to
-  fail on a bad input; its other checks were at ``1bbdb81``.
+* The power breakdown script's new branch for a gated SRAM was seen to fail
+  once, on a copy of the dump in which ``read_pending``'s clock pin hangs on
+  SRAM 0's gate (``its clock gate u_event_buffer.u_sram0.u_clock_gate.u_icg
+  drives other loads``); its other checks were seen to fail at ``1bbdb81``.
 * The spare cells and the spare tie cells have no function in this release
   and are exercised by no test.

@@ -36,3 +36,4 @@ power_breakdown_2_0,0c2155b,power,,,,,,,,"make power-breakdown on release 2.0 at
 release_2_0_record,c7cc09c,signoff,42.96,0,12.83,,,6895,63.7,"--only the checks that give the recorded figures with --record: release 2.0's 15 figures written to runs/signoff.csv; CI on a clean clone of ea1ed40 passed in 1192 s"
 release_2_0_release,c7cc09c,signoff,42.96,0,12.83,,0,6895,63.7,"sign-off with the release bars: SIGNOFF PASS 31 checks in 52 min, record included; power_mw 33.603"
 release_2_0_clone,c7cc09c,signoff,42.96,0,12.83,,0,6895,63.7,"clean clone make signoff in 73 min: same base and final DEF (63bb915c...) and views, whole run SIGNOFF PASS 31 checks with the recorded figures, make eco-checks pass"
+release_2_0_drc,4242889,drc,,,,,0,,,"20 runs of --only drc --seed N on the release 2.0 layout, all pass; with the whole run's sample 167 of 192 windows checked, the 25 left over the SRAM band and the north-west corner"

@@ -23,7 +23,8 @@ record, which still held release 1.0's figures (runs/release_2_0.rst).
 A clean clone of `c7cc09c` with an empty build folder rebuilt the same base
 and final layouts (final DEF MD5 `63bb915c...`) and the same views with
 `make signoff` in 73 minutes, gave SIGNOFF PASS (31 checks) with the same
-figures, and passed the project's own checks. CI passed on a clean clone of `ea1ed40` in 1,192 s.
+figures, and passed the project's own checks. CI passed on clean clones
+of `ea1ed40` (1,192 s) and `1ddbfda` (1,071 s).
 
 | target | specification | release 2.0 | run, commit |
 |---|---|---|---|
@@ -41,7 +42,7 @@ figures, and passed the project's own checks. CI passed on a clean clone of `ea1
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make eco-checks, `4242889` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's figure plus 4 mW each) | 0.26% VDD, 0.25% VSS at 33.6 mW | whole sign-off, `4242889` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `4242889` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in the 39 windows of the default sample | whole sign-off, `4242889` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 167 of the 192 windows, checked by the whole run and 20 seed runs | whole sign-off and `--only drc --seed N` runs on the layout of `4242889` (runs/release_2_0.rst) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 53 spare flops on none | make eco-checks, `4242889` |
 | supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece, all 1,002 pins routed with 0 violations | make top-test, `4242889` |
 | verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `4242889` |
@@ -153,10 +154,11 @@ origin off the M6 tracks and on a LEF that differs from the GDS
 Open, or checked only in part:
 
 - DRC: the sign-off deck checks a sample of 39 of the die's 192 windows in
-  each run. On release 2.0 the whole run's sample was clean, and so was that of
-  seed 1 (`--only drc --seed 1`).
-  Windows (8,2), (9,2) and (0,15) were never drawn by any of the 201
-  samples tried on release 1.0 (runs/drc_windows.rst).
+  each run. On release 2.0 the whole run and 20 seed runs checked 167
+  windows, all clean. The 25 left are 24 windows over the SRAM band and its
+  channel, where the GDS holds only straps and a few wires, and the
+  north-west corner (0,15), which none of the 201 samples tried on release
+  1.0 drew either (runs/release_2_0.rst, runs/drc_windows.rst).
 - SRAM timing, power and drop are estimates, because the SRAM has only a
   typical view. The power saving of release 2.0 rests on that view's clock
   energy, which it charges on every edge that reaches the pin, so a real
@@ -171,8 +173,7 @@ Open, or checked only in part:
 - What releases 1.0 and 1.1 answer at 0x02C rests on their own runs, not on
   the testbench at HEAD (doc/verification.rst).
 - The spare cells and the REVISION bits' spare tie cells have no function
-  and are exercised by no test. The power breakdown's branch for a gated
-  SRAM was not seen to fail on a bad input.
+  and are exercised by no test.
 
 The limits file's `cells = 100000` is a ceiling at twice the planned count,
 since synthesis settings alone move the count by half; it is not a target.
