@@ -244,8 +244,8 @@ windows they checked::
   never checked (column, row): (10,0) (11,0) (8,1) (11,1) (8,2) (9,2) (10,2) (11,2) (9,4) (8,5) (10,5) (11,5) (10,6) (11,6) (9,8) (10,8) (11,8) (8,10) (9,10) (10,10) (11,11) (8,12) (9,12) (10,12) (0,15)
 
 All but (0,15), the north-west corner, lie in columns 8 to 11, over the
-SRAM band and its channel. The runs were stopped at the landing of the
-release, with about 170 of release 1.0's seeds not tried.
+SRAM band and its channel. The seed runs were stopped at the landing of
+the release, so the other seeds that release 1.0 used were not tried.
 
 What failed or went unchecked
 -----------------------------
