@@ -18,8 +18,8 @@ ECO_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 eco_env = ECO_SDC=$(abspath $(FUNC_SDC)) ECO_WORK=$(ECO_RESULTS)/eco_work
 eco_common := flow/eco/eco_load.tcl scripts/timing_extract.tcl scripts/timing_load.tcl tools/eco.mk $(FUNC_SDC)
 
-eco_clock_inputs := $(call content_stamp,eco_clock,$(eco_common) flow/eco/eco_clock.tcl,$(ECO_THREADS))
-eco_hold_inputs := $(call content_stamp,eco_hold,$(eco_common) flow/eco/eco_hold.tcl,$(ECO_THREADS))
+eco_clock_inputs := $(call layout_stamp,eco_clock,$(eco_common) flow/eco/eco_clock.tcl,$(ECO_THREADS))
+eco_hold_inputs := $(call layout_stamp,eco_hold,$(eco_common) flow/eco/eco_hold.tcl,$(ECO_THREADS))
 
 .PHONY: eco eco-final
 
@@ -45,7 +45,7 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report do-gds
 
 # hand-off views of the ECO layout
-ECO_VIEWS_DIR := $(abspath build/views-eco)
+ECO_VIEWS_DIR := $(abspath $(LAYOUT_BUILD)/views-eco)
 
 .PHONY: eco-views eco-views-update eco-checks
 
@@ -57,4 +57,4 @@ eco-views-update: $(ECO_FINAL_GDS)
 
 # the project's own checks on the ECO layout
 eco-checks:
-	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD)/checks-eco
+	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-eco

@@ -1,12 +1,14 @@
 # Layout through OpenROAD-flow-scripts, with laypnr standing in for openroad
 
-LAYOUT_WORK ?= $(abspath build/flow)
-LAYOUT_CONFIG ?= $(abspath flow/config.mk)
+# The selected layout (Makefile, LAYOUT) gives the work folder and the flow
+# configuration.
+LAYOUT_WORK ?= $(abspath $(LAYOUT_BUILD)/flow)
+LAYOUT_CONFIG ?= $(abspath $(layout_config_$(LAYOUT)))
 LAYOUT_NETLIST ?= $(BUILD)/synth/kecapi_trg.v
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/kecapi_trg_func.sdc)
 LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/kecapi_trg/base
-LAYOUT_INPUTS = flow/config.mk $(filter-out flow/image.tcl flow/views_%.tcl,$(wildcard flow/*.tcl)) tools/orfs.mk
+LAYOUT_INPUTS = $(LAYOUT_CONFIG_FILES) $(filter-out flow/image.tcl flow/views_%.tcl flow/write_def.tcl,$(wildcard flow/*.tcl)) tools/orfs.mk
 
 PLACED_ODB = $(LAYOUT_RESULTS)/3_place.odb
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
@@ -34,7 +36,7 @@ define layout_start
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 endef
 
-.PHONY: layout-floorplan layout-place layout-final
+.PHONY: layout-floorplan layout-place layout-grt layout-final
 
 layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(layout_start)
@@ -43,7 +45,7 @@ layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 layout-place: $(PLACED_DEF)
 
 # The layout restarts when the content of its inputs changes, not their dates.
-layout_inputs := $(call content_stamp,layout,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_INPUTS),\
+layout_inputs := $(call layout_stamp,layout,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_INPUTS),\
   $(LAYOUT_DONT_USE) $(LAYOUT_THREADS))
 
 $(PLACED_DEF): $(layout_inputs) | $(LAYOUT_NETLIST)
@@ -51,6 +53,19 @@ $(PLACED_DEF): $(layout_inputs) | $(LAYOUT_NETLIST)
 	$(ORFS_MAKE) place
 
 $(PLACED_ODB): $(PLACED_DEF)
+
+# The tree and global routing alone, to judge a floorplan before detailed
+# routing.
+layout-grt: $(PLACED_DEF)
+	$(ORFS_MAKE) grt
+
+# DEF of the globally routed stage, for the region report
+GRT_DEF = $(LAYOUT_RESULTS)/5_1_grt.def
+
+$(GRT_DEF): $(LAYOUT_RESULTS)/5_1_grt.odb flow/write_def.tcl
+	DEF_IN_DB=$< DEF_OUT=$@.tmp laypnr -exit -no_splash -threads $(LAYOUT_THREADS) flow/write_def.tcl \
+	  > $(LAYOUT_WORK)/logs/write_grt_def.log 2>&1 || { tail -5 $(LAYOUT_WORK)/logs/write_grt_def.log; exit 1; }
+	mv $@.tmp $@
 
 layout-final: $(FINAL_DEF)
 

@@ -3,9 +3,9 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${SCAN_NETLIST:-$root/build/flow/results/asap7/kecapi_trg/base/6_final.v}
+netlist=${SCAN_NETLIST:?SCAN_NETLIST must name the routed netlist}
 chain_report=${SCAN_CHAIN_REPORT:-$(dirname "$netlist")/scan_chains.txt}
-out=${SCAN_DIR:-$root/build/checks/scan_shift}
+out=${SCAN_DIR:?SCAN_DIR must name the output folder}
 threads=${THREADS:-4}
 time_limit=${SCAN_TIME_LIMIT:-600}
 

@@ -30,7 +30,9 @@ $(SYNTH_NETLIST) $(SYNTH_SDC): $(STAMPS)/synth.done ;
 # equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
-EQ_DIR := $(SYNTH_DIR)/eqcheck
+# The placed netlist is the selected layout's, so each layout has its own
+# folder and stamps.
+EQ_DIR := $(LAYOUT_BUILD)/eqcheck
 EQ_IN := $(EQ_DIR)/in
 
 comma := ,
@@ -38,12 +40,12 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIBERTY := [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBS) $(SRAM_LIB)))]
 
-eq_reference := $(call content_stamp,eq-reference,$(RTL_FILES),LANES=$(LANES))
-eq_placed := $(call content_stamp,eq-placed,tools/eqcheck/placed_netlist.tcl tools/eqcheck/drop_ports.tcl)
+eq_reference := $(call layout_stamp,eq-reference,$(RTL_FILES),LANES=$(LANES))
+eq_placed := $(call layout_stamp,eq-placed,tools/eqcheck/placed_netlist.tcl tools/eqcheck/drop_ports.tcl)
 
-equivalence: $(STAMPS)/eqcheck.done
+equivalence: $(LAYOUT_STAMPS)/eqcheck.done
 
-$(STAMPS)/eq-reference.done: $(eq_reference)
+$(LAYOUT_STAMPS)/eq-reference.done: $(eq_reference)
 	mkdir -p $(EQ_DIR)/reference $(EQ_IN)
 	gatesyn ref --top kecapi_trg $(if $(LANES),-G LANES=$(LANES)) \
 	  $(addprefix --lib ,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -54,7 +56,7 @@ $(STAMPS)/eq-reference.done: $(eq_reference)
 	$(call update_if_changed,$(EQ_DIR)/reference/kecapi_trg.ref.v.boxes,$(EQ_IN)/kecapi_trg.ref.v.boxes)
 	touch $@
 
-$(STAMPS)/eq-placed.done: $(eq_placed) $(PLACED_ODB)
+$(LAYOUT_STAMPS)/eq-placed.done: $(eq_placed) $(PLACED_ODB)
 	mkdir -p $(EQ_DIR)/placed $(EQ_IN)
 	PLACED_ODB=$(PLACED_ODB) NETLIST_OUT=$(EQ_DIR)/placed/kecapi_trg.v \
 	  laypnr -exit -no_splash -threads $(THREADS) -log $(EQ_DIR)/placed/netlist.log tools/eqcheck/placed_netlist.tcl
@@ -62,12 +64,12 @@ $(STAMPS)/eq-placed.done: $(eq_placed) $(PLACED_ODB)
 	$(call update_if_changed,$(EQ_DIR)/placed/without_scan_out.v,$(EQ_IN)/placed.v)
 	touch $@
 
-$(EQ_IN)/kecapi_trg.ref.v: $(STAMPS)/eq-reference.done ;
-$(EQ_IN)/placed.v: $(STAMPS)/eq-placed.done ;
+$(EQ_IN)/kecapi_trg.ref.v: $(LAYOUT_STAMPS)/eq-reference.done ;
+$(EQ_IN)/placed.v: $(LAYOUT_STAMPS)/eq-placed.done ;
 
 # The hints come from the synthesis run, so the placed design must have
 # started from the current netlist.
-$(STAMPS)/eqcheck.done: $(EQ_IN)/kecapi_trg.ref.v $(EQ_IN)/placed.v $(SYNTH_NETLIST) tools/eqcheck/kecapi_trg.yaml
+$(LAYOUT_STAMPS)/eqcheck.done: $(EQ_IN)/kecapi_trg.ref.v $(EQ_IN)/placed.v $(SYNTH_NETLIST) tools/eqcheck/kecapi_trg.yaml
 	cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || \
 	  { echo "the placed design was not built from $(SYNTH_NETLIST); run make layout-place first"; exit 1; }
 	rm -rf $(EQ_IN)/stages

@@ -2,11 +2,11 @@
 # from views/ alone, its M9 supply straps joined to the top's grid and its
 # signal pins routed to ports (tests/top)
 
-TOP_DIR := $(BUILD)/top
+TOP_DIR := $(LAYOUT_BUILD)/top
 TOP_RUN ?= $(TOP_DIR)/run
 TOP_THREADS ?= 4
-TOP_LEF ?= views/kecapi_trg.lef
-TOP_GDS ?= $(BUILD)/views-eco/kecapi_trg.gds
+TOP_LEF ?= $(VIEWS_COMMITTED_DIR)/kecapi_trg.lef
+TOP_GDS ?= $(ECO_VIEWS_DIR)/kecapi_trg.gds
 TOP_ORIGIN ?= 9.6 9.6
 TOP_MARGIN ?= 9.6
 TOP_STRAP_SHIFT ?= 0
@@ -42,7 +42,7 @@ TOP_BAD_LEF := $(TOP_DIR)/inputs/kecapi_trg.lef
 
 top-test-bad:
 	mkdir -p $(dir $(TOP_BAD_LEF))
-	sed 's/^\( *RECT  \)5\.48 0 7\.08 153\.237 ;/\15.528 0 7.128 153.237 ;/' $(TOP_LEF) > $(TOP_BAD_LEF)
+	sed 's/^\( *RECT  \)5\.48 0 7\.08 \([0-9.]*\) ;/\15.528 0 7.128 \2 ;/' $(TOP_LEF) > $(TOP_BAD_LEF)
 	! cmp -s $(TOP_LEF) $(TOP_BAD_LEF)
 	@status=0; \
 	expect() { \

@@ -3,8 +3,8 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${XPROP_NETLIST:-$root/build/flow/results/asap7/kecapi_trg/base/6_final.v}
-out=${XPROP_DIR:-$root/build/checks/xprop}
+netlist=${XPROP_NETLIST:?XPROP_NETLIST must name the routed netlist}
+out=${XPROP_DIR:?XPROP_DIR must name the output folder}
 threads=${THREADS:-4}
 time_limit=${XPROP_TIME_LIMIT:-600}
 control_outputs=6
