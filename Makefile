@@ -8,9 +8,49 @@ SHELL := /bin/bash
 BUILD := build
 STAMPS ?= $(BUILD)/stamps
 THREADS ?= 4
-SIGNOFF_CONFIG := signoff/kecapi_trg.toml
+
+# layout selection
+# LAYOUT chooses one of the two layouts of the same netlist: release 2.0's in
+# its frozen outline (frozen, the default) or the compact derivative
+# (compact, doc/specification.rst, Floorplan). Every folder of the layout
+# (work, stamps, views, checks, power, top test), its flow configuration,
+# the floorplan check's targets and the sign-off configuration follow from
+# it. Synthesis, the unit testbenches and the tables are shared.
+LAYOUT ?= frozen
+LAYOUTS := frozen compact
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT is $(LAYOUT); it must be one of $(LAYOUTS))
+endif
+layout_build_frozen := $(BUILD)
+layout_build_compact := $(BUILD)/compact
+# the flow configuration: release 2.0's, and the derivative's, which
+# includes it and overrides the outline and the slice settings
+layout_config_frozen := flow/config.mk
+layout_config_compact := flow/compact/config.mk
+layout_config_files_frozen := flow/config.mk
+layout_config_files_compact := flow/config.mk flow/compact/config.mk
+layout_signoff_frozen := kecapi_trg
+layout_signoff_compact := kecapi_trg_compact
+# the committed hand-off views, power tables and spare tables
+layout_views_frozen := views
+layout_views_compact := views/compact
+layout_power_frozen := runs/power
+layout_power_compact := runs/power_compact
+layout_suffix_frozen :=
+layout_suffix_compact := _compact
+# starting utilization of the outline, in percent
+layout_utilization_frozen := 56.0
+layout_utilization_compact := 62.0
+
+LAYOUT_BUILD := $(layout_build_$(LAYOUT))
+LAYOUT_STAMPS := $(LAYOUT_BUILD)/stamps
+LAYOUT_CONFIG_FILES := $(layout_config_files_$(LAYOUT))
+LAYOUT_UTILIZATION := $(layout_utilization_$(LAYOUT))
+VIEWS_COMMITTED_DIR := $(layout_views_$(LAYOUT))
+
+SIGNOFF_CONFIG := signoff/$(layout_signoff_$(LAYOUT)).toml
 SIGNOFF_COMMON := signoff/kecapi_trg.common.toml
-SIGNOFF_LIMITS := signoff/kecapi_trg.limits.toml
+SIGNOFF_LIMITS := signoff/$(layout_signoff_$(LAYOUT)).limits.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
 SHIFT_SDC := constraints/kecapi_trg_shift.sdc
 
@@ -24,12 +64,16 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # $(call content_stamp,NAME,FILES,WORDS) names a stamp file whose date moves
 # only when the content of FILES or the WORDS change. A stage that depends on
 # it is redone after a real change, and never after a bare touch or checkout.
-define content_stamp
-$(shell mkdir -p $(STAMPS); \
-  { sha256sum $(2) 2>&1; echo '$(3)'; } > $(STAMPS)/$(1).new; \
-  if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).new; \
-  else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; fi)$(STAMPS)/$(1).sum
+# $(call layout_stamp,NAME,FILES,WORDS) is the same in the selected layout's
+# stamp folder.
+define stamp_in
+$(shell mkdir -p $(1); \
+  { sha256sum $(3) 2>&1; echo '$(4)'; } > $(1)/$(2).new; \
+  if cmp -s $(1)/$(2).new $(1)/$(2).sum; then rm $(1)/$(2).new; \
+  else mv $(1)/$(2).new $(1)/$(2).sum; fi)$(1)/$(2).sum
 endef
+content_stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
+layout_stamp = $(call stamp_in,$(LAYOUT_STAMPS),$(1),$(2),$(3))
 
 # A built file is replaced only when its content differs, so that the stages
 # after it keep their dates.
@@ -50,16 +94,16 @@ $(STAMPS)/tables.done: $(tables_inputs)
 	touch $@
 
 # testbench on the RTL
-bench_inputs := $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) design.json \
+bench_inputs := $(call layout_stamp,bench,$(RTL_FILES) $(BENCH_FILES) design.json \
   $(SIGNOFF_CONFIG) $(SIGNOFF_COMMON) $(SIGNOFF_LIMITS) tests/models/fakeram_256x64.sv)
 
 # Coverage joined the list at RTL freeze (runs/rtl_freeze.rst).
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench: $(STAMPS)/bench.done
+bench: $(LAYOUT_STAMPS)/bench.done
 
-$(STAMPS)/bench.done: $(bench_inputs)
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench -j $(THREADS)
+$(LAYOUT_STAMPS)/bench.done: $(bench_inputs)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(LAYOUT_BUILD)/signoff-bench -j $(THREADS)
 	touch $@
 
 # the bench fails without its REVISION define and on a value that the RTL
@@ -91,7 +135,7 @@ include tools/unit.mk
 -include tools/top.mk
 
 # layout picture for the README and the run records
-PICTURE ?= $(BUILD)/img/layout.png
+PICTURE ?= $(LAYOUT_BUILD)/img/layout.png
 PICTURE_WIRE_LAYER ?= 70
 picture_run = PICTURE_GDS=$(1)/6_final.gds PICTURE_DEF=$(1)/6_final.def PICTURE_SLICES=$(1)/slices.txt \
 	  PICTURE_MACRO_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
@@ -102,49 +146,83 @@ picture: $(FINAL_GDS) flow/picture.py
 	$(call picture_run,$(LAYOUT_RESULTS),$(PICTURE),0)
 
 # the release layout, with the spare cells marked
-ECO_PICTURE ?= $(BUILD)/img/layout_eco.png
+ECO_PICTURE ?= $(LAYOUT_BUILD)/img/layout_eco.png
 
 eco-picture: $(ECO_FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(ECO_PICTURE))
 	$(call picture_run,$(ECO_RESULTS),$(ECO_PICTURE),1)
 
 # constraints and taps on the placed design
-early_inputs := $(call content_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
+early_inputs := $(call layout_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
   $(SIGNOFF_CONFIG) $(SIGNOFF_COMMON) $(SIGNOFF_LIMITS) design.json)
 
-early: $(STAMPS)/early.done
+early: $(LAYOUT_STAMPS)/early.done
 
-$(STAMPS)/early.done: $(early_inputs) $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
+$(LAYOUT_STAMPS)/early.done: $(early_inputs) $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(LAYOUT_BUILD)/signoff-early -j $(THREADS)
 	touch $@
 
 # floorplan, pin, SRAM, scan and slice targets on the placed design
-floorplan_inputs := $(call content_stamp,floorplan,flow/config.mk scripts/check_floorplan.tcl scripts/check_count.tcl)
+floorplan_inputs := $(call layout_stamp,floorplan,$(LAYOUT_CONFIG_FILES) scripts/check_floorplan.tcl \
+  scripts/check_count.tcl,$(LAYOUT_UTILIZATION))
 
-floorplan-check: $(STAMPS)/floorplan.done
+floorplan-check: $(LAYOUT_STAMPS)/floorplan.done
 
-$(STAMPS)/floorplan.done: $(floorplan_inputs) $(PLACED_DEF) $(LAYOUT_NETLIST)
+$(LAYOUT_STAMPS)/floorplan.done: $(floorplan_inputs) $(PLACED_DEF) $(LAYOUT_NETLIST)
 	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_SLICES=$(LAYOUT_RESULTS)/slices.txt \
+	  CHECK_CONFIG='$(LAYOUT_CONFIG_FILES)' CHECK_UTILIZATION=$(LAYOUT_UTILIZATION) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	touch $@
 
+# density, overflow and routing demand by region at placement and at global
+# route (scripts/region_report.py), after make layout-grt or layout-final
+REGIONS_DIR := $(LAYOUT_BUILD)/regions
+REGIONS_PLATFORM := $(FLOW_HOME)/platforms/asap7/lef
+region_report = python3 scripts/region_report.py \
+  $(foreach flavour,L R SL,--lef $(REGIONS_PLATFORM)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  --lef $(REGIONS_PLATFORM)/fakeram_256x64.lef --slices $(LAYOUT_RESULTS)/slices.txt
+
+.PHONY: region-report
+
+region-report: $(PLACED_DEF) $(GRT_DEF) scripts/region_report.py
+	mkdir -p $(REGIONS_DIR)
+	$(region_report) --def $(PLACED_DEF) --label $(LAYOUT)-place --out $(REGIONS_DIR)/place.csv
+	$(region_report) --def $(GRT_DEF) --guide $(LAYOUT_RESULTS)/route.guide \
+	  --congestion $(LAYOUT_WORK)/reports/asap7/kecapi_trg/base/congestion_post_recover_power.rpt \
+	  --label $(LAYOUT)-grt --out $(REGIONS_DIR)/grt.csv
+
 # continuous integration
 # Each step is a make of its own, so that the content stamps of a later step
-# are taken after the earlier one has written its files.
+# are taken after the earlier one has written its files. The testbench and
+# the unit testbenches do not depend on the layout and run once; placement,
+# equivalence of the placed netlist, the early sign-off and the floorplan
+# check run for each layout.
 ci:
 	$(MAKE) bench
 	$(MAKE) -j $(THREADS) unit
 	$(MAKE) synth
-	$(MAKE) layout-place
-	$(MAKE) equivalence early floorplan-check
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) layout-place LAYOUT=$$layout && \
+	  $(MAKE) equivalence early floorplan-check LAYOUT=$$layout || exit 1; \
+	done
 
-# full sign-off of release 2.0: synthesis of the RTL, the base layout, the
-# ECO stages on the routed database, the hand-off views, the sign-off run
-# and the own checks. SIGNOFF_ARGS=--release adds the release bars.
+# full sign-off of both layouts: synthesis of the RTL, then for each layout
+# the base layout, the ECO stages on the routed database, the hand-off
+# views, the sign-off run and the own checks. make -j2 signoff runs the two
+# layouts side by side. SIGNOFF_ARGS=--release adds the release bars.
 SIGNOFF_ARGS ?=
+
+.PHONY: signoff-layout $(addprefix signoff-,$(LAYOUTS))
 
 signoff:
 	$(MAKE) synth
+	$(MAKE) $(addprefix signoff-,$(LAYOUTS))
+
+$(addprefix signoff-,$(LAYOUTS)): signoff-%:
+	$(MAKE) signoff-layout LAYOUT=$*
+
+# sign-off of the selected layout
+signoff-layout:
 	$(MAKE) layout-final
 	$(MAKE) eco-final
 	$(MAKE) eco-views
@@ -154,4 +232,5 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/signoff-* $(BUILD)/unit $(BUILD)/checks $(BUILD)/checks-eco \
+	  $(layout_build_compact)

@@ -14,14 +14,27 @@ set ::core [$::block getCoreArea]
 set core_width [expr {[$::core dx] / double($::dbu)}]
 set core_height [expr {[$::core dy] / double($::dbu)}]
 
+# Settings of the lanes, from the flow configuration. Without them the
+# script gives release 2.0's geometry: the lanes start 31 um east of the
+# first sorter column, stages stand 3.0 um apart, and the row step follows
+# from the band's height.
+proc slice_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set lane_start [slice_setting SLICE_LANE_START 31.0]
+set lane_column_gap [slice_setting SLICE_STAGE_GAP 3.0]
+set lane_row_step [slice_setting SLICE_ROW_STEP ""]
+
 # Geometry, in um from the core origin. The jet capture fills the space
 # between the jet pins and the first sorter column, and the lanes fill the
 # space between the last sorter column and the SRAM band.
 set sorter_x [expr {0.17 * $core_width}]
 set sorter_column_pitch 5.4
 set sorter_middle_y [expr {0.36 * $core_height}]
-set lane_x [expr {$sorter_x + 5 * $sorter_column_pitch + 4.0}]
-set lane_column_gap 3.0
+set lane_x [expr {$sorter_x + $lane_start}]
 set lane_bottom_y 3.0
 set lane_top_y [expr {0.83 * $core_height}]
 set lane_fill 0.8
@@ -185,7 +198,11 @@ foreach lane $lanes {
     }
   }
   set band_rows [expr {int($band_height * $lane_fill * $::dbu / $::row_height)}]
-  set row_step [expr {max(1, $band_rows / $bits)}]
+  if {$lane_row_step ne ""} {
+    set row_step $lane_row_step
+  } else {
+    set row_step [expr {max(1, $band_rows / $bits)}]
+  }
   set band_bottom [row_at [expr {$lane_bottom_y + $lane_index * $band_height + $band_height * (1.0 - $lane_fill) / 2.0}]]
 
   set x $lane_x
@@ -219,4 +236,6 @@ foreach site $::placed_sites {
   puts $sites_file [format "%s %.3f %.3f %s" {*}$site]
 }
 close $sites_file
+puts [format "Slices: lane start %.2f um, stage gap %.2f um, row step %s" $lane_start $lane_column_gap \
+  [expr {$lane_row_step eq "" ? "from the band" : $lane_row_step}]]
 puts "Slices: [llength $::placed_sites] registers placed by script, listed in $::env(RESULTS_DIR)/slices.txt"

@@ -1,20 +1,24 @@
 # Floorplan, pin, SRAM, scan and slice targets on a placed or routed DEF
 
-# Inputs, from the environment or the flow's defaults
-set results build/flow/results/asap7/kecapi_trg/base
+# Inputs, from the environment; the Makefile gives the selected layout's
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
   return $default
 }
-set def_file [setting CHECK_DEF $results/3_place.def]
-set netlist_file [setting CHECK_NETLIST build/synth/kecapi_trg.v]
-set slices_file [setting CHECK_SLICES $results/slices.txt]
-set config_file [setting CHECK_CONFIG flow/config.mk]
+set def_file [setting CHECK_DEF ""]
+set netlist_file [setting CHECK_NETLIST ""]
+set slices_file [setting CHECK_SLICES [file join [file dirname $def_file] slices.txt]]
+# The flow configuration files in the order that make reads them: a later
+# file's setting overrides an earlier one's.
+set config_files [setting CHECK_CONFIG ""]
 
-# Targets
-set target_utilization 56.0
+# Targets: the starting utilization of the selected outline
+set target_utilization [setting CHECK_UTILIZATION ""]
 set utilization_tolerance 2.0
 set target_aspect 1.3
 set aspect_tolerance 0.01
@@ -49,13 +53,15 @@ set core_area [expr {$core_width * $core_height}]
 
 # Flow settings
 set settings [dict create]
-set config [open $config_file]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $config_files {
+  set config [open $config_file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
   check "setting $name" [expr {$value eq $wanted}] "$value (wanted $wanted)"

@@ -4,9 +4,12 @@ proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
   return $default
 }
-set def_file [setting CHECK_DEF build/flow/results/asap7/kecapi_trg/base/6_final.def]
+set def_file [setting CHECK_DEF ""]
 set slices_file [setting CHECK_SLICES [file join [file dirname $def_file] slices.txt]]
 set log_dir [file normalize [setting CHECK_LOG_DIR [file join [file dirname $def_file] .. .. .. .. logs asap7 kecapi_trg base]]]
 set tolerance 1.0

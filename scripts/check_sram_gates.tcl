@@ -8,7 +8,7 @@ set script_dir [file dirname [info script]]
 source $script_dir/check_count.tcl
 source $script_dir/timing_load.tcl
 
-set def_file [setting CHECK_DEF build/flow/results/asap7/kecapi_trg/eco/6_final.def]
+set def_file [setting CHECK_DEF]
 if {![file readable $def_file]} {
   puts "FAIL SRAM clock gates: cannot read $def_file"
   exit 1

@@ -1,8 +1,8 @@
 # Project checks on the finished layout: scan shift, reset from unknown, SLVT share, slices,
 # and setup, hold and SRAM clock arrival
 
-CHECKS_DIR := $(BUILD)/checks
-CHECKS_RESULTS ?= $(or $(ECO_RESULTS),build/flow/results/asap7/kecapi_trg/eco)
+CHECKS_DIR := $(LAYOUT_BUILD)/checks
+CHECKS_RESULTS ?= $(ECO_RESULTS)
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 
@@ -98,7 +98,8 @@ timing-checks:
 	done; \
 	exit $$status
 
-# table of the spare cells, committed as doc/spares.csv
+# table of the spare cells, committed as doc/spares.csv (release 2.0) and
+# doc/spares_compact.csv (the derivative)
 SPARES_TABLE ?= $(CHECKS_DIR)/spares.csv
 SPARES_REVISION_TABLE ?= $(CHECKS_DIR)/revision_ties.csv
 
@@ -114,8 +115,9 @@ spares-csv:
 .PHONY: spares-table
 
 spares-table: $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(ECO_RESULTS) SPARES_TABLE=doc/spares.csv \
-	  SPARES_REVISION_TABLE=doc/revision_ties.csv
+	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(ECO_RESULTS) \
+	  SPARES_TABLE=doc/spares$(layout_suffix_$(LAYOUT)).csv \
+	  SPARES_REVISION_TABLE=doc/revision_ties$(layout_suffix_$(LAYOUT)).csv
 
 # clock insertion delay of the hand-off views at SS and FF (doc/integration.rst)
 .PHONY: insertion-delay

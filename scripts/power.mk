@@ -1,4 +1,5 @@
-# Power breakdown of the release layout on the workload (runs/power/)
+# Power breakdown of the selected layout on the workload (runs/power/ for
+# release 2.0's, runs/power_compact/ for the derivative's)
 #
 # The sign-off power check runs in its own output folder and gives the
 # parasitics at TT, the port loads and the workload's activity. The dump
@@ -7,10 +8,10 @@
 # must add up to the check's total within 1%. POWER_SIGNOFF may name the
 # folder of a whole sign-off run instead, with POWER_RUN=0.
 
-POWER_SIGNOFF ?= $(BUILD)/signoff-power
+POWER_SIGNOFF ?= $(LAYOUT_BUILD)/signoff-power
 POWER_RUN ?= 1
-POWER_DIR := $(BUILD)/power
-POWER_TABLES := runs/power
+POWER_DIR := $(LAYOUT_BUILD)/power
+POWER_TABLES := $(layout_power_$(LAYOUT))
 
 # The cells' TT Liberty, and the SRAM view of the power check's run, in
 # which the read data arc is combinational: with the stock view's clocked arc

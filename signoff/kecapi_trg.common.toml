@@ -108,3 +108,13 @@ reason = "APB registers are at most 14 bits wide; the SRAM address is bx[7:0], a
 patch = "tests/faults/config_copy_once.patch"
 command = "make unit-cdc"
 says = "copied"
+
+# the clock gates of release 2.0's event buffer
+[[fault]]
+patch = "tests/faults/slot_gate_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_load_late.patch"
+command = "make unit/kt_event_buffer_tb"
+says = "misloaded"

@@ -1,9 +1,12 @@
-# Kecapi-TRG sign-off configuration of release 2.0
+# Kecapi-TRG sign-off configuration of release 2.0 in its frozen outline
+# (make LAYOUT=frozen, the default)
 #
 # Release 2.0 is laid out anew from the RTL in the outline, pins, SRAM
 # placement, slices and grid of release 1.0. The base flow places, builds
 # the tree, places the spare cells and routes, and two ECO stages on the
 # routed database (flow/eco) balance the SRAM clocks and repair hold at FF.
+# The compact derivative of the same netlist has its own configuration,
+# kecapi_trg_compact.toml.
 
 include = ["signoff/kecapi_trg.limits.toml", "signoff/kecapi_trg.common.toml"]
 
@@ -38,13 +41,3 @@ built = "build/views-eco/kecapi_trg_shift_ss.lib"
 [[rebuilt]]
 committed = "views/kecapi_trg_shift_ff.lib"
 built = "build/views-eco/kecapi_trg_shift_ff.lib"
-
-# release 2.0's clock gates in the event buffer
-[[fault]]
-patch = "tests/faults/slot_gate_no_clear.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/response_load_late.patch"
-command = "make unit/kt_event_buffer_tb"
-says = "misloaded"
