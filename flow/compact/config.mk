@@ -22,3 +22,12 @@ export CORE_AREA = 1.08 1.08 111.456 144.45
 export SLICE_LANE_START = 30.0
 export SLICE_STAGE_GAP = 2.0
 export SLICE_ROW_STEP = 2
+
+# ECO
+# The routed trial at this outline (runs/release_2_1.rst) left func SS setup
+# at +24.9 ps against the 30 ps target, on lane and sorter paths from
+# u_mass.step_q, whose clock arrives 50 ps after the lane registers'. The
+# second ECO stage repairs setup first, on the sign-off extraction, aiming
+# at 36 ps, in rounds while the worst is under 34 ps.
+export ECO_SETUP_MARGIN = 36
+export ECO_SETUP_ENOUGH = 34

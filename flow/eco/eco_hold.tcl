@@ -1,14 +1,22 @@
-# ECO stage 2: hold at FF, then fill
+# ECO stage 2: setup where the layout asks for it, hold at FF, then fill
 #
-# Hold is repaired at both corners with buffers only, on the parasitics that
-# sign-off reads, and the cells of the earlier database stay where they are.
-# Fill is taken out first and laid again at the end.
-# The target is 10 ps of hold slack at every endpoint at FF, after the 10 ps
-# hold uncertainty; the repair aims at 12 ps. A round repairs on the
-# extracted wires (new nets on estimates), legalizes the new cells, routes
-# the changed nets and extracts again; rounds go on, up to three, while an
-# endpoint is under 11 ps. No setup margin is asked for, and hold repair
-# keeps setup met.
+# Timing is repaired on the parasitics that sign-off reads, and the cells of
+# the earlier database stay where they are. Fill is taken out first and laid
+# again at the end.
+#
+# Setup is repaired only where the layout's settings ask for it
+# (ECO_SETUP_MARGIN and ECO_SETUP_ENOUGH, in ps; release 2.0 sets neither and
+# skips this part). A round sizes and buffers the paths under the margin,
+# legalizes the new and resized cells with every other cell held, routes the
+# changed nets and extracts again; rounds go on, up to three, while the
+# worst setup slack is under ECO_SETUP_ENOUGH.
+#
+# Hold is repaired at both corners with buffers only. The target is 10 ps of
+# hold slack at every endpoint at FF, after the 10 ps hold uncertainty; the
+# repair aims at 12 ps. A round repairs on the extracted wires (new nets on
+# estimates), legalizes the new cells, routes the changed nets and extracts
+# again; rounds go on, up to three, while an endpoint is under 11 ps. No
+# setup margin is asked for, and hold repair keeps setup met.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 
@@ -32,6 +40,49 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# setup, where the layout asks for it
+proc eco_setting {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return ""
+}
+set setup_margin [eco_setting ECO_SETUP_MARGIN]
+set setup_enough [eco_setting ECO_SETUP_ENOUGH]
+if {($setup_margin eq "") != ($setup_enough eq "")} {
+  error "ECO_SETUP_MARGIN and ECO_SETUP_ENOUGH are set together or not at all"
+}
+if {$setup_margin ne ""} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[eco_worst max] >= $setup_enough} {
+      break
+    }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    # only the new and the resized cells move
+    set held {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+          && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    eco_release_cells $held
+    global_route -end_incremental
+    detailed_route
+    eco_extract
+    puts [format "ECO setup round %d: setup %.2f ps, hold %.2f ps" $round [eco_worst max] [eco_worst min]]
+  }
+  eco_changes $before "ECO setup"
+}
 
 set held [eco_hold_cells]
 for {set round 1} {$round <= 3} {incr round} {
