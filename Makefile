@@ -38,6 +38,8 @@ layout_power_frozen := runs/power
 layout_power_compact := runs/power_compact
 layout_suffix_frozen :=
 layout_suffix_compact := _compact
+layout_title_frozen := release 2.0's layout in its frozen outline
+layout_title_compact := the compact derivative's layout
 # starting utilization of the outline, in percent
 layout_utilization_frozen := 56.0
 layout_utilization_compact := 62.0
@@ -66,11 +68,13 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # it is redone after a real change, and never after a bare touch or checkout.
 # $(call layout_stamp,NAME,FILES,WORDS) is the same in the selected layout's
 # stamp folder.
+# The new sum has a name of its own for each make, so that makes side by side
+# on one layout do not take each other's.
 define stamp_in
 $(shell mkdir -p $(1); \
-  { sha256sum $(3) 2>&1; echo '$(4)'; } > $(1)/$(2).new; \
-  if cmp -s $(1)/$(2).new $(1)/$(2).sum; then rm $(1)/$(2).new; \
-  else mv $(1)/$(2).new $(1)/$(2).sum; fi)$(1)/$(2).sum
+  { sha256sum $(3) 2>&1; echo '$(4)'; } > $(1)/$(2).new.$$$$; \
+  if cmp -s $(1)/$(2).new.$$$$ $(1)/$(2).sum; then rm $(1)/$(2).new.$$$$; \
+  else mv $(1)/$(2).new.$$$$ $(1)/$(2).sum; fi)$(1)/$(2).sum
 endef
 content_stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 layout_stamp = $(call stamp_in,$(LAYOUT_STAMPS),$(1),$(2),$(3))

@@ -26,7 +26,11 @@ proc macro_straps {net_name} {
 }
 set vss_straps [macro_straps VSS]
 set vdd_straps [macro_straps VDD]
-if {[llength $vss_straps] < 2 || [llength $vss_straps] != [llength $vdd_straps]} {
+# A macro whose width is not a whole number of strap pitches has one strap
+# more of one net (release 2.0's has 11 and 11, the compact derivative's 11
+# VSS and 10 VDD); every strap of both nets is checked below.
+if {[llength $vss_straps] < 2 || [llength $vdd_straps] < 2
+    || abs([llength $vss_straps] - [llength $vdd_straps]) > 1} {
   error "macro M9 straps: [llength $vss_straps] VSS, [llength $vdd_straps] VDD"
 }
 lassign [lindex $vss_straps 0] vss_left - vss_right
@@ -34,8 +38,8 @@ lassign [lindex $vdd_straps 0] vdd_left
 set strap_width [expr {$vss_right - $vss_left}]
 set strap_pitch [expr {[lindex $vss_straps 1 0] - $vss_left}]
 set strap_spacing [expr {$vdd_left - $vss_right}]
-puts [format "macro: %d M9 straps a net, %.3f um wide, pitch %.3f um, first VSS at x = %.3f um" \
-  [llength $vss_straps] [expr {double($strap_width) / $dbu}] [expr {double($strap_pitch) / $dbu}] \
+puts [format "macro: %d VSS and %d VDD M9 straps, %.3f um wide, pitch %.3f um, first VSS at x = %.3f um" \
+  [llength $vss_straps] [llength $vdd_straps] [expr {double($strap_width) / $dbu}] [expr {double($strap_pitch) / $dbu}] \
   [expr {double($vss_left) / $dbu}]]
 
 # top grid
