@@ -236,3 +236,82 @@ reviewed in the same way before its RTL was changed.
      - ``make unit/kt_event_buffer_tb``, which fails on
        ``tests/faults/response_load_late.patch`` with "response buffer
        misloaded"; that fault is planted in every sign-off run.
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (release 2.0's netlist laid out a second time at
+62% starting utilization, beside the frozen-outline layout) was reviewed in
+the same way before the layouts were split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R21-1
+     - high
+     - The slice script scaled only the sorter's start. The lanes kept 31 um
+       from the sorter and 3.0 um between stages, so in the 110.4 um core
+       the last lane column (``m2_q``) wanted 72.4 to 73.8 um where the
+       rows beside the band end at 70.3 um, and the script stopped on every
+       lane (seen in the first floorplan at this outline, "no free column
+       near x = 71.526 um for 24 registers"). The row step also followed the
+       core's height.
+     - Lane start, stage gap and row step are settings whose defaults are
+       release 2.0's values. The derivative sets 30 um, 2.0 um and 2.
+     - The derivative's first floorplan placed all 1,784 scripted registers
+       and printed the count, and ``make eco-checks LAYOUT=compact`` finds
+       every one within 0.000 um of its site on the routed DEF.
+   * - R21-2
+     - high
+     - Layout, view and check folders were fixed under build/, and the
+       layout stamp hashed flow/config.mk and flow/*.tcl by name, so a
+       derivative run would have deleted release 2.0's results and written
+       its views where sign-off reads release 2.0's, and a derivative setting
+       elsewhere would have left a stale layout.
+     - ``LAYOUT`` selects the layout, and every folder, the flow
+       configuration, the floorplan check's targets and the sign-off
+       configuration follow from it. The derivative's configuration
+       includes release 2.0's and is part of its own layout stamp.
+     - After both layouts were built, release 2.0's final DEF is still
+       ``63bb915c...`` and sign-off's rebuilt check passes on its committed
+       views. In a clean clone a changed derivative setting makes the
+       derivative's layout out of date and leaves release 2.0's as it is
+       (runs/release_2_1.rst).
+   * - R21-3
+     - medium
+     - The plan squeezed the sorter and let record logic move into the SRAM
+       channel, which has no rows and a placement blockage. The rows above
+       the band lose 34% and the lanes' space 15 to 19%, while the sorter
+       keeps its pitch and rows.
+     - The lanes and the strip above the band are judged first, at
+       placement and at global routing.
+     - ``make region-report LAYOUT=compact``: density, overflow and routing
+       demand by region at placement and global routing, for both layouts
+       (runs/release_2_1.rst).
+   * - R21-4
+     - medium
+     - The die area goal was locked before any outline had closed, and what
+       decides closure comes after routing (hold on the sign-off
+       extraction, the SRAM clock window, DRC).
+     - The outline was judged at placement, at global routing and in a
+       routed trial with the ECO stages before it was fixed. A goal that
+       three floorplans miss would stay open with its best figure.
+     - The routed trial missed only func SS setup (+24.9 ps), which the
+       second ECO stage's setup part mends (+38.6 ps by the own timing
+       checks). The run records give both.
+   * - R21-5
+     - medium
+     - The lock check compares every locked file, so the new limits file
+       fails it at HEAD until copied in, and at every older commit, where
+       the README reports SIGNOFF PASS.
+     - The first landing copies the file. The README says that releases
+       1.0 to 2.0 passed against the lock of their time.
+     - CI at the first landing, and the whole run of
+       ``signoff/kecapi_trg.toml`` at HEAD on the rebuilt release 2.0
+       layout.

@@ -436,6 +436,60 @@ tracks of every layer in step with the rows. Taps, scan, the clock tree and
 repair raise the utilization to about 61% after placement. Release 2.0's
 netlist (5,612 um2) starts at 56.0% in the same core and ends at 63.7% routed.
 
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds a second layout of release 2.0's netlist, the compact
+derivative, for a chip floorplan that takes a smaller macro. Its core is
+sized in the same way at 62%. The netlist's cells (5,612 um2) and the SRAMs
+(4,213 um2) give
+
+* core area = 9,826 / 0.62 = 15,848 um2;
+* width = sqrt(15,848 / 1.3) = 110.41 um, height = 143.53 um;
+* on the grid a core of 110.376 x 143.370 um (2,044 sites, 531 rows),
+  62.1% utilized, aspect 1.299.
+
+The die is the unsnapped core plus 1.08 um on each side, 112.570 x 145.693
+um (16,401 um2, 9.6% below release 2.0's 18,139 um2), which is what the
+flow's own sizing from the netlist gives at 62% (flow/compact/config.mk
+writes it in). The core starts 1.08 um from the die's south-west corner, as
+in release 2.0. The derivative keeps the SRAM band, its halo and channel,
+the pin edges, order and layers, the slice script, the grid pitches and
+the spare grid. Taps, scan, the tree and repair take it to 67.6% after
+placement and 70.6% routed.
+
+The band keeps its size, so the rows lose unevenly. The regions below are
+cut at the layout's own landmarks: the first sorter column less 1 um, the
+last sorter column plus 2 um, the top of the lane bands plus three rows,
+and the band with its halo. Row areas are from the placed DEFs
+(``make region-report``).
+
+============== ========================================== ========= ========= ======
+region         extent                                     release   compact   change
+                                                          2.0 (um2) (um2)
+============== ========================================== ========= ========= ======
+west           core west edge to the first sorter column  2,832     2,543     -10%
+sorter         the five sorter columns                    3,713     3,527     -5%
+lanes          last sorter column to the band's halo,     3,870     3,152     -19%
+               up to the top of the lane bands
+north          the same columns above the lane bands      906       696       -23%
+above the band rows above the SRAM band and its halo       912       601       -34%
+all rows                                                  12,233    10,519    -14%
+============== ========================================== ========= ========= ======
+
+The band (41.2 um wide with its halo and channel) stays 128.8 um tall, so
+the rows above it fall from 82 to 54 and those beside it lose only the
+narrower core. In the 110.4 um core the rows beside the band end 70.3 um
+from the core's west edge, and release 2.0's lane geometry (lanes from 31
+um east of the first sorter column, 3.0 um between stages) would put the
+last lane column (``m2_q``) past them. The derivative starts the lanes 30 um
+east of the first sorter column, with 2.0 um between stages and a fixed row
+step of 2, which keeps one bit every two rows and ends the lanes about
+2.7 um short of the halo. The spare grid gives 53 groups again (530 cells,
+1.1% of the placed cells), with columns at x = 8, 22, 36, 50 and 63 um west
+of the band, the last in the strip beside it, and three groups above the
+band at x = 77, 91 and 105 um (doc/spares_compact.csv).
+
 SRAM band
 ~~~~~~~~~
 
