@@ -15,7 +15,9 @@ variant ``eco``, the base flow followed by the two ECO stages of
 another source, it was measured on the committed LEF abstract or on the
 views that ``make eco-views`` writes from that layout into
 ``build/views-eco/``, which are the views committed at ``4242889``. Where it
-helps, the figure of release 1.2 is given beside.
+helps, the figure of release 1.2 is given beside. The compact derivative, a
+second layout of the same netlist in a smaller outline, has views of its own,
+and the last section (Compact derivative) gives its figures.
 
 Outline and pins
 ----------------
@@ -486,3 +488,213 @@ script                 places                                  found by
                        each of the four lanes                  lane, a list of eight registers from the operands
                                                                (``operand_pt_a_q``) to ``m2_q``
 ====================== ======================================= ====================================================
+
+Compact derivative
+------------------
+
+The compact derivative is a second layout of release 2.0's synthesized
+netlist, in an outline whose core is sized for 62% starting utilization
+instead of 56% (specification, Floorplan, The compact derivative). Its die
+is 112.570 x 145.693 um, 9.6% less area than release 2.0's, and its core
+runs from (1.08, 1.08) to (111.456, 144.45) um. The RTL is the same, so the ports and their function,
+the clocks and resets, the constraints, the scan chains, the spare cells and
+the REVISION value (0x0200) are as described above. The SRAM band, the pin
+edges and order and the strap pattern are kept. The outline, the pin sites,
+the number of VDD straps and every timing figure differ, and each of them
+is given below.
+
+Both layouts give a macro named ``kecapi_trg``, as the LEF macro, the
+Liberty cell and the GDS top cell, and the Liberty libraries have the same
+names in both (``kecapi_trg_func_ss`` and so on). A chip therefore uses the
+views of one layout, and the two sets must not be mixed. The figures below
+were measured on the views committed in ``views/compact/`` (commit
+``70ef9f6``) or on those that ``make eco-views LAYOUT=compact`` writes into
+``build/compact/views-eco/``, of which the committed files are exact copies.
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is built as release 2.0's is. It is a ``CLASS BLOCK`` macro
+with its origin at the lower-left corner, M1 to M8 are obstructed over the
+whole outline and M9 holds only the supply straps. Every signal pin is a
+single rectangle of the same size as in release 2.0, and the buses run in
+the same order.
+
+============ ===== ======================================================== ===== ======================
+edge         layer pins                                                     count extent (pin centres)
+============ ===== ======================================================== ===== ======================
+west         M4    ``trk_data[255:0]``, ``trk_sof``, ``trk_valid``,           271 y = 50.028 to 143.772
+                   ``vtx_valid``, ``vtx_z0[11:0]``
+west         M4    ``jet_sof``, ``jet_valid``, ``jet_data[143:0]``            146 y = 1.740 to 47.724
+east         M4    ``res_valid``, ``res_data[383:340]``                        45 y = 130.524 to 143.772
+east         M6    ``res_data[339:0]``, beside the SRAM band                  340 y = 1.744 to 126.992
+south        M5    ``presetn``, ``pclk``, ``apb_*``                            83 x = 1.788 to 33.996
+south        M5    ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and           35 x = 35.436 to 55.020
+                   ``scan_out[15:0]`` in turn, ``rst_n``
+south        M5    ``clk``, at the middle of the edge                           1 x = 56.268
+south        M5    ``rdo_req_*``, ``rdo_rsp_*``                                81 x = 57.324 to 69.708
+============ ===== ======================================================== ===== ======================
+
+Every group keeps its edge, but the edges are shorter and the pins are
+spread over them again, so every pin site but those of ``jet_data[0]``,
+``presetn`` and ``pclk`` differs from release 2.0's. The finders that abut
+the west edge and the routing to the other edges must be laid out from this
+LEF. Note that the SRAM band keeps its
+height in the shorter macro, so fewer result pins fit above it. Bits 323 to
+339 of ``res_data`` are on M6 beside the band, where release 2.0 has them on
+M4 above it. The pins lie on the same tracks relative to the macro origin
+as in release 2.0, so the origin must again lie on a multiple of 0.048 um
+in x and of 0.192 um in y.
+
+Supplies of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The straps keep release 2.0's width, pitch and offsets from the macro
+origin. Because the macro is 5.803 um narrower, the eleventh VDD strap
+(x = 113.48 um in release 2.0) is gone, and the easternmost strap is a VSS
+strap 0.69 um from the east edge.
+
+===== ====== ====== ============================= ============
+net   layer  width  x of the left edge (um)       extent in y
+===== ====== ====== ============================= ============
+VSS   M9     1.6    2.28 + 10.8 k, k = 0 to 10     0 to 145.693
+VDD   M9     1.6    5.48 + 10.8 k, k = 0 to 9      0 to 145.693
+===== ====== ====== ============================= ============
+
+The first strap of each net lies where it does in release 2.0, so the
+offsets derived in Supplies (3.08 um for the macro grid, 3.72 um for the
+ring and, with the macro at x = 9.6 um, 1.88 um for the top grid) and the
+pdngen commands given there apply unchanged. The static drop given in
+Supplies was measured on release 2.0's layout and must not be taken for the
+derivative, for which no sign-off run is recorded yet.
+
+``make top-test LAYOUT=compact`` runs the trial top of Outline and pins and
+Supplies on the derivative's views, with the macro at (9.6, 9.6) um in a die
+of 131.904 x 164.928 um. It passed:
+
+===================================== ==========================================
+check                                 result
+===================================== ==========================================
+M9 straps of the GDS against the LEF  11 VSS and 10 VDD, equal, no other M9
+                                      shape
+macro straps under a top strap        10 of 10 for VDD, 11 of 11 for VSS
+``check_power_grid`` on VDD and VSS   passed
+signal nets routed                    1,002 of 1,002
+violations after detailed routing     0
+===================================== ==========================================
+
+``make top-test-bad LAYOUT=compact`` failed each of its three bad inputs for
+its own reason. With the top's straps half a pitch off, no macro strap was
+met and the grid check reported the block cut off (PSM-0069). With the
+origin at y = 60 um the router stopped with no access point (DRT-0073), and
+the LEF with one VDD strap moved was found to differ from the GDS.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed with release 2.0's constraints (the SDC files of
+the two layouts are identical), so the budgets, loads and derates of Port
+budgets apply as they stand. The clock trees were built with the new layout.
+The insertion delay was measured as for release 2.0 (``make insertion-delay
+LAYOUT=compact VIEWS_DIR=$PWD/build/compact/views-eco``), and the Liberty
+arcs are the first table entries of the clock-tree arcs in the functional
+views of ``views/compact/``.
+
+===== ====== ======================= ================= ===================
+clock corner registers, min / mean   SRAM clock pins   Liberty arcs,
+             / max (ps)              (ps)              min / max (ps)
+===== ====== ======================= ================= ===================
+clk   SS     261.9 / 275.5 / 286.1   262.2 to 279.5    245.7 / 286.1
+clk   FF     144.2 / 154.0 / 161.6   144.2 to 154.4    135.7 / 161.6
+pclk  SS     120.8 / 122.0 / 122.6   none              115.7 / 122.6
+pclk  FF      67.5 / 68.9 / 69.3     none               64.7 / 69.3
+===== ====== ======================= ================= ===================
+
+The trees are shorter than release 2.0's. On average the registers of
+``clk`` are clocked 50.7 ps earlier at SS and 21.0 ps earlier at FF, and
+those of ``pclk`` 6.0 and 2.6 ps earlier. The top's trees must be balanced
+to the derivative's means, 275.5 ps at SS and 154.0 ps at FF for ``clk`` and
+122.0 and 68.9 ps for ``pclk``, so a top that was timed against release 2.0
+must be timed again. As in release 2.0, the first entry of each maximum arc
+equals the latest register's arrival to 0.1 ps, and that of each minimum arc
+lies below the earliest register's, for ``clk`` by 16.2 ps at SS and 8.5 ps
+at FF.
+
+With zero port delays the views give these needs and delays at the pins,
+counted from the clock edge at the block's clock pin. They are the view
+column of ``build/compact/views-eco/check/func_ss.rpt`` and ``func_ff.rpt``,
+and the input figures are the largest first table entries of their groups
+in the Liberty views. Each agrees with flat timing of the netlist within
+0.7 ps at SS and 0.5 ps at FF. The last two columns repeat release 2.0's
+figures from Port budgets.
+
+=============== ============ ============== ============== ============== ==============
+group           figure       SS (ps)        FF (ps)        2.0, SS (ps)   2.0, FF (ps)
+=============== ============ ============== ============== ============== ==============
+west inputs     setup, hold  -25.3, 190.1   -37.4, 112.1   -80.9, 232.8   -54.2, 131.3
+readout inputs  setup, hold  14.6, 209.0    1.6, 123.8     -65.6, 218.5   -39.6, 123.8
+APB inputs      setup, hold  712.9, 43.0    324.2, 31.2    599.4, 50.1    274.9, 38.2
+result outputs  late, early  606.0, 384.2   316.9, 208.0   632.5, 422.4   322.7, 226.2
+readout outputs late, early  542.1, 353.5   282.4, 193.5   553.4, 403.3   284.7, 215.2
+APB outputs     late, early  407.2, 280.7   205.9, 150.4   343.9, 263.6   174.5, 138.0
+=============== ============ ============== ============== ============== ==============
+
+Every figure moved, and the top must be timed against these views. The
+inputs of ``clk`` must arrive earlier, the west inputs by 55.6 ps at SS and
+16.8 ps at FF and the readout inputs by 80.2 and 41.2 ps. At SS the readout
+inputs now need 14.6 ps of setup before the edge at the pin. The APB inputs
+need 113.5 ps more setup at SS and 49.3 ps more at FF, although the tree of
+``pclk`` changed by only 6.0 and 2.6 ps, so that change lies in the paths
+themselves. The outputs of ``clk`` leave earlier, and the early figures
+fall by up to 49.8 ps at SS (readout outputs), which the hold checks of the
+top's receiving registers must cover. The APB outputs leave later, by 63.3
+ps at SS and 31.4 ps at FF at the late figure. A top whose trees are
+balanced to the means keeps a hold margin of at least 66.5 ps at SS and
+30.2 ps at FF on the west and readout inputs (release 2.0: 93.4 and 43.7
+ps), and of 79.0 and 37.7 ps on the APB inputs (release 2.0: 77.9 and
+33.3 ps).
+
+The clock-to-output arc of ``res_valid`` starts at 238.2 ps in
+``kecapi_trg_func_ff.lib`` and at 454.1 ps in ``kecapi_trg_func_ss.lib``
+(release 2.0: 266.2 and 514.9 ps). In the view checks of ``make eco-views
+LAYOUT=compact`` the LEF passed its six checks, and every port group of both
+modes at SS, TT and FF agreed with flat timing within 0.7 ps
+(``build/compact/views-eco/check/``).
+
+Test and spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift check on the derivative's routed netlist found the 16 chains
+of the table in Test, with the same flop counts and the same polarity from
+``scan_in`` to ``scan_out``. The derivative holds 530 spare cells in 53
+groups again, none of them in use, and REVISION reads 0x0200 from the same
+16 tie cells. Their sites differ from release 2.0's and are listed in
+doc/spares_compact.csv and doc/revision_ties_compact.csv (``make
+spares-table LAYOUT=compact``).
+
+Hand-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's committed views are the five files of Hand-off, under the
+same names in ``views/compact/``. Each begins with the same line that marks
+it as written by ``make views``.
+
+============================== ==============================================
+file in ``views/compact/``     content
+============================== ==============================================
+``kecapi_trg.lef``             abstract with pins, supply straps and
+                               obstructions
+``kecapi_trg_func_ss.lib``     functional mode, SS (0.63 V, 100 C)
+``kecapi_trg_func_ff.lib``     functional mode, FF (0.77 V, 0 C)
+``kecapi_trg_shift_ss.lib``    scan shift mode, SS
+``kecapi_trg_shift_ff.lib``    scan shift mode, FF
+============================== ==============================================
+
+``make eco-views LAYOUT=compact`` writes the full set of views of the
+derivative into ``build/compact/views-eco/``, with the same files as
+release 2.0's ``build/views-eco/`` (GDS, LEF, final netlist, SPEF, the
+Liberty views at SS, TT and FF, the SDC files and the check reports).
+``make eco-views-update LAYOUT=compact`` rebuilds and checks them and copies
+the five committed files into ``views/compact/``, and the derivative's
+sign-off (signoff/kecapi_trg_compact.toml) compares the committed views with
+the built ones.
