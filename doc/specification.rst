@@ -454,8 +454,10 @@ um (16,401 um2, 9.6% below release 2.0's 18,139 um2), which is what the
 flow's own sizing from the netlist gives at 62% (flow/compact/config.mk
 writes it in). The core starts 1.08 um from the die's south-west corner, as
 in release 2.0. The derivative keeps the SRAM band, its halo and channel,
-the pin edges, order and layers, the slice script, the grid pitches and
-the spare grid. Taps, scan, the tree and repair take it to 67.6% after
+the pin edges, order and layer rules, the slice script, the grid pitches
+and the spare grid. Fewer result pins fit above the band, so 45 of them
+are on M4 there and 340 on M6 beside the band (62 and 323 in release
+2.0). Taps, scan, the tree and repair take it to 67.6% after
 placement and 70.6% routed.
 
 The band keeps its size, so the rows lose unevenly. The regions below are
