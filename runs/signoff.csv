@@ -14,6 +14,21 @@ kecapi_trg,setup_slack_ns,0.042955
 kecapi_trg,synth_cells,38414
 kecapi_trg,timed_endpoints,34654
 kecapi_trg,wire_length_um,300789
+kecapi_trg_compact,bench_cycles_per_event,25
+kecapi_trg_compact,bench_latency_cycles,47
+kecapi_trg_compact,cell_area_um2,6904.3
+kecapi_trg_compact,core_area_um2,15824.6
+kecapi_trg_compact,die_area_um2,16400.7
+kecapi_trg_compact,excepted_endpoints,1750
+kecapi_trg_compact,exceptions,16
+kecapi_trg_compact,hold_slack_ns,0.012958
+kecapi_trg_compact,max_delays_ns,1
+kecapi_trg_compact,period_ns,1
+kecapi_trg_compact,power_mw,33.5469
+kecapi_trg_compact,setup_slack_ns,0.038575
+kecapi_trg_compact,synth_cells,38414
+kecapi_trg_compact,timed_endpoints,34654
+kecapi_trg_compact,wire_length_um,299508
 kecapi_trg_eco,bench_cycles_per_event,25
 kecapi_trg_eco,bench_latency_cycles,47
 kecapi_trg_eco,cell_area_um2,6862.22
