@@ -198,17 +198,20 @@ region-report: $(PLACED_DEF) $(GRT_DEF) scripts/region_report.py
 # continuous integration
 # Each step is a make of its own, so that the content stamps of a later step
 # are taken after the earlier one has written its files. The testbench and
-# the unit testbenches do not depend on the layout and run once; placement,
+# the unit testbenches do not depend on the layout and run once. Placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan
-# check run for each layout.
+# check run for each layout, the two layouts side by side.
+.PHONY: $(addprefix ci-,$(LAYOUTS))
+
 ci:
 	$(MAKE) bench
 	$(MAKE) -j $(THREADS) unit
 	$(MAKE) synth
-	for layout in $(LAYOUTS); do \
-	  $(MAKE) layout-place LAYOUT=$$layout && \
-	  $(MAKE) equivalence early floorplan-check LAYOUT=$$layout || exit 1; \
-	done
+	$(MAKE) -j 2 $(addprefix ci-,$(LAYOUTS))
+
+$(addprefix ci-,$(LAYOUTS)): ci-%:
+	$(MAKE) layout-place LAYOUT=$*
+	$(MAKE) equivalence early floorplan-check LAYOUT=$*
 
 # full sign-off of both layouts: synthesis of the RTL, then for each layout
 # the base layout, the ECO stages on the routed database, the hand-off
