@@ -20,8 +20,10 @@ FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The netlist comes from synthesis, so make is told never to rebuild the
-# flow's own synthesis results.
-ORFS_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
+# flow's own synthesis results. The flow's stages write files that have no
+# rule of their own, so the flow runs one job at a time even when the two
+# layouts are made side by side (make -j2 signoff).
+ORFS_MAKE = $(MAKE) -j 1 --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
