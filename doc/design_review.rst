@@ -270,7 +270,7 @@ the same way before the layouts were split.
    * - R21-2
      - high
      - Layout, view and check folders were fixed under build/, and the
-       layout stamp hashed flow/config.mk and flow/*.tcl by name, so a
+       layout stamp hashed ``flow/config.mk`` and ``flow/*.tcl`` by name, so a
        derivative run would have deleted release 2.0's results and written
        its views where sign-off reads release 2.0's, and a derivative setting
        elsewhere would have left a stale layout.
