@@ -37,3 +37,10 @@ release_2_0_record,c7cc09c,signoff,42.96,0,12.83,,,6895,63.7,"--only the checks 
 release_2_0_release,c7cc09c,signoff,42.96,0,12.83,,0,6895,63.7,"sign-off with the release bars: SIGNOFF PASS 31 checks in 52 min, record included; power_mw 33.603"
 release_2_0_clone,c7cc09c,signoff,42.96,0,12.83,,0,6895,63.7,"clean clone make signoff in 73 min: same base and final DEF (63bb915c...) and views, whole run SIGNOFF PASS 31 checks with the recorded figures, make eco-checks pass"
 release_2_0_drc,4242889,drc,,,,,0,,,"20 runs of --only drc --seed N on the release 2.0 layout, all pass; with the whole run's sample 167 of 192 windows checked, the 25 left over the SRAM band and the north-west corner"
+compact_floorplan,e61f69f-dirty,2_3_tapcell,,,,,,,,"first floorplan of the derivative (die 112.570 x 145.693 um): the slice script stopped, no free column near x = 71.526 um for the 24 m2_q registers (R21-1)"
+compact_place,e61f69f-dirty,3_place,59.4,0,,,,6428,67.6,"derivative with lane start 30 um, stage gap 2.0 um, row step 2 (files as in 01834d9): 1,784 scripted registers placed, floorplan check 34 of 34; density by region in runs/regions_2_1.csv"
+compact_grt,e61f69f-dirty,5_1_grt,13.7,0,10.0,3,,,,"derivative after the tree and global routing: 3 tracks on 3 gcell edges before repair, 2 markers left (sorter), tightest area 107%"
+compact_trial,e61f69f-dirty,eco,24.87,0,12.24,,0,,,"routed trial of the derivative with release 2.0's ECO stages: own checks pass but func SS setup (24.87 < 30 ps), worst from u_mass.step_q[2] on a late leaf"
+compact_eco_setup,1acd9c0,eco,38.57,0,12.96,,0,6904,70.6,"derivative with setup in ECO stage 2 (36 ps aim, 2 rounds, 30 cells resized): every own check passes; final DEF 71fcc094..."
+compact_whole,9222215,signoff,38.58,0,12.96,,0,6904,70.6,"whole sign-off of kecapi_trg_compact with --record: SIGNOFF PASS 30 checks in 39 min, record written; power 33.547 mW, die 16,401 um2, DRC 36 of 180 windows"
+frozen_head_whole,9222215,signoff,42.96,0,12.83,,0,6895,63.7,"whole sign-off of kecapi_trg on release 2.0's layout rebuilt at HEAD (final DEF 63bb915c...): SIGNOFF PASS 31 checks in 42 min, release 2.0's figures"

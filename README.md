@@ -7,53 +7,92 @@ the tracks, vertex and jet candidates of one bunch crossing and returns a
 the number of jets over a threshold and the best split of four leading jets
 into two pairs of similar mass. Every record is also kept in six 256x64
 SRAMs for readout by bunch-crossing number. The block is hardened flat in
-ASAP7 as `kecapi_trg`, with four pair-mass lanes.
+ASAP7 as `kecapi_trg`, with four pair-mass lanes, in two layouts of the
+same netlist: release 2.0's in its frozen outline, and the compact
+derivative of release 2.1, 9.6% smaller, for a chip floorplan that takes a
+smaller macro. A chip uses one of the two.
 
-![Routed layout of release 2.0: cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange and the 530 spare cells in magenta](runs/img/layout_2_0.png)
+![Routed layouts of release 2.0 (left) and the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange and the 530 spare cells in magenta](runs/img/layout_2_0.png) ![](runs/img/layout_2_1.png)
 
-**Signed off: release 2.0**, the power re-spin of the block:
-each SRAM's clock is gated on its enable, the slot-valid register's clock
-on the causes of its change, REVISION reads 0x0200, and the layout is built
-anew from the RTL in release 1.0's outline, pins, SRAM placement, slice
-script and grid. The run of `signoff/kecapi_trg.toml` with the release
-bars (`--release`) on the files of `c7cc09c` gives SIGNOFF PASS (31 checks;
-frozen, antenna and levels not applicable), the record check included,
-after a first whole run at `4242889` had passed every check but the
-record, which still held release 1.0's figures (runs/release_2_0.rst).
-A clean clone of `c7cc09c` with an empty build folder rebuilt the same base
-and final layouts (final DEF MD5 `63bb915c...`) and the same views with
-`make signoff` in 73 minutes, gave SIGNOFF PASS (31 checks) with the same
-figures, and passed the project's own checks. CI passed on clean clones
-of `ea1ed40` (1,192 s) and `1ddbfda` (1,071 s).
+**Signed off: release 2.1**, which adds the compact derivative
+(`kecapi_trg_compact`, `make ... LAYOUT=compact`): release 2.0's RTL and
+netlist, unchanged, laid out a second time at 62% starting utilization
+(die 112.570 x 145.693 um, 16,401 um2, against 18,139 um2). Both layouts
+build and sign off from one commit, and release 2.0's layout, which stays
+the product in the frozen outline, rebuilds to its released final DEF
+(`63bb915c...`). On the files of `9222215` the whole run of
+`signoff/kecapi_trg_compact.toml` (with `--record`) and the whole run of
+`signoff/kecapi_trg.toml` each gave SIGNOFF PASS (30 checks with the
+record written, and 31), with the locked testbench (runs/release_2_1.rst).
+The clean-clone rebuild of both layouts with `make signoff` and the run
+of the derivative with the release bars are still open (see below).
 
-| target | specification | release 2.0 | run, commit |
-|---|---|---|---|
-| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV; the flow keeps 30 ps at func SS | +42.96 ps WNS (func SS), +312.1 ps (shift SS), TNS 0 | whole sign-off, `4242889` |
-| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty | +33.9 ps at SS, +12.8 ps at FF; no end under 12 ps, 1,469 under 15 at FF | whole sign-off and make eco-checks, `4242889` |
-| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each driven by its own gate; -12.4 to +15.1 ps at SS, -15.7 to +0.5 ps at FF | make eco-checks (sram-gates-check, timing-checks), `4242889` |
-| power | at most 35.0 mW on the workload at TT (release goal) | 33.60 mW (estimate: the SRAM has a typical view only), 49.87 mW in release 1.2 | whole sign-off (goals), `4242889`; make power-breakdown, `0c2155b` |
-| REVISION | reads the layout's release, 0x0200 in release 2.0 | 0x0200 in the bench and gate-level runs; each bit on a kept tie cell with a spare tie cell of the other value beside it | whole sign-off (bench, gatesim), `4242889`; make spares-table, `cdf9b47` |
-| spare cells | about 1% of the cells, over the whole core, placed before routing | 530 in 53 groups (1.15%), the strip west of the SRAM band included, listed in doc/spares.csv | make spares-table, `cdf9b47` |
-| throughput | one event per 25 cycles | 25.000 cycles per event | bench `test=workload`, `4242889` |
-| latency | at most 58 cycles at every lane count | 47 cycles | bench, `4242889` |
-| size | about 50,000 placed cells | 46,211 placed cells, taps aside (38,420 synthesized) | make eco-checks, `4242889` |
-| outline | die area at most 18,140 um2, release 1.0's outline and pins | 18,139 um2: die 118.373 x 153.237 um; the LEF is byte for byte release 1.0's | whole sign-off, `4242889` |
-| SLVT share | at most 25% of cells | 5.39% (2,493 of 46,211) | make eco-checks, `4242889` |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | make eco-checks, `4242889` |
-| IR drop | within 3% per rail at the workload's power (SRAMs at their view's figure plus 4 mW each) | 0.26% VDD, 0.25% VSS at 33.6 mW | whole sign-off, `4242889` |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | whole sign-off, `4242889` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 167 of the 192 windows, checked by the whole run and 20 seed runs | whole sign-off and `--only drc --seed N` runs on the layout of `4242889` (runs/release_2_0.rst) |
-| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 53 spare flops on none | make eco-checks, `4242889` |
-| supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece, all 1,002 pins routed with 0 violations | make top-test, `4242889` |
-| verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | whole sign-off, `4242889` |
+| target | specification | release 2.0, frozen outline | compact derivative | run, commit |
+|---|---|---|---|---|
+| outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2: 118.373 x 153.237 um, release 1.0's LEF | 16,401 um2: 112.570 x 145.693 um, 62.1% starting utilization | whole sign-off runs, `9222215` |
+| clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV; the flow keeps 30 ps at func SS | +42.96 ps (func SS), +312.1 ps (shift SS), TNS 0 | +38.58 ps (func SS), +226.5 ps (shift SS), TNS 0 | whole sign-off runs, `9222215` |
+| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty, from the hold stage on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF; none under 12 ps, 1,469 under 15 at FF | +35.6 ps at SS, +13.0 ps at FF; none under 12 ps, 1,624 under 15 at FF | whole sign-off runs, `9222215`; make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
+| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -12.4 to +15.1 ps at SS, -15.7 to +0.5 ps at FF | each on its own gate; -7.4 to +5.6 ps at SS, -10.2 to -0.5 ps at FF | make eco-checks (sram-gates-check, timing-checks), `1acd9c0` (derivative), `4242889` (release 2.0) |
+| power | at most 35.0 mW on the workload at TT (release 2.0's goal) | 33.60 mW (estimate: the SRAM has a typical view only) | 33.55 mW (estimate) | whole sign-off runs (goals), `9222215`; make power-breakdown, `6abfab3` |
+| REVISION | reads the RTL's release, 0x0200 in both layouts | 0x0200; each bit on a kept tie cell with a spare tie cell beside it | the same, pairs in doc/revision_ties_compact.csv | whole sign-off runs (bench, gatesim), `9222215`; make spares-table, `7082635` |
+| spare cells | about 1% of the cells, over the whole core, placed before routing | 530 in 53 groups (1.15%), the strip west of the SRAM band included | 530 in 53 groups (1.14%), the same strip included, doc/spares_compact.csv | make spares-table, `7082635` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, `9222215` |
+| latency | at most 58 cycles at every lane count | 47 cycles | 47 cycles | bench, `9222215` |
+| size | about 50,000 placed cells | 46,211 placed cells, taps aside (38,420 synthesized) | 46,679 placed cells | whole sign-off runs, `9222215` |
+| SLVT share | at most 25% of cells | 5.39% | 4.84% | make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
+| IR drop | within 3% per rail at the workload's power (SRAMs at their view's figure plus 4 mW each) | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, `9222215` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | no signal net above M7 | whole sign-off runs, `9222215` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 167 of the 192 windows (whole run and 20 seed runs, release 2.0) | 0 router violations, LVS pass; DRC pass in the 36 of 180 windows of the whole run | whole sign-off runs, `9222215`; seed runs on the layout of `4242889` |
+| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 53 spare flops on none | the same | make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
+| supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece, all 1,002 pins routed with 0 violations | the same, with 10 VDD and 11 VSS straps | make top-test, `7082635` |
+| verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | the same testbench and netlist, the same figures | whole sign-off runs, `9222215` |
 
-The figures come from the whole sign-off run of `signoff/kecapi_trg.toml`
-on the files of commit `4242889` and from the project's own checks on the
-same layout (runs/release_2_0.rst). The release run and the clean-clone run
-at `c7cc09c` gave the same figures, since later commits change no RTL,
-constraint, layout command or view.
+Release 2.0's layout rebuilt at HEAD is the one it was released with
+(final DEF `63bb915c...`), and its whole run at `9222215` gave release
+2.0's figures again. The derivative's figures come from its whole run at
+`9222215` and its own checks. Releases 1.0 to 2.0 passed against the lock
+of their time. The lock now also holds the derivative's limits file, so at
+their commits the lock check fails on that file alone.
 
-## Release 2.0
+## Release 2.1
+
+- **Two layouts in one tree.** `LAYOUT` (`frozen`, the default, or
+  `compact`) selects the layout. The layout's folder (`build/` or
+  `build/compact/`) and everything under it (flow work, stamps, views,
+  checks, equivalence, power, trial top), its flow configuration
+  (flow/config.mk, or flow/compact/config.mk, which includes it), the
+  floorplan check's outline and utilization, the committed views (views/
+  or views/compact/) and the sign-off configuration follow from it. Each
+  layout's stamp hashes its own configuration, so a setting of the
+  derivative redoes the derivative's layout alone.
+- **Slices.** The lane start, stage gap and row step of the slice script
+  are settings, with release 2.0's values as defaults. The derivative sets
+  30 um, 2.0 um and 2, because release 2.0's lanes would end past the rows
+  beside the SRAM band in the narrower core.
+- **Setup by ECO.** The derivative's first routed trial met every target
+  but func SS setup (+24.9 ps, lane paths from a launch register on a late
+  leaf of the tree). The second ECO stage now repairs setup on the sign-off
+  extraction before hold where the layout asks for it; the derivative aims
+  at 36 ps, release 2.0 asks for nothing and its layout is unchanged.
+- **Hand-off.** The derivative's views are in views/compact/ (LEF and the
+  SS and FF Liberty of both modes), under the macro name `kecapi_trg`,
+  with REVISION 0x0200 as in release 2.0. doc/integration.rst gives its
+  outline, pins, supplies, port figures and insertion delays (clk at 275.5
+  ps at SS against 326.2 ps, so a top timed against release 2.0 must be
+  re-timed for the derivative).
+- **Records.** The specification derives the outline and the area of each
+  region in both layouts, the design review has rows R21-1 to R21-5, and
+  runs/release_2_1.rst has the floorplan, region, trial and sign-off
+  records with release 2.0 against the derivative.
+
+## Release 2.0 (the layout in the frozen outline)
+
+Release 2.0 was signed off at `c7cc09c`: the run of
+`signoff/kecapi_trg.toml` with the release bars gave SIGNOFF PASS (31
+checks), a clean clone rebuilt the same layouts and views with `make
+signoff` in 73 minutes and gave SIGNOFF PASS with the same figures, and CI
+passed on clean clones of `ea1ed40` and `1ddbfda` (runs/release_2_0.rst).
 
 The power breakdown of release 1.2 (runs/power_breakdown.rst) found 16.1
 of the 25.9 mW that Liberty gives on the workload in the six SRAM clock
@@ -133,15 +172,18 @@ release sign-off runs gave SIGNOFF PASS (30 checks), and CI passed
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
-in doc/ (rows R2-1 to R2-5 for release 2.0); the RTL of release 2.0; the
-testbench (eleven runs, both goals met, held fixed for release 2.0) and
-twelve unit testbenches; constraints for `func` and `shift`; synthesis,
-scan, floorplan, placement, clock tree, spare cells, routing and GDS; the
-ECO stages on the routed database (SRAM clock, hold at FF); the hand-off
-views, of which the LEF and the SS and FF Liberty views are committed in
-views/ and compared with the rebuilt ones at every sign-off run; the power
-breakdown of release 2.0; the supply join and pin access at a trial top;
-CI. `signoff/pending` is empty.
+in doc/ (rows R2-1 to R2-5 for release 2.0 and R21-1 to R21-5 for release
+2.1); the RTL of release 2.0; the testbench (eleven runs, both goals met,
+held fixed since release 2.0) and twelve unit testbenches; constraints for
+`func` and `shift`; synthesis, scan, floorplan, placement, clock tree,
+spare cells, routing and GDS of both layouts; the ECO stages on the routed
+database (SRAM clock, setup where the layout asks for it, hold at FF); the
+hand-off views of both layouts, of which the LEF and the SS and FF Liberty
+views are committed in views/ and views/compact/ and compared with the
+rebuilt ones at every sign-off run; the power breakdowns of both layouts;
+the supply join and pin access at a trial top for both; the whole sign-off
+runs of both configurations. `signoff/pending` is empty, and no locked
+limit misstates the requirements.
 
 `make top-test` places the macro alone in a top, builds the top's grid with
 the grid generator, joins its M9 straps to the block's and routes all 1,002
@@ -149,16 +191,21 @@ signal pins to ports; it passes only when OpenROAD's grid check finds VDD
 and VSS each one piece with the top's and the router reports no violation.
 `make top-test-bad` sees it fail on straps moved by half a pitch, on an
 origin off the M6 tracks and on a LEF that differs from the GDS
-(doc/integration.rst, Supplies; runs/top_join.rst).
+(doc/integration.rst, Supplies; runs/top_join.rst). Both pass as they
+should with `LAYOUT=compact` too.
 
 Open, or checked only in part:
 
-- DRC: the sign-off deck checks a sample of 39 of the die's 192 windows in
-  each run. On release 2.0 the whole run and 20 seed runs checked 167
-  windows, all clean. The 25 left are 24 windows over the SRAM band and its
-  channel, where the GDS holds only straps and a few wires, and the
-  north-west corner (0,15), which none of the 201 samples tried on release
-  1.0 drew either (runs/release_2_0.rst, runs/drc_windows.rst).
+- The clean-clone rebuild of both layouts with `make signoff`, the
+  derivative's run with the release bars and CI on a clean clone of this
+  release have not been recorded yet.
+- DRC: the sign-off deck checks a sample of the die's windows in each run.
+  On release 2.0 the whole run and 20 seed runs checked 167 of 192
+  windows, all clean; the 25 left are 24 windows over the SRAM band and
+  its channel, where the GDS holds only straps and a few wires, and the
+  north-west corner (runs/release_2_0.rst, runs/drc_windows.rst). On the
+  derivative only the whole run's 36 of 180 windows were checked, all
+  clean; no seed runs were made.
 - SRAM timing, power and drop are estimates, because the SRAM has only a
   typical view. The power saving of release 2.0 rests on that view's clock
   energy, which it charges on every edge that reaches the pin, so a real
@@ -174,6 +221,8 @@ Open, or checked only in part:
   the testbench at HEAD (doc/verification.rst).
 - The spare cells and the REVISION bits' spare tie cells have no function
   and are exercised by no test.
+- At the commits of releases 1.0 to 2.0 the lock check now fails, on the
+  derivative's limits file that the lock gained later.
 
 The limits file's `cells = 100000` is a ceiling at twice the planned count,
 since synthesis settings alone move the count by half; it is not a target.
@@ -181,30 +230,37 @@ since synthesis settings alone move the count by half; it is not a target.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
-coverage and mutant checks under the sign-off command, the unit testbenches,
-synthesis, the layout flow through placement, equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed design and the
-floorplan check, in about 15 minutes.
+coverage and mutant checks under the sign-off command, the unit testbenches
+and synthesis, and then for both layouts side by side the layout flow
+through placement, equivalence of the placed netlist with the RTL, the
+early sign-off run on the placed design and the floorplan check.
 
-`make signoff` is the release target of release 2.0. It synthesizes the
-RTL, builds the base layout (`make layout-final`), runs the ECO stages on
-the routed database (`make eco-final`), writes the views of the release
-layout (`make eco-views`), runs the whole sign-off of
-`signoff/kecapi_trg.toml` (`SIGNOFF_ARGS=--release` adds the release bars)
+`LAYOUT=compact` on a make line selects the derivative for every layout,
+view, check and sign-off target below; without it they act on release
+2.0's layout. `make signoff` is the release target of both layouts. It
+synthesizes the RTL once and then, for each layout (`make -j2 signoff` runs
+them side by side), builds the base layout (`make layout-final`), runs the
+ECO stages on the routed database (`make eco-final`), writes the views of
+the release layout (`make eco-views`), runs the whole sign-off of the
+layout's configuration (`SIGNOFF_ARGS=--release` adds the release bars)
 and then the project's own checks on the release layout (`make
 eco-checks`: scan shift through every chain, reset from unknown, SLVT
 share, slice sites, the SRAM clock gates, and setup, hold and SRAM clock
-arrival at SS and FF). `make eco-views-update` copies the committed views
-into `views/` after a layout change. `make top-test` and `make
+arrival at SS and FF). `make layout-grt` stops after global routing and
+`make region-report` writes density, overflow and routing demand by
+region. `make eco-views-update` copies the committed views into views/ or
+views/compact/ after a layout change. `make top-test` and `make
 top-test-bad` run the trial top of the views. `make spares-table` writes
-doc/spares.csv and doc/revision_ties.csv, `make eco-picture` the layout
-picture, and `make sram-gates-bad` shows the SRAM clock gate check failing
-on a copy with SRAM 0 clocked ahead of its gate. `make power-breakdown`
-runs the power check in its own folder and writes the breakdown of its
-total into runs/power/, and `make bench-revision-bad` and `make
-unit-revision-bad` show the top-level and APB unit testbenches failing
-without their REVISION define and on a wrong value. Give `build/` a link to
-a folder outside the checkout if space is short.
+doc/spares.csv and doc/revision_ties.csv (doc/spares_compact.csv and
+doc/revision_ties_compact.csv for the derivative), `make eco-picture` the
+layout picture, and `make sram-gates-bad` shows the SRAM clock gate check
+failing on a copy with SRAM 0 clocked ahead of its gate. `make
+power-breakdown` runs the power check in its own folder and writes the
+breakdown of its total into runs/power/ or runs/power_compact/, and `make
+bench-revision-bad` and `make unit-revision-bad` show the top-level and
+APB unit testbenches failing without their REVISION define and on a wrong
+value. Give `build/` a link to a folder outside the checkout if space is
+short.
 
 Tools needed: the `signoff` command, which is the project's sign-off;
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`; OpenROAD,
@@ -230,10 +286,10 @@ them runs each step.
 | tb/ | self-checking top-level testbench |
 | tests/ | unit testbenches, simulation models, scan and reset testbenches, the trial top of the views, hand-worked cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout settings and scripts, ECO stages (flow/eco), view scripts, layout picture |
-| views/ | committed LEF and Liberty views of release 2.0 for integration, generated by `make eco-views` |
+| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), view scripts, layout picture |
+| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views` |
 | scripts/ | the project's own checks, the testbench's source list, the power breakdown |
-| signoff/ | sign-off configuration of release 2.0, its shared settings, locked limits and open items |
+| signoff/ | sign-off configurations of release 2.0 and of the derivative, their shared settings, locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | table of runs and a record of each deciding run |
