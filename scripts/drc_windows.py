@@ -1,23 +1,26 @@
 """Which of the die's 10 um DRC windows the sign-off runs have checked.
 
 Each run's drc/ folder holds the GDS of every window that its deck checked.
-A window is placed on the die's 12 x 16 grid by the median centre of the
-layers whose extent is window-sized. The grid is inferred from the window
-files (each run's 39 windows fall in 39 distinct cells of it), not read
-from the sign-off command. The map prints each window's count of
+A window is placed on the die's grid of windows about 10 um on a side (12
+x 16 for release 2.0's die, 12 x 15 for the compact derivative's, one
+window for each started 10 um) by the median centre of the layers whose
+extent is window-sized. The grid is inferred from the die and the window
+files (each run's windows fall in distinct cells of it), not read from the
+sign-off command. The map prints each window's count of
 runs, north at the top, and the script fails if a folder has no window.
 
   $PYTHON_EXE scripts/drc_windows.py DIE_WIDTH DIE_HEIGHT RUN_FOLDER...
 """
 
 import glob
+import math
 import re
 import statistics
 import sys
 
 import klayout.db as db
 
-COLUMNS, ROWS = 12, 16
+WINDOW_UM = 10.0
 
 
 def window_cell(path, pitch_x, pitch_y):
@@ -40,7 +43,8 @@ def window_cell(path, pitch_x, pitch_y):
 
 def main():
     width, height = float(sys.argv[1]), float(sys.argv[2])
-    pitch_x, pitch_y = width / COLUMNS, height / ROWS
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    pitch_x, pitch_y = width / columns, height / rows
     counts = {}
     for folder in sys.argv[3:]:
         files = sorted(glob.glob(f"{folder}/drc/window*.gds"), key=lambda name: int(re.findall(r"window(\d+)\.gds", name)[0]))
@@ -50,11 +54,11 @@ def main():
         print(f"{folder}: {len(files)} windows, {len(cells)} distinct")
         for cell in cells:
             counts[cell] = counts.get(cell, 0) + 1
-    print(f"checked {len(counts)} of {COLUMNS * ROWS} windows in {len(sys.argv) - 3} runs")
-    print("row " + " ".join(f"{column:>2}" for column in range(COLUMNS)))
-    for row in reversed(range(ROWS)):
-        print(f"{row:>3} " + " ".join(f"{counts.get((column, row), 0):>2}" for column in range(COLUMNS)))
-    missing = [cell for cell in ((c, r) for r in range(ROWS) for c in range(COLUMNS)) if cell not in counts]
+    print(f"checked {len(counts)} of {columns * rows} windows in {len(sys.argv) - 3} runs")
+    print("row " + " ".join(f"{column:>2}" for column in range(columns)))
+    for row in reversed(range(rows)):
+        print(f"{row:>3} " + " ".join(f"{counts.get((column, row), 0):>2}" for column in range(columns)))
+    missing = [cell for cell in ((c, r) for r in range(rows) for c in range(columns)) if cell not in counts]
     print("never checked (column, row): " + " ".join(f"({c},{r})" for c, r in missing))
 
 
