@@ -564,9 +564,10 @@ VDD   M9     1.6    5.48 + 10.8 k, k = 0 to 9      0 to 145.693
 The first strap of each net lies where it does in release 2.0, so the
 offsets derived in Supplies (3.08 um for the macro grid, 3.72 um for the
 ring and, with the macro at x = 9.6 um, 1.88 um for the top grid) and the
-pdngen commands given there apply unchanged. The static drop given in
-Supplies was measured on release 2.0's layout and must not be taken for the
-derivative, for which no sign-off run is recorded yet.
+pdngen commands given there apply unchanged. The derivative's whole
+sign-off run gave a static drop of 0.27% on VDD and 0.27% on VSS at
+33.5 mW on the workload (runs/release_2_1.rst), against 0.26% and 0.25%
+for release 2.0.
 
 ``make top-test LAYOUT=compact`` runs the trial top of Outline and pins and
 Supplies on the derivative's views, with the macro at (9.6, 9.6) um in a die
