@@ -147,6 +147,48 @@ the same files, with release 2.0's layout rebuilt there, gave SIGNOFF PASS
 
   SIGNOFF PASS kecapi_trg: 31 passed; not applicable: frozen, antenna, levels
 
+Clean clone and CI
+------------------
+
+A clean clone of ``e051c06`` with an empty build folder, outside the work
+area (so that the lock check found no lock and was not applicable), ran
+``make -j2 signoff SIGNOFF_ARGS=--release THREADS=4`` in 73 minutes. It
+rebuilt both layouts to the same DEFs (release 2.0 base ``8c7986ee...`` and
+final ``63bb915c...``, derivative base ``edc35299...`` and final
+``71fcc094...``), and sign-off's rebuilt check found both sets of
+committed views equal to the rebuilt ones::
+
+  SIGNOFF PASS kecapi_trg_compact: 30 passed; not applicable: lock, frozen, antenna, levels
+  SIGNOFF PASS kecapi_trg: 30 passed; not applicable: lock, frozen, antenna, levels
+
+with the recorded figures, and ``make eco-checks`` passed on both layouts.
+Its own timing checks gave the derivative's SRAM clocks at SS within -7.3
+and +5.6 ps, 0.1 ps off the first run's figures at three SRAMs, and 1,625
+endpoints under 15 ps of hold at FF against 1,624, on the same DEF. The
+worst setup and hold and every figure of sign-off were the same. We have
+not found which step of the own checks' extraction or timing varies by
+0.1 ps between runs.
+
+In the same clone we then set the derivative's stage gap to 2.1 um. ``make
+-q layout-place`` stayed 0 for release 2.0 and turned 1 for the
+derivative, and ``make layout-place LAYOUT=compact`` placed the derivative
+again in 68 s with the new gap (``Slices: lane start 30.00 um, stage gap
+2.10 um, row step 2``), while release 2.0's placed DEF kept its date and
+its final DEF its content (R21-2).
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of ``e051c06``
+in 997 s, with placement, equivalence (EQUIVALENT for both placed
+netlists), the early sign-off runs and the floorplan checks (34 of 34) of
+both layouts side by side.
+
+The run of ``signoff/kecapi_trg_compact.toml`` with the release bars on the
+files of ``232c382``, in the work area, took 47 minutes and gave SIGNOFF
+PASS with the lock and the record included::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kecapi_trg_compact: 31 passed; not applicable: frozen, antenna, levels
+
 Release 2.0 against the derivative
 ----------------------------------
 

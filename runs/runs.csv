@@ -44,3 +44,7 @@ compact_trial,e61f69f-dirty,eco,24.87,0,12.24,,0,,,"routed trial of the derivati
 compact_eco_setup,1acd9c0,eco,38.57,0,12.96,,0,6904,70.6,"derivative with setup in ECO stage 2 (36 ps aim, 2 rounds, 30 cells resized): every own check passes; final DEF 71fcc094..."
 compact_whole,9222215,signoff,38.58,0,12.96,,0,6904,70.6,"whole sign-off of kecapi_trg_compact with --record: SIGNOFF PASS 30 checks in 39 min, record written; power 33.547 mW, die 16,401 um2, DRC 36 of 180 windows"
 frozen_head_whole,9222215,signoff,42.96,0,12.83,,0,6895,63.7,"whole sign-off of kecapi_trg on release 2.0's layout rebuilt at HEAD (final DEF 63bb915c...): SIGNOFF PASS 31 checks in 42 min, release 2.0's figures"
+compact_release,232c382,signoff,38.58,0,12.96,,0,6904,70.6,"sign-off of kecapi_trg_compact with the release bars: SIGNOFF PASS 31 checks in 47 min, lock and record included"
+clone_2_1,e051c06,signoff,,,,,0,,,"clean clone, make -j2 signoff SIGNOFF_ARGS=--release in 73 min: both layouts to the same DEFs (63bb915c..., 71fcc094...) and views, SIGNOFF PASS 30 checks each (lock not applicable outside the work area), make eco-checks pass on both"
+clone_probe,e051c06-dirty,3_place,,,,,,,,"in the clean clone, the derivative's stage gap set to 2.1 um: make -q layout-place 0 for release 2.0 and 1 for the derivative, which placed again in 68 s; release 2.0's DEFs untouched (R21-2)"
+ci_2_1,e051c06,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 997 s, both layouts placed, proved equivalent and checked"

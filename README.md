@@ -24,27 +24,34 @@ the product in the frozen outline, rebuilds to its released final DEF
 `signoff/kecapi_trg_compact.toml` (with `--record`) and the whole run of
 `signoff/kecapi_trg.toml` each gave SIGNOFF PASS (30 checks with the
 record written, and 31), with the locked testbench (runs/release_2_1.rst).
-The clean-clone rebuild of both layouts with `make signoff` and the run
-of the derivative with the release bars are still open (see below).
+The run of the derivative's configuration with the release bars
+(`--release`) on the files of `232c382` gave SIGNOFF PASS (31 checks, lock
+and record included). A clean clone of `e051c06` with an empty build folder
+rebuilt both layouts to the same DEFs and views with `make -j2 signoff
+SIGNOFF_ARGS=--release` in 73 minutes, and both configurations gave
+SIGNOFF PASS there with the recorded figures (30 checks each; the clone
+lay outside the work area, so the lock check had no lock to compare), and
+the project's own checks passed on both layouts. CI passed on a clean
+clone of `e051c06` in 997 s, both layouts included.
 
 | target | specification | release 2.0, frozen outline | compact derivative | run, commit |
 |---|---|---|---|---|
 | outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2: 118.373 x 153.237 um, release 1.0's LEF | 16,401 um2: 112.570 x 145.693 um, 62.1% starting utilization | whole sign-off runs, `9222215` |
 | clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV; the flow keeps 30 ps at func SS | +42.96 ps (func SS), +312.1 ps (shift SS), TNS 0 | +38.58 ps (func SS), +226.5 ps (shift SS), TNS 0 | whole sign-off runs, `9222215` |
-| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty, from the hold stage on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF; none under 12 ps, 1,469 under 15 at FF | +35.6 ps at SS, +13.0 ps at FF; none under 12 ps, 1,624 under 15 at FF | whole sign-off runs, `9222215`; make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
-| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -12.4 to +15.1 ps at SS, -15.7 to +0.5 ps at FF | each on its own gate; -7.4 to +5.6 ps at SS, -10.2 to -0.5 ps at FF | make eco-checks (sram-gates-check, timing-checks), `1acd9c0` (derivative), `4242889` (release 2.0) |
+| hold | met at SS and FF; 10 ps at FF after the 10 ps uncertainty, from the hold stage on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF; none under 12 ps, 1,469 under 15 at FF | +35.6 ps at SS, +13.0 ps at FF; none under 12 ps, 1,625 under 15 at FF (1,624 in the first run) | whole sign-off runs, `9222215`; make eco-checks, clean clone of `e051c06` |
+| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -12.4 to +15.1 ps at SS, -15.7 to +0.5 ps at FF | each on its own gate; -7.3 to +5.6 ps at SS (-7.4 in the first run of the checks), -10.2 to -0.5 ps at FF | make eco-checks (sram-gates-check, timing-checks), clean clone of `e051c06` |
 | power | at most 35.0 mW on the workload at TT (release 2.0's goal) | 33.60 mW (estimate: the SRAM has a typical view only) | 33.55 mW (estimate) | whole sign-off runs (goals), `9222215`; make power-breakdown, `6abfab3` |
 | REVISION | reads the RTL's release, 0x0200 in both layouts | 0x0200; each bit on a kept tie cell with a spare tie cell beside it | the same, pairs in doc/revision_ties_compact.csv | whole sign-off runs (bench, gatesim), `9222215`; make spares-table, `7082635` |
 | spare cells | about 1% of the cells, over the whole core, placed before routing | 530 in 53 groups (1.15%), the strip west of the SRAM band included | 530 in 53 groups (1.14%), the same strip included, doc/spares_compact.csv | make spares-table, `7082635` |
 | throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, `9222215` |
 | latency | at most 58 cycles at every lane count | 47 cycles | 47 cycles | bench, `9222215` |
 | size | about 50,000 placed cells | 46,211 placed cells, taps aside (38,420 synthesized) | 46,679 placed cells | whole sign-off runs, `9222215` |
-| SLVT share | at most 25% of cells | 5.39% | 4.84% | make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
+| SLVT share | at most 25% of cells | 5.39% | 4.84% | make eco-checks, clean clone of `e051c06` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make eco-checks, clean clone of `e051c06` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's figure plus 4 mW each) | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, `9222215` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | no signal net above M7 | whole sign-off runs, `9222215` |
 | DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 167 of the 192 windows (whole run and 20 seed runs, release 2.0) | 0 router violations, LVS pass; DRC pass in the 36 of 180 windows of the whole run | whole sign-off runs, `9222215`; seed runs on the layout of `4242889` |
-| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 53 spare flops on none | the same | make eco-checks, `1acd9c0` (derivative), `4242889` (release 2.0) |
+| scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 53 spare flops on none | the same | make eco-checks, clean clone of `e051c06` |
 | supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece, all 1,002 pins routed with 0 violations | the same, with 10 VDD and 11 VSS straps | make top-test, `7082635` |
 | verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | the same testbench and netlist, the same figures | whole sign-off runs, `9222215` |
 
@@ -196,9 +203,6 @@ should with `LAYOUT=compact` too.
 
 Open, or checked only in part:
 
-- The clean-clone rebuild of both layouts with `make signoff`, the
-  derivative's run with the release bars and CI on a clean clone of this
-  release have not been recorded yet.
 - DRC: the sign-off deck checks a sample of the die's windows in each run.
   On release 2.0 the whole run and 20 seed runs checked 167 of 192
   windows, all clean; the 25 left are 24 windows over the SRAM band and
