@@ -219,7 +219,7 @@ spare cells                        530 in 53 groups        530 in 53 groups
 SLVT                               5.39%                   4.84%
 wire length                        300,789 um              299,508 um
 vias                               445,116                 449,778
-DRC windows of the whole run       39 of 192, clean        36 of 180, clean
+DRC windows checked, all clean     167 of 192 (21 runs)     138 of 180 (12 runs)
 ================================== ======================= =======================
 
 The clock arrivals in this table are the sign-off clock check's means over
@@ -251,14 +251,32 @@ The smaller die saves little power, because wire capacitance is almost the
 same (47.86 pF against 47.65 pF): the logic's wires are as long as before,
 and only the tree and the port buffers are a little smaller.
 
+DRC windows
+-----------
+
+Besides the whole and release runs, 10 runs of ``signoff run
+signoff/kecapi_trg_compact.toml --only drc --seed N`` (seeds 1, 26, 4, 11,
+30, 22, 7, 35, 17 and 10, at -j 2 or 3, each with its own output folder)
+passed on the derivative's layout of ``9222215``. ``scripts/drc_windows.py
+112.57 145.693`` on the twelve runs' folders counts the windows::
+
+  checked 138 of 180 windows in 12 runs
+  never checked (column, row): (7,0) (8,0) (9,0) (10,0) (11,0) (8,1) (11,1) (8,2) (9,2) (10,2) (9,3) (11,3) (9,4) (10,4) (8,5) (9,5) (10,5) (11,5) (10,6) (11,6) (7,7) (8,7) (10,7) (8,8) (9,8) (10,8) (11,8) (8,9) (9,9) (10,9) (11,9) (8,10) (9,10) (10,10) (8,11) (9,11) (10,11) (11,11) (8,12) (9,12) (10,12) (0,14)
+
+Columns 8 to 11 and rows 0 to 12 lie over the SRAM band and its channel,
+and column 7 holds the band's western edge and halo. The only logic window
+left is (0,14), the north-west corner, which no run drew on release 2.0
+either.
+
 What failed or went unchecked
 -----------------------------
 
 * The first floorplan in the outline stopped in the slice script (above),
   and the first routed trial missed func SS setup by 5.1 ps. Both are
   mended as described.
-* DRC: the whole run's deck checked 36 of the derivative's 180 windows.
-  No seed runs were made on the derivative, so 144 windows are unchecked.
+* DRC: the deck checks 36 of the derivative's 180 windows a run. The
+  whole run, the release run and 10 seed runs (below) checked 138 of them,
+  all clean. 42 windows are unchecked.
 * SRAM timing, power and drop rest on the SRAM's typical view, so they are
   estimates, as in release 2.0.
 * The spare cells and the REVISION bits' spare tie cells are exercised by

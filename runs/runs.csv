@@ -48,3 +48,4 @@ compact_release,232c382,signoff,38.58,0,12.96,,0,6904,70.6,"sign-off of kecapi_t
 clone_2_1,e051c06,signoff,,,,,0,,,"clean clone, make -j2 signoff SIGNOFF_ARGS=--release in 73 min: both layouts to the same DEFs (63bb915c..., 71fcc094...) and views, SIGNOFF PASS 30 checks each (lock not applicable outside the work area), make eco-checks pass on both"
 clone_probe,e051c06-dirty,3_place,,,,,,,,"in the clean clone, the derivative's stage gap set to 2.1 um: make -q layout-place 0 for release 2.0 and 1 for the derivative, which placed again in 68 s; release 2.0's DEFs untouched (R21-2)"
 ci_2_1,e051c06,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 997 s, both layouts placed, proved equivalent and checked"
+compact_drc,9222215,drc,,,,,0,,,"10 runs of --only drc --seed N on the derivative, all pass; with the whole and release runs 138 of 180 windows checked, the 42 left over the SRAM band, its halo and channel, and the north-west corner"

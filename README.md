@@ -50,7 +50,7 @@ clone of `e051c06` in 997 s, both layouts included.
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make eco-checks, clean clone of `e051c06` |
 | IR drop | within 3% per rail at the workload's power (SRAMs at their view's figure plus 4 mW each) | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, `9222215` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7 | no signal net above M7 | whole sign-off runs, `9222215` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 167 of the 192 windows (whole run and 20 seed runs, release 2.0) | 0 router violations, LVS pass; DRC pass in the 36 of 180 windows of the whole run | whole sign-off runs, `9222215`; seed runs on the layout of `4242889` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 167 of the 192 windows (whole run and 20 seed runs, release 2.0) | 0 router violations, LVS pass; DRC pass in 138 of the 180 windows (whole and release runs and 10 seed runs) | whole sign-off runs, `9222215`; seed runs on the layout of `4242889` (release 2.0) and of `9222215` (derivative) |
 | scan | full scan, 16 chains | 8,207 scan flops, all chains shift; the 53 spare flops on none | the same | make eco-checks, clean clone of `e051c06` |
 | supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece, all 1,002 pins routed with 0 violations | the same, with 10 VDD and 11 VSS straps | make top-test, `7082635` |
 | verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | the same testbench and netlist, the same figures | whole sign-off runs, `9222215` |
@@ -208,8 +208,10 @@ Open, or checked only in part:
   windows, all clean; the 25 left are 24 windows over the SRAM band and
   its channel, where the GDS holds only straps and a few wires, and the
   north-west corner (runs/release_2_0.rst, runs/drc_windows.rst). On the
-  derivative only the whole run's 36 of 180 windows were checked, all
-  clean; no seed runs were made.
+  derivative the whole run, the release run and 10 seed runs checked 138
+  of 180 windows, all clean; of the 42 left, 41 lie over the SRAM band,
+  its halo and its channel, and one is the north-west corner
+  (runs/release_2_1.rst).
 - SRAM timing, power and drop are estimates, because the SRAM has only a
   typical view. The power saving of release 2.0 rests on that view's clock
   energy, which it charges on every edge that reaches the pin, so a real
