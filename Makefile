@@ -51,7 +51,7 @@ LAYOUT_UTILIZATION := $(layout_utilization_$(LAYOUT))
 VIEWS_COMMITTED_DIR := $(layout_views_$(LAYOUT))
 
 SIGNOFF_CONFIG := signoff/$(layout_signoff_$(LAYOUT)).toml
-SIGNOFF_COMMON := signoff/kecapi_trg.common.toml
+SIGNOFF_COMMON := signoff/kecapi_trg.common.toml signoff/kecapi_trg.base.toml
 SIGNOFF_LIMITS := signoff/$(layout_signoff_$(LAYOUT)).limits.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
 SHIFT_SDC := constraints/kecapi_trg_shift.sdc
@@ -121,6 +121,9 @@ bench-revision-bad:
 
 # scripted ECO on the routed layout
 -include tools/eco.mk
+
+# release 2.2's patch set on a copy of the sources
+include eco/bxmatch.mk
 
 # the project's own checks on the routed layout
 include scripts/checks.mk

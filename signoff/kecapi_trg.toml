@@ -8,7 +8,7 @@
 # The compact derivative of the same netlist has its own configuration,
 # kecapi_trg_compact.toml.
 
-include = ["signoff/kecapi_trg.limits.toml", "signoff/kecapi_trg.common.toml"]
+include = ["signoff/kecapi_trg.limits.toml", "signoff/kecapi_trg.common.toml", "signoff/kecapi_trg.base.toml"]
 
 [files]
 synth = "build/synth/kecapi_trg.v"

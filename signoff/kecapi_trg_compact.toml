@@ -5,7 +5,7 @@
 # starting utilization (flow/compact/config.mk), with release 2.0's flow,
 # ECO stages, pins, SRAM band and grid. The macro keeps the name kecapi_trg.
 
-include = ["signoff/kecapi_trg_compact.limits.toml", "signoff/kecapi_trg.common.toml"]
+include = ["signoff/kecapi_trg_compact.limits.toml", "signoff/kecapi_trg.common.toml", "signoff/kecapi_trg.base.toml"]
 
 [files]
 synth = "build/synth/kecapi_trg.v"

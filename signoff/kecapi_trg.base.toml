@@ -1,0 +1,30 @@
+# Kecapi-TRG sign-off settings of release 2.0's design, in both layouts
+
+design = "design.json"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+  "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+  "rdo_req_bx[8]", "rdo_req_bx[9]", "rdo_req_bx[10]", "rdo_req_bx[11]", "trk_data[31]", "trk_data[63]",
+  "trk_data[95]", "trk_data[127]", "trk_data[159]", "trk_data[191]", "trk_data[223]", "trk_data[255]",
+]
+reason = "APB registers are at most 14 bits wide; the SRAM address is bx[7:0], and the requester compares the upper bits itself; bit 31 of a track word is ignored by the format"
+
+# the one survivor of the mutant draw, caught by the unit bench of the crossings
+[[fault]]
+patch = "tests/faults/config_copy_once.patch"
+command = "make unit-cdc"
+says = "copied"
+
+# the clock gates of release 2.0's event buffer
+[[fault]]
+patch = "tests/faults/slot_gate_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_load_late.patch"
+command = "make unit/kt_event_buffer_tb"
+says = "misloaded"
