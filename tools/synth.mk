@@ -77,3 +77,25 @@ $(LAYOUT_STAMPS)/eqcheck.done: $(EQ_IN)/kecapi_trg.ref.v $(EQ_IN)/placed.v $(SYN
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/kecapi_trg.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 	touch $@
+
+# synthesis of release 2.2's patched copy (make eco-src), the reference of
+# the ECO layouts' equivalence
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_SYNTH_DIR := $(BUILD)/bxmatch/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kecapi_trg.v
+
+.PHONY: synth-bxmatch
+
+synth-bxmatch: $(ECO_SYNTH_DIR)/synth.done
+
+$(ECO_SYNTH_DIR)/synth.done: $(STAMPS)/eco_src.done $(call content_stamp,synth_bxmatch,eco/design.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
+	rm -rf $(ECO_SYNTH_DIR)/run
+	mkdir -p $(ECO_SYNTH_DIR)/run
+	SYNTH_DIR=$(ECO_SYNTH_DIR)/run SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) LANES=$(LANES) \
+	RTL_FILES="$(ECO_RTL_FILES)" gatesyn --run-record $(ECO_SYNTH_DIR)/run/synth.run.json tools/synth.tcl \
+	  > $(ECO_SYNTH_DIR)/run/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/run/synth.log; exit 1; }
+	grep -E '^Note: \[FLOW-04[0-2]\]' $(ECO_SYNTH_DIR)/run/synth.log
+	$(call update_if_changed,$(ECO_SYNTH_DIR)/run/kecapi_trg.v,$(ECO_SYNTH_NETLIST))
+	touch $@
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.done ;
