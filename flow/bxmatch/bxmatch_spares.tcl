@@ -1,0 +1,309 @@
+# Spare cells, changed nets and scan chains of the release 2.2 stages
+
+set ::bxmatch_used {}
+set ::bxmatch_touched {}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc point_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc spare_group {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  return $group
+}
+
+# A spare is free while its output drives no net and no stage has taken it.
+proc spare_free {inst} {
+  if {[$inst getName] in $::bxmatch_used} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free spare of a kind (buf, inv, nand, nor, ao21, ao22, flop) nearest
+# to a point, lower group first among equals. It counts as used from then on.
+proc spare_pick {kind point} {
+  set pattern [expr {$kind in {buf inv} ? "^spare_(\\d+)_${kind}\[01\]\$" : "^spare_(\\d+)_${kind}\$"}]
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [$inst getName] -> group] || ![spare_free $inst]} {
+      continue
+    }
+    set distance [point_distance [inst_center $inst] $point]
+    if {$best eq "" || $distance < $best_distance
+        || ($distance == $best_distance && $group < $best_group)} {
+      set best $inst
+      set best_distance $distance
+      set best_group $group
+    }
+  }
+  if {$best eq ""} {
+    error "bxmatch: no free spare $kind left"
+  }
+  lappend ::bxmatch_used [$best getName]
+  return $best
+}
+
+# A named spare of a group, or the nearest free one of its kind if it is taken
+proc spare_take {group kind} {
+  set inst [[ord::get_db_block] findInst spare_${group}_$kind]
+  if {$inst ne "NULL" && [spare_free $inst]} {
+    lappend ::bxmatch_used [$inst getName]
+    return $inst
+  }
+  return [spare_pick [string trimright $kind 01] [inst_center [[ord::get_db_block] findInst spare_${group}_tie]]]
+}
+
+proc touch_net {net} {
+  dict set ::bxmatch_touched [$net getName] $net
+}
+
+proc touched_nets {} {
+  dict values $::bxmatch_touched
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "bxmatch: net $name exists already"
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  touch_net $net
+  return $net
+}
+
+# Moves a pin of a cell to a net. The cell and the net it leaves (a spare's
+# tie net) lose dont_touch, which would refuse the change.
+proc spare_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "bxmatch: [$inst getName] has no pin $pin"
+  }
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    touch_net $old
+    $iterm disconnect
+  }
+  $net setDoNotTouch 0
+  $iterm connect $net
+  touch_net $net
+}
+
+# Every spare and spare tie net is dont_touch again at the end of a stage.
+proc spare_keep {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^spare_\d+_tielo$} [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+proc spare_report {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name $::bxmatch_used {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+      }
+    }
+    puts [format "bxmatch spare %-16s %-20s at %8.3f %8.3f  %s" $name [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $pins " "]]
+  }
+}
+
+# scan chain report: a list of {header names}, header "chain N clock C length L"
+proc read_chains {file} {
+  set chains {}
+  set header ""
+  set names {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "chain *" $line]} {
+      if {$header ne ""} {
+        lappend chains [list $header $names]
+      }
+      set header $line
+      set names {}
+    } elseif {[string trim $line] ne ""} {
+      if {$header eq ""} {
+        error "bxmatch: $file does not start with a chain"
+      }
+      lappend names [string trim $line]
+    }
+  }
+  close $in
+  if {$header ne ""} {
+    lappend chains [list $header $names]
+  }
+  return $chains
+}
+
+proc write_chains {chains file} {
+  set out [open $file w]
+  foreach chain $chains {
+    lassign $chain header names
+    if {![regexp {^chain (\d+) clock (\S+) length \d+$} $header -> number clock]} {
+      error "bxmatch: chain header '$header' not understood"
+    }
+    puts $out "chain $number clock $clock length [llength $names]"
+    foreach name $names {
+      puts $out "  $name"
+    }
+  }
+  close $out
+}
+
+# the cell after a flop in its chain, or NULL at the end
+proc chain_next {chains inst} {
+  foreach chain $chains {
+    set names [lindex $chain 1]
+    set position [lsearch -exact $names [$inst getName]]
+    if {$position >= 0 && $position < [llength $names] - 1} {
+      return [[ord::get_db_block] findInst [lindex $names [expr {$position + 1}]]]
+    }
+  }
+  return NULL
+}
+
+# Puts a flop into a chain right after another one: the flop takes the scan
+# input of the next flop, and drives it.
+proc chain_insert {chains after flop} {
+  set block [ord::get_db_block]
+  set name [$after getName]
+  set result {}
+  set found 0
+  foreach chain $chains {
+    lassign $chain header names
+    set position [lsearch -exact $names $name]
+    if {$position >= 0} {
+      if {$position == [llength $names] - 1} {
+        error "bxmatch: $name ends its chain"
+      }
+      set next [$block findInst [lindex $names [expr {$position + 1}]]]
+      set next_si [$next findITerm SI]
+      set shift_net [$next_si getNet]
+      spare_connect $flop SI $shift_net
+      $next_si disconnect
+      touch_net $shift_net
+      $next_si connect [[$flop findITerm QN] getNet]
+      set names [linsert $names [expr {$position + 1}] [$flop getName]]
+      puts "bxmatch: [$flop getName] joins '$header' after $name, before [$next getName]"
+      set found 1
+    }
+    lappend result [list $header $names]
+  }
+  if {!$found} {
+    error "bxmatch: $name is on no scan chain"
+  }
+  return $result
+}
+
+# worst slack in ps of the paths that report_checks would give, at one corner
+proc path_slack {corner side args} {
+  set paths [find_timing_paths -corner $corner -path_delay $side {*}$args]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  format %.2f [get_property [lindex $paths 0] slack]
+}
+
+# setup and hold of the new paths at both corners, and of the response bit
+proc new_path_report {label flops response_flop and} {
+  set response_d "[$response_flop getName]/D"
+  foreach corner {slow fast} {
+    foreach flop $flops {
+      set name [$flop getName]
+      puts [format "%s %s %-13s hold at D %8s  setup at D %8s  setup from QN %8s" $label $corner $name \
+        [path_slack $corner min -to [get_pins $name/D]] [path_slack $corner max -to [get_pins $name/D]] \
+        [path_slack $corner max -from [get_pins $name/CLK]]]
+    }
+    puts [format "%s %s response bit 383 setup %8s  hold %8s  setup through the match %8s" $label $corner \
+      [path_slack $corner max -to [get_pins $response_d]] [path_slack $corner min -to [get_pins $response_d]] \
+      [path_slack $corner max -through [get_pins [$and getName]/A2] -to [get_pins $response_d]]]
+  }
+}
+
+# The free delay element nearest to a point: a spare buffer, or a pair of
+# spare inverters of one group. Buffers within 25 um come first, because the
+# inverters are what a later XOR needs. Returns the cells, in path order.
+proc delay_pick {point} {
+  set reach [expr {25 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set block [ord::get_db_block]
+  set best {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_buf[01]$} $name -> group] && [spare_free $inst]} {
+      set cells [list $inst]
+    } elseif {[regexp {^spare_(\d+)_inv0$} $name -> group] && [spare_free $inst]} {
+      set other [$block findInst spare_${group}_inv1]
+      if {![spare_free $other]} {
+        continue
+      }
+      set cells [list $inst $other]
+    } else {
+      continue
+    }
+    set distance [point_distance [inst_center $inst] $point]
+    set far [expr {[llength $cells] == 2 || $distance > $reach}]
+    set key [list $far $distance [llength $cells] $group $name]
+    if {$best eq "" || [lsort -command compare_keys [list $key $best_key]] ne [list $best_key $key]} {
+      set best $cells
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    error "bxmatch: no free spare buffer or inverter pair left"
+  }
+  foreach inst $best {
+    lappend ::bxmatch_used [$inst getName]
+  }
+  return $best
+}
+
+proc compare_keys {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return -1
+    }
+    if {$x > $y} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Puts delay cells in front of a pin: the pin's net drives the first, and
+# the last drives the pin on a net of its own.
+proc delay_insert {pin cells prefix} {
+  set net [$pin getNet]
+  foreach inst $cells {
+    spare_connect $inst A $net
+    set net [new_net "${prefix}_[$inst getName]"]
+    spare_connect $inst Y $net
+  }
+  touch_net [$pin getNet]
+  [$pin getInst] setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+}

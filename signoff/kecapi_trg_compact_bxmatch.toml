@@ -1,0 +1,25 @@
+# Kecapi-TRG sign-off configuration of release 2.2 on the compact derivative
+# (make LAYOUT=compact)
+#
+# The readout BX match is added to the derivative's final database by a
+# metal-only ECO (flow/bxmatch) that wires spare cells alone. The design is
+# the patched copy of the sources that make eco-src writes.
+
+include = ["signoff/kecapi_trg_compact.limits.toml", "signoff/kecapi_trg.common.toml", "signoff/kecapi_trg.eco.toml"]
+
+[files]
+synth = "build/bxmatch/synth/kecapi_trg.v"
+def = "build/compact/flow/results/asap7/kecapi_trg/bxmatch/6_final.def"
+gds = "build/compact/flow/results/asap7/kecapi_trg/bxmatch/6_final.gds"
+
+# Only wires may change: every cell of the derivative's final layout, fill
+# included, keeps its master and place, and the ports, pins and outline stay.
+[frozen]
+start = "build/compact/flow/results/asap7/kecapi_trg/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "release 2.2 is a metal-only change of the derivative's routed layout"
+
+# Power of the workload at TT, release 2.0's own goal, which the derivative keeps
+[[goal]]
+figure = "power_mw"
+max = 35.0
