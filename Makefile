@@ -31,9 +31,14 @@ layout_config_files_frozen := flow/config.mk
 layout_config_files_compact := flow/config.mk flow/compact/config.mk
 layout_signoff_frozen := kecapi_trg
 layout_signoff_compact := kecapi_trg_compact
+# release 2.2's readout ECO on each layout
+layout_signoff_bxmatch_frozen := kecapi_trg_bxmatch
+layout_signoff_bxmatch_compact := kecapi_trg_compact_bxmatch
 # the committed hand-off views, power tables and spare tables
 layout_views_frozen := views
 layout_views_compact := views/compact
+layout_views_bxmatch_frozen := views/bxmatch
+layout_views_bxmatch_compact := views/compact/bxmatch
 layout_power_frozen := runs/power
 layout_power_compact := runs/power_compact
 layout_suffix_frozen :=
@@ -51,6 +56,7 @@ LAYOUT_UTILIZATION := $(layout_utilization_$(LAYOUT))
 VIEWS_COMMITTED_DIR := $(layout_views_$(LAYOUT))
 
 SIGNOFF_CONFIG := signoff/$(layout_signoff_$(LAYOUT)).toml
+BX_SIGNOFF_CONFIG := signoff/$(layout_signoff_bxmatch_$(LAYOUT)).toml
 SIGNOFF_COMMON := signoff/kecapi_trg.common.toml signoff/kecapi_trg.base.toml
 SIGNOFF_LIMITS := signoff/$(layout_signoff_$(LAYOUT)).limits.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
@@ -85,7 +91,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture bxmatch-picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -121,6 +127,7 @@ bench-revision-bad:
 
 # scripted ECO on the routed layout
 -include tools/eco.mk
+-include tools/bxmatch.mk
 
 # release 2.2's patch set on a copy of the sources
 include eco/bxmatch.mk
@@ -141,6 +148,39 @@ include tools/views.mk
 include tools/unit.mk
 -include tools/top.mk
 
+# release 2.2's ECO layout: hand-off views, the own checks and the spare
+# tables, as for the release 2.0 layout
+BX_VIEWS_DIR := $(abspath $(LAYOUT_BUILD)/views-bxmatch)
+
+.PHONY: bxmatch-bench bxmatch-views bxmatch-views-update bxmatch-checks bxmatch-spares-table
+
+bxmatch-views: $(BX_FINAL_GDS)
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(BX_VIEWS_DIR) VIEWS_LAYOUT=$(BX_RESULTS)
+
+bxmatch-views-update: $(BX_FINAL_GDS)
+	$(MAKE) --no-print-directory views-update VIEWS_DIR=$(BX_VIEWS_DIR) VIEWS_LAYOUT=$(BX_RESULTS) \
+	  VIEWS_COMMITTED_DIR=$(layout_views_bxmatch_$(LAYOUT))
+
+bxmatch-checks:
+	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(BX_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-bxmatch
+
+bxmatch-spares-table: $(BX_FINAL_DEF)
+	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(BX_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-bxmatch \
+	  SPARES_TABLE=doc/spares$(layout_suffix_$(LAYOUT))_bxmatch.csv \
+	  SPARES_REVISION_TABLE=doc/revision_ties$(layout_suffix_$(LAYOUT))_bxmatch.csv \
+	  SPARES_TITLE="release 2.2 on $(layout_title_$(LAYOUT))"
+
+# The testbench, coverage and mutants of the patched copy, once for both ECO
+# layouts, which read the same copy.
+bxmatch_bench_inputs := $(call content_stamp,bxmatch_bench,eco/design.json signoff/kecapi_trg_bxmatch.toml \
+  signoff/kecapi_trg.limits.toml signoff/kecapi_trg.common.toml signoff/kecapi_trg.eco.toml tests/models/fakeram_256x64.sv)
+
+bxmatch-bench: $(STAMPS)/bxmatch_bench.done
+
+$(STAMPS)/bxmatch_bench.done: $(bxmatch_bench_inputs) $(STAMPS)/eco_src.done
+	signoff run signoff/kecapi_trg_bxmatch.toml --only $(BENCH_CHECKS) --out $(BUILD)/bxmatch/signoff-bench -j $(THREADS)
+	touch $@
+
 # layout picture for the README and the run records
 PICTURE ?= $(LAYOUT_BUILD)/img/layout.png
 PICTURE_WIRE_LAYER ?= 70
@@ -158,6 +198,13 @@ ECO_PICTURE ?= $(LAYOUT_BUILD)/img/layout_eco.png
 eco-picture: $(ECO_FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(ECO_PICTURE))
 	$(call picture_run,$(ECO_RESULTS),$(ECO_PICTURE),1)
+
+# the release 2.2 layout, with the spare cells marked
+BX_PICTURE ?= $(LAYOUT_BUILD)/img/layout_bxmatch.png
+
+bxmatch-picture: $(BX_FINAL_GDS) flow/picture.py
+	mkdir -p $(dir $(BX_PICTURE))
+	$(call picture_run,$(BX_RESULTS),$(BX_PICTURE),1)
 
 # constraints and taps on the placed design
 early_inputs := $(call layout_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
@@ -208,6 +255,7 @@ region-report: $(PLACED_DEF) $(GRT_DEF) scripts/region_report.py
 
 ci:
 	$(MAKE) bench
+	$(MAKE) bxmatch-bench
 	$(MAKE) -j $(THREADS) unit
 	$(MAKE) synth
 	$(MAKE) -j 2 $(addprefix ci-,$(LAYOUTS))
@@ -226,12 +274,15 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) synth
+	$(MAKE) eco-src
+	$(MAKE) synth-bxmatch
 	$(MAKE) $(addprefix signoff-,$(LAYOUTS))
 
 $(addprefix signoff-,$(LAYOUTS)): signoff-%:
 	$(MAKE) signoff-layout LAYOUT=$*
 
-# sign-off of the selected layout
+# sign-off of the selected layout: release 2.0's design on it, then
+# release 2.2's ECO of it
 signoff-layout:
 	$(MAKE) layout-final
 	$(MAKE) eco-final
@@ -239,6 +290,9 @@ signoff-layout:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) bxmatch-final && $(MAKE) bxmatch-views || status=1; \
+	signoff run $(BX_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	$(MAKE) bxmatch-checks || status=1; \
 	exit $$status
 
 clean:

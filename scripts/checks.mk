@@ -108,7 +108,7 @@ SPARES_REVISION_TABLE ?= $(CHECKS_DIR)/revision_ties.csv
 spares-csv:
 	mkdir -p $(dir $(SPARES_TABLE))
 	SPARES_DEF=$(CHECKS_DEF) SPARES_OUT=$(SPARES_TABLE) SPARES_REVISION_OUT=$(SPARES_REVISION_TABLE) \
-	  SPARES_LAYOUT="$(layout_title_$(LAYOUT))" \
+	  SPARES_LAYOUT="$(or $(SPARES_TITLE),$(layout_title_$(LAYOUT)))" \
 	  $(CHECKS_OPENROAD) scripts/spares_table.tcl
 
 # the committed tables of spare cells and REVISION tie cells, from the
