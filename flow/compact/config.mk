@@ -1,8 +1,9 @@
 # Layout settings of the compact derivative (make LAYOUT=compact)
 #
 # The same netlist as release 2.0, laid out in a smaller outline. These
-# settings take release 2.0's (flow/config.mk) and override only the outline
-# and the slice settings; doc/specification.rst (Floorplan) derives them.
+# settings take release 2.0's (flow/config.mk) and override only the
+# outline, the slice settings and the setup repair of ECO stage 2;
+# doc/specification.rst (Floorplan) derives the first two.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
