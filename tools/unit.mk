@@ -3,21 +3,29 @@
 UNIT_DIR ?= $(or $(BUILD),build)/unit
 UNIT_SEED ?= 1
 UNIT_TIME_LIMIT ?= 600
-UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
 
-# Modules are found by file name in rtl/ and tests/models/. The packages are
+# Source folders and the design file of the bench defines. A patched copy of
+# the sources is tested by giving its folders, its design file and its
+# UNIT_DEFINES.
+UNIT_TESTS ?= tests/unit
+UNIT_RTL ?= rtl
+UNIT_MODELS ?= tests/models
+UNIT_DESIGN ?= design.json
+UNIT_BENCHES := $(basename $(notdir $(wildcard $(UNIT_TESTS)/*_tb.sv)))
+
+# Modules are found by file name in the RTL and model folders. The packages are
 # read first because the testbenches import them, and the models of the ICG
 # and tie cells are named after the cells, not their files, so they are
 # always given.
-UNIT_SOURCES := $(wildcard rtl/*.sv tests/models/*.sv)
-UNIT_FIRST := rtl/kt_pkg.sv rtl/kt_tables_pkg.sv tests/models/asap7_icg.sv tests/models/asap7_tie.sv
+UNIT_SOURCES := $(wildcard $(UNIT_RTL)/*.sv $(UNIT_MODELS)/*.sv)
+UNIT_FIRST := $(UNIT_RTL)/kt_pkg.sv $(UNIT_RTL)/kt_tables_pkg.sv $(UNIT_MODELS)/asap7_icg.sv $(UNIT_MODELS)/asap7_tie.sv
 
 # Some testbenches carry a timescale and the RTL does not, so every module
 # gets 1ns/1ps. The testbenches take the bench defines of design.json (the
 # REVISION value that kt_apb_regs_tb expects).
 UNIT_DEFINES := $(shell python3 scripts/bench_sources.py --defines)
 UNIT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 1 \
-  -y rtl -y tests/models +libext+.sv $(UNIT_DEFINES)
+  -y $(UNIT_RTL) -y $(UNIT_MODELS) +libext+.sv $(UNIT_DEFINES)
 
 UNIT_BINARIES := $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/obj/sim)
 UNIT_RUNS := $(addprefix unit/,$(UNIT_BENCHES))
@@ -31,7 +39,7 @@ unit:
 unit-cdc: unit/kt_cdc_tb
 
 # build
-$(UNIT_BINARIES): $(UNIT_DIR)/%/obj/sim: tests/unit/%.sv $(UNIT_SOURCES) tools/unit.mk design.json
+$(UNIT_BINARIES): $(UNIT_DIR)/%/obj/sim: $(UNIT_TESTS)/%.sv $(UNIT_SOURCES) tools/unit.mk $(UNIT_DESIGN)
 	@mkdir -p $(UNIT_DIR)/$*
 	@$(UNIT_VERILATOR) --top-module $* --Mdir $(UNIT_DIR)/$*/obj -o sim $(UNIT_FIRST) $< \
 	  > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -20 $(UNIT_DIR)/$*/build.log; echo "FAIL $*: build"; exit 1; }
