@@ -1,14 +1,15 @@
 --- a/tests/unit/kt_event_buffer_tb.sv
 +++ b/tests/unit/kt_event_buffer_tb.sv
-@@ -53,6 +53,7 @@
+@@ -53,6 +53,8 @@
    logic [SLOTS-1:0] model_valid;
    read_state_t read_state;
    logic [ADDR_W-1:0] read_addr;
 +  logic [BX_W-1:0] read_bx;
++  logic read_valid;
    logic [RECORD_W-1:0] expected_record;
    int beat_index;
    logic expect_ready;
-@@ -76,15 +77,44 @@
+@@ -76,15 +78,45 @@
    int early_requests = 0;
    int reads_then_write = 0;
    int reads_then_idle = 0;
@@ -19,7 +20,8 @@
 +  int bx_multi_mismatches = 0;
 +
 +  // A record stands at its own bx[7:0], as the event controller writes it.
-+  // The valid bit is mostly 1, as in every real record.
++  // Its valid bit, 1 in every real record, is 0 in one record of eight here,
++  // so that a stored 0 is seen to stay 0 whatever the BX.
 +  function automatic logic [RECORD_W-1:0] random_record(logic [ADDR_W-1:0] address);
      logic [RECORD_W-1:0] record;
      for (int i = 0; i < RECORD_W / 32; i++) begin
@@ -55,7 +57,7 @@
    // Model and checks, on the values before each edge
    always @(posedge clk) begin
      logic accept;
-@@ -95,6 +125,11 @@
+@@ -95,6 +127,11 @@
      if (model_live) begin
        // response buffer, loaded only at the edge after the read
        if (read_state == RESPONDING && beat_index == 0 && dut.response !== expected_record) begin
@@ -67,25 +69,26 @@
          $fatal(1, "t=%0t response buffer misloaded for address %0d: %h, expected %h", $time, read_addr,
                 dut.response, expected_record);
        end
-@@ -117,6 +152,12 @@
+@@ -117,6 +154,12 @@
            $fatal(1, "t=%0t beat %0d of address %0d: %h, expected %h", $time, beat_index, read_addr,
                   rdo_rsp_data, expected_record[WORD_W*beat_index +: WORD_W]);
          end
 +        // the invariant behind the compare of bx[11:8] alone
 +        if (beat_index == WORDS - 1) begin
-+          assert (rdo_rsp_data === '0 || rdo_rsp_data[REC_BX_LSB - WORD_W*(WORDS-1) +: ADDR_W] == read_bx[ADDR_W-1:0])
++          assert (!read_valid || rdo_rsp_data[REC_BX_LSB - WORD_W*(WORDS-1) +: ADDR_W] == read_bx[ADDR_W-1:0])
 +          else $fatal(1, "t=%0t response for bx %h holds record bx %h", $time, read_bx,
 +                      rdo_rsp_data[REC_BX_LSB - WORD_W*(WORDS-1) +: BX_W]);
 +        end
        end
        if (dut.slot_valid !== model_valid) begin
          $fatal(1, "t=%0t slot-valid register differs from the model", $time);
-@@ -172,11 +213,13 @@
+@@ -172,11 +215,14 @@
              same_address_collisions++;
            end
          end else begin
 -          expected_record = model_valid[read_addr] ? model_record[read_addr] : '0;
-+          expected_record = model_valid[read_addr] ? slot_response(model_record[read_addr], read_bx) : '0;
++          read_valid = model_valid[read_addr];
++          expected_record = read_valid ? slot_response(model_record[read_addr], read_bx) : '0;
            read_state = LOADING;
            responses++;
            if (!model_valid[read_addr]) begin
@@ -95,7 +98,7 @@
            end
          end
        end
-@@ -184,6 +227,7 @@
+@@ -184,6 +230,7 @@
        if (accept) begin
          read_state = PENDING;
          read_addr = rdo_req_bx[ADDR_W-1:0];
@@ -103,7 +106,7 @@
          request_taken = 1'b1;
        end
  
-@@ -225,6 +269,22 @@
+@@ -225,6 +272,22 @@
      return ADDR_W'($urandom);
    endfunction
  
@@ -126,7 +129,7 @@
    task automatic drive_idle();
      mem_write = 1'b0;
      drop_clear = 1'b0;
-@@ -245,7 +305,7 @@
+@@ -245,7 +308,7 @@
        if (mem_addr == read_addr) begin
          mem_addr = mem_addr + 8'd1;
        end
@@ -135,7 +138,7 @@
      end
    endtask
  
-@@ -259,7 +319,7 @@
+@@ -259,7 +322,7 @@
      end
      if (!rdo_req_valid && read_state == IDLE && $urandom_range(99) < request_percent) begin
        rdo_req_valid = 1'b1;
@@ -144,7 +147,7 @@
      end
      rdo_rsp_ready = $urandom_range(99) < ready_percent;
  
-@@ -269,11 +329,11 @@
+@@ -269,11 +332,11 @@
      end else if (request_taken && $urandom_range(99) < collide_percent) begin
        mem_write = 1'b1;
        mem_addr = read_addr;
@@ -158,7 +161,7 @@
      end
  
      // clears at addresses other than the written one
-@@ -342,7 +402,7 @@
+@@ -342,7 +405,7 @@
        drive_idle();
        mem_write = 1'b1;
        mem_addr = ADDR_W'(a);
@@ -167,7 +170,7 @@
      end
  
      write_percent = 0;
-@@ -390,7 +450,7 @@
+@@ -390,7 +453,7 @@
      drive_idle();
      mem_write = 1'b1;
      mem_addr = pool[0];
@@ -176,7 +179,7 @@
      rdo_req_valid = 1'b1;
      rdo_req_bx = {4'd5, pool[0]};
      wait_response();
-@@ -408,7 +468,7 @@
+@@ -408,7 +471,7 @@
            reset_cycles($urandom_range(1, 4));
            if (!rdo_req_valid && $urandom_range(1) == 1) begin
              rdo_req_valid = 1'b1;
@@ -185,7 +188,7 @@
              early_requests++;
            end
          end else begin
-@@ -432,6 +492,9 @@
+@@ -432,6 +495,9 @@
      $display("cycles with several store updates %0d, resets in a response %0d, requests right after reset %0d",
               multi_updates, resets_in_response, early_requests);
      $display("reads followed by a write to another address %0d, by none %0d", reads_then_write, reads_then_idle);
@@ -195,7 +198,7 @@
  
      errors = 0;
      if (responses < 1000 || zero_responses == 0 || zero_responses == responses) begin
-@@ -446,6 +509,14 @@
+@@ -446,6 +512,14 @@
      if (reads_then_write < 1000 || reads_then_idle != 0) begin
        errors++;
      end
