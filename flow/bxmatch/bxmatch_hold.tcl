@@ -10,6 +10,11 @@
 # at SS in the first trial, so a round counts 15 and 30 to stay short of
 # the target rather than over it. Rounds go on, up to four, while a flop is
 # under 13 ps at FF or under 3 ps at SS.
+#
+# The four new clock pins on the request clock net delay that net a little,
+# which takes hold at the request address flops' scan inputs under the
+# release layout's 12 ps. Any other endpoint that the change leaves under
+# 11 ps at FF gets a delay element in the same way, one a round.
 
 source [file join [file dirname [info script]] ../eco/eco_load.tcl]
 source [file join [file dirname [info script]] bxmatch_spares.tcl]
@@ -18,6 +23,7 @@ set start $::env(ECO_START)
 set out $::env(ECO_OUT)
 set hold_target 13.0
 set hold_target_slow 3.0
+set hold_enough 11.0
 set element_fast 15.0
 set element_slow 30.0
 
@@ -65,10 +71,33 @@ for {set round 1} {$round <= 4} {incr round} {
       dict set short $bit $count
     }
   }
-  if {[dict size $short] == 0} {
+  set others {}
+  foreach path [find_timing_paths -corner fast -path_delay min -slack_max $hold_enough \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "bxmatch hold: endpoint $name not found in the database"
+    }
+    if {$inst ni [dict values $flops]} {
+      lappend others [$inst findITerm $pin_name]
+    }
+  }
+  if {[dict size $short] == 0 && [llength $others] == 0} {
     break
   }
   global_route -start_incremental
+  foreach pin $others {
+    set inst [$pin getInst]
+    delay_insert $pin [delay_pick [inst_center $inst]] bxmatch_hold_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    puts "bxmatch hold round $round: a delay element in front of [$inst getName]/[[$pin getMTerm] getName]"
+  }
   dict for {bit count} $short {
     set flop [dict get $flops $bit]
     set pin [$flop findITerm D]
