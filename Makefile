@@ -152,7 +152,7 @@ include tools/unit.mk
 # tables, as for the release 2.0 layout
 BX_VIEWS_DIR := $(abspath $(LAYOUT_BUILD)/views-bxmatch)
 
-.PHONY: bxmatch-bench bxmatch-views bxmatch-views-update bxmatch-checks bxmatch-spares-table
+.PHONY: bxmatch-bench bxmatch-views bxmatch-views-update bxmatch-checks bxmatch-spares-table bxmatch-spares-bad
 
 bxmatch-views: $(BX_FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(BX_VIEWS_DIR) VIEWS_LAYOUT=$(BX_RESULTS)
@@ -169,6 +169,9 @@ bxmatch-spares-table: $(BX_FINAL_DEF)
 	  SPARES_TABLE=doc/spares$(layout_suffix_$(LAYOUT))_bxmatch.csv \
 	  SPARES_REVISION_TABLE=doc/revision_ties$(layout_suffix_$(LAYOUT))_bxmatch.csv \
 	  SPARES_TITLE="release 2.2 on $(layout_title_$(LAYOUT))"
+
+bxmatch-spares-bad: $(BX_FINAL_DEF)
+	$(MAKE) --no-print-directory spares-revision-bad CHECKS_RESULTS=$(BX_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-bxmatch
 
 # The testbench, coverage and mutants of the patched copy, once for both ECO
 # layouts, which read the same copy.

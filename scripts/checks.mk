@@ -131,3 +131,31 @@ insertion-delay:
 	  grep -E '^(insertion|FAIL)' $(VIEWS_DIR)/insertion_$$corner.log; \
 	  ! grep -q '^FAIL' $(VIEWS_DIR)/insertion_$$corner.log; \
 	done
+
+# The REVISION table fails on copies of the release 2.2 layout in which bit
+# 1's load is held by both tie cells of its pair, and by neither.
+.PHONY: spares-revision-bad
+
+spares-revision-bad:
+	mkdir -p $(CHECKS_DIR)/spares_bad
+	@status=0; \
+	for case in both neither; do \
+	  case $$case in \
+	    both) edit='s/( u_apb_regs.g_revision\\\[1\\\].u_bit.g_zero.u_other H )/& ( u_apb_regs.g_revision\\\[1\\\].u_bit.g_zero.u_tie L )/';; \
+	    neither) edit='s/ ( u_apb_regs.g_revision\\\[1\\\].u_bit.g_zero.u_other H )//';; \
+	  esac; \
+	  sed "$$edit" $(CHECKS_DEF) > $(CHECKS_DIR)/spares_bad/$$case.def; \
+	  if cmp -s $(CHECKS_DEF) $(CHECKS_DIR)/spares_bad/$$case.def; then \
+	    echo "FAIL spares-revision-bad $$case: the edit matched nothing"; status=1; continue; \
+	  fi; \
+	  if SPARES_DEF=$(CHECKS_DIR)/spares_bad/$$case.def SPARES_OUT=$(CHECKS_DIR)/spares_bad/$$case.csv \
+	       SPARES_REVISION_OUT=$(CHECKS_DIR)/spares_bad/$${case}_revision.csv SPARES_LAYOUT=bad \
+	       $(CHECKS_OPENROAD) scripts/spares_table.tcl > $(CHECKS_DIR)/spares_bad/$$case.log 2>&1; then \
+	    echo "FAIL spares-revision-bad $$case: the table passed"; status=1; \
+	  elif grep -q '^FAIL spares table: REVISION bit 1: exactly one' $(CHECKS_DIR)/spares_bad/$$case.log; then \
+	    echo "ok   spares-revision-bad $$case: the table failed on REVISION bit 1"; \
+	  else \
+	    echo "FAIL spares-revision-bad $$case: the table failed for another reason"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
