@@ -13,3 +13,95 @@ names = [
 ]
 reason = "APB registers are at most 14 bits wide; bit 31 of a track word is ignored by the format"
 
+
+# The faults act on the ECO's RTL patch, and make eco-src builds them into
+# the patched copy that eco/design.json names.
+
+# BX compare of the readout, each fault in the bench and in the unit testbench
+[[fault]]
+name = "bxmatch_compare_dropped"
+patch = "tests/faults/bxmatch_compare_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "bxmatch_compare_dropped_unit"
+patch = "tests/faults/bxmatch_compare_dropped.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_event_buffer_tb"
+says = "valid bit 1 in the response"
+
+[[fault]]
+name = "bxmatch_compare_no_bit8"
+patch = "tests/faults/bxmatch_compare_no_bit8.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "bxmatch_compare_no_bit8_unit"
+patch = "tests/faults/bxmatch_compare_no_bit8.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_event_buffer_tb"
+says = "valid bit 1 in the response"
+
+[[fault]]
+name = "bxmatch_compare_no_bit9"
+patch = "tests/faults/bxmatch_compare_no_bit9.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "bxmatch_compare_no_bit9_unit"
+patch = "tests/faults/bxmatch_compare_no_bit9.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_event_buffer_tb"
+says = "valid bit 1 in the response"
+
+[[fault]]
+name = "bxmatch_compare_no_bit10"
+patch = "tests/faults/bxmatch_compare_no_bit10.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "bxmatch_compare_no_bit10_unit"
+patch = "tests/faults/bxmatch_compare_no_bit10.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_event_buffer_tb"
+says = "valid bit 1 in the response"
+
+[[fault]]
+name = "bxmatch_compare_no_bit11"
+patch = "tests/faults/bxmatch_compare_no_bit11.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "bxmatch_compare_no_bit11_unit"
+patch = "tests/faults/bxmatch_compare_no_bit11.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_event_buffer_tb"
+says = "valid bit 1 in the response"
+
+# release 2.0's faults on the patched copy
+# the one survivor of the mutant draw, caught by the unit testbench of the crossings
+[[fault]]
+name = "bxmatch_config_copy_once"
+patch = "tests/faults/bxmatch_config_copy_once.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_cdc_tb"
+says = "copied"
+
+# the clock gates of the event buffer
+[[fault]]
+name = "bxmatch_slot_gate_no_clear"
+patch = "tests/faults/bxmatch_slot_gate_no_clear.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "bxmatch_response_load_late"
+patch = "tests/faults/bxmatch_response_load_late.patch"
+build = "make eco-src"
+command = "make unit-bxmatch/kt_event_buffer_tb"
+says = "misloaded"
