@@ -120,6 +120,21 @@ D is (requested BX - record BX) mod 4096, and 0 means the requested event.
 For example a request for BX 1000 that returns record BX 1256 gives D = 3840
 (overwritten), and one that returns BX 744 gives D = 256 (not written yet).
 
+Bit 383 of a response is the record's valid bit. In releases 2.0 and 2.1 it
+is 1 in every response of a valid address, whatever D is. From release 2.2
+it is 1 only when the address is valid and the record's BX (bits 331:320)
+equals the requested BX, so it is 0 in the responses of the two examples
+above. Every other bit is as stored, and D can still be computed from bits
+331:320. Because a record is written at its own bx[7:0], only the upper four
+bits of the two BX values can differ, and
+
+  D = 256 x ((requested bx[11:8] - record bx[11:8]) mod 16).
+
+For example, a request for BX 612 (0x264) that returns record BX 100 (0x064)
+gives D = 256 x 2 = 512. The requested event is from the previous turn of
+the BX counter and has been overwritten, and from release 2.2 the response
+has bit 383 at 0.
+
 APB registers
 -------------
 
@@ -143,7 +158,7 @@ address name              bits  reset      function
 0x024   DROP_COUNT        15:0  0          drops since core reset, read-only
 0x028   CORE_STATUS       1:0   --         bit 0 core in reset, bit 1 transfer in progress,
                                            read-only
-0x02C   REVISION          15:0  0x0200     layout release, major in 15:8 and minor in 7:0,
+0x02C   REVISION          15:0  --         layout release, major in 15:8 and minor in 7:0,
                                            read-only, from release 1.2
 ======= ================= ===== ========== ======================================================
 
@@ -161,17 +176,23 @@ a tie cell of its own with a spare tie cell of the other value beside it, so
 a later metal-only change of the layout sets a number of its own by moving
 one connection for each bit that changes (specification, Spare cells).
 
-======= ============================ ===============
-release read at 0x02C                ``apb_pslverr``
-======= ============================ ===============
-1.0     0 (unmapped)                 high
-1.1     0 (unmapped)                 high
-1.2     0x0102                       low
-2.0     0x0200                       low
-======= ============================ ===============
+======= ======================= ============== ===============
+release layout                  read at 0x02C  ``apb_pslverr``
+======= ======================= ============== ===============
+1.0     --                      0 (unmapped)   high
+1.1     --                      0 (unmapped)   high
+1.2     --                      0x0102         low
+2.0     frozen outline          0x0200         low
+2.1     compact derivative      0x0200         low
+2.2     frozen outline          0x0202         low
+2.2     compact derivative      0x0202         low
+======= ======================= ============== ===============
 
 Releases 1.0 and 1.1 have no REVISION register, so software can tell them
-from later releases, but not from each other.
+from later releases, but not from each other. Release 2.1's compact
+derivative is a second layout of release 2.0's netlist and reads the same
+value. Release 2.2 adds the BX match of the readout port to both layouts and
+reads 0x0202 in each, which differs from 0x0200 in bit 1 alone.
 
 Resets
 ------

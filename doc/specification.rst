@@ -297,8 +297,12 @@ is not valid returns six zero words, whose valid bit (record bit 383) is
 therefore 0. Only one request is served at a time, and ``rdo_req_ready`` is
 low from the acceptance of a request until its last beat has been taken.
 
-The requester checks a valid response with D = (requested BX - record BX)
-mod 4096:
+A valid slot need not hold the requested event, because every event whose
+BX has the same bits 7:0 is written to the same address. The distance
+
+  D = (requested BX - record BX) mod 4096
+
+tells the cases apart:
 
 ===== =======================================================================
 D     meaning
@@ -307,6 +311,26 @@ D     meaning
 256   the requested event has not been written yet (it is in flight)
 other the slot has been overwritten by a later event
 ===== =======================================================================
+
+In releases 2.0 and 2.1 a valid slot returns its record as stored, with bit
+383 at 1, and the requester must compute D itself. From release 2.2 the
+block compares the two BX values, and bit 383 of a response is 1 only when
+the slot is valid and the record's BX (bits 331:320) equals the requested
+12-bit BX. Every other bit is returned as stored, so D can still be
+computed, and a slot that is not valid still returns six zero words.
+
+A record always stands at its own bx[7:0], so in a valid slot the low eight
+bits of the two BX values are equal and
+
+  D = 256 x ((requested bx[11:8] - record bx[11:8]) mod 16).
+
+The block therefore compares only bits 331:328 of the record (bits 11:8 of
+SRAM 5's word) with bits 11:8 of the request, which four flops keep beside
+the read address. All four bits are needed. For example, a request for BX
+3000 (0xBB8) that finds the record of BX 3512 (0xDB8) gives
+D = 256 x ((11 - 13) mod 16) = 3584, an overwritten slot, although the two
+BX values differ in bit 9 alone. Its response has bit 383 at 0 in release
+2.2 and at 1 in releases 2.0 and 2.1.
 
 Clocks and resets
 -----------------
