@@ -315,3 +315,87 @@ the same way before the layouts were split.
      - CI at the first landing, and the whole run of
        ``signoff/kecapi_trg.toml`` at HEAD on the rebuilt release 2.0
        layout.
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (the readout's BX match as a functional ECO in
+metal on both released layouts) was reviewed in the same way before the
+patch set and the ECO stages were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R22-1
+     - high
+     - A record sits at address req[7:0], so D = 256 x ((req[11:8] -
+       rec[11:8]) mod 16). The testbench's readouts gave D = 0, 256 or 3840
+       only, and two values of bits 11:8 that differ by one always differ
+       in bit 8, so a compare of bit 8 alone gave the same bit 383 in every
+       case. A compare that
+       left out bit 9, 10 or 11, or an ECO wired to the wrong SRAM 5 read
+       pin for one of them, would have passed the bench and gate-level
+       simulation.
+     - The patched testbench also asks for BX values whose record differs
+       in exactly one of bits 9, 10 and 11 (D = 512, 1024, 2048), in the
+       readout run below BX 256 and in the wrap run for events 512, 1024
+       and 2048 crossings old. The event buffer's unit testbench does the
+       same at its ports.
+     - Five planted faults on the patched copy (the compare dropped, and
+       each of bits 8 to 11 left out), each caught by the bench and by the
+       unit testbench (ten entries of the faults check); gate-level
+       simulation of both ECO netlists in their whole sign-off runs.
+   * - R22-2
+     - high
+     - The shared sign-off settings named design.json, allowed
+       rdo_req_bx[11:8] as unread inputs and planted faults in rtl/.
+       Included files add up, so an ECO configuration that included them
+       would have compared the ECO netlist with the frozen RTL, run the
+       frozen bench on it, failed the structure check on an allow that no
+       longer matches, and planted faults that its bench never reads.
+     - The settings of every configuration (modes, SRAM model, scan,
+       crossings, constant outputs) stay in kecapi_trg.common.toml. The
+       frozen design's design file, unread-input allow and faults move to
+       kecapi_trg.base.toml, and the ECO's own (eco/design.json with
+       KT_REVISION 16'h0202, the allow without rdo_req_bx, faults on the
+       patched copy) to kecapi_trg.eco.toml.
+     - Whole and release runs of kecapi_trg_bxmatch and
+       kecapi_trg_compact_bxmatch; whole runs of both base configurations
+       at HEAD with the same checks.
+   * - R22-3
+     - medium
+     - Sign-off's electrical check wants a buffer on every digital port.
+       rdo_req_bx[11:8] passed only because nothing read them. The plan
+       wired them straight to spare flops and counted spare buffers only
+       for hold, and the only BUFx2 within about 11 um of the pins are the
+       four of groups 3 and 4.
+     - Port buffers from groups 3 and 4, the nearest free buffer to each
+       pin. Hold needed more than the plan counted (about 45 ps at FF on
+       the frozen outline), so the hold stage adds the nearest free
+       buffers, then inverter pairs, on the sign-off extraction: 43 spares
+       in all on release 2.0's layout and 33 on the derivative.
+     - The electrical and clocks checks of both ECO sign-off runs; the
+       spare tables of both layouts (doc/spares_bxmatch.csv and
+       doc/spares_compact_bxmatch.csv).
+   * - R22-4
+     - low
+     - The ECO flow copied the base layout's scan chain report, and the
+       scan shift simulation fails when a chain's length or order differs
+       from it. The spare table script failed a REVISION bit whose own tie
+       cell drives nothing, which is what the bit 1 move leaves.
+     - The patch stage writes the variant's own chain report. Each new
+       flop joins chain 8 (clk) right after a request address flop whose
+       successor is one too, so both ends of its shift paths are on the
+       request clock, and the chain grows from 539 to 543 flops. The spare
+       table accepts a bit driven by its spare tie cell and says which cell
+       drives it.
+     - Scan shift simulation of both ECO netlists through all 16 chains
+       (make bxmatch-checks); the REVISION tables of both ECO layouts;
+       make bxmatch-spares-bad, in which the table fails when both or
+       neither tie cell of bit 1 drive its load.
