@@ -23,3 +23,25 @@ reason = "release 2.2 is a metal-only change of release 2.0's routed layout"
 [[goal]]
 figure = "power_mw"
 max = 35.0
+
+# committed hand-off views of release 2.2, equal to the ones that
+# make bxmatch-views builds; the LEF is release 2.0's
+[[rebuilt]]
+committed = "views/bxmatch/kecapi_trg.lef"
+built = "build/views-bxmatch/kecapi_trg.lef"
+
+[[rebuilt]]
+committed = "views/bxmatch/kecapi_trg_func_ss.lib"
+built = "build/views-bxmatch/kecapi_trg_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/bxmatch/kecapi_trg_func_ff.lib"
+built = "build/views-bxmatch/kecapi_trg_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/bxmatch/kecapi_trg_shift_ss.lib"
+built = "build/views-bxmatch/kecapi_trg_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/bxmatch/kecapi_trg_shift_ff.lib"
+built = "build/views-bxmatch/kecapi_trg_shift_ff.lib"
