@@ -699,3 +699,59 @@ Liberty views at SS, TT and FF, the SDC files and the check reports).
 the five committed files into ``views/compact/``, and the derivative's
 sign-off (signoff/kecapi_trg_compact.toml) compares the committed views with
 the built ones.
+
+Release 2.2
+-----------
+
+Release 2.2 changes one rule of the readout port, in metal, on both
+layouts: bit 383 of a response is 1 only when the slot is valid and the
+record's BX equals the requested 12-bit BX, so a requester can take the
+valid bit alone as the answer to its request. Every other bit is as stored,
+a slot that is not valid still returns six zero words, and REVISION reads
+0x0202 in both layouts. The interface (Readout port) gives the rule and
+what D = (requested BX - record BX) mod 4096 still tells. The result port,
+latency, throughput and the APB map are unchanged.
+
+The change was made with spare cells on the final database of each layout,
+so every cell of release 2.0 and of the derivative keeps its master and
+site, and the outline, pins and supply straps are those of the base layout.
+Each layout's LEF is therefore the base layout's file byte for byte, and a
+top that placed and routed release 2.0 or the derivative needs no change
+to its floorplan, pin access or grid. The Liberty views change, because
+``rdo_req_bx[11:8]`` now have setup and hold arcs to ``clk`` and a port
+buffer each, and because the request register's clock now drives twelve
+flops in place of eight and arrives about 23 ps later at SS.
+
+========================== ============== ============== ============== ==============
+readout inputs, hold need  frozen SS (ps) frozen FF (ps) compact SS     compact FF
+========================== ============== ============== ============== ==============
+release 2.0 and 2.1        218.5          123.8          209.0          123.8
+release 2.2                245.5          134.8          235.6          134.9
+margin to the mean arrival 81.3           40.5           40.0           19.1
+========================== ============== ============== ============== ==============
+
+The hold needs are the readout group of the view checks of ``make
+bxmatch-views`` (``build/views-bxmatch/check/func_ss.rpt`` and
+``func_ff.rpt``, and the same under ``build/compact/``), where the views
+agree with flat timing within 0.3 ps. The margin is the mean clock arrival
+at the block's registers (326.8 and 175.3 ps on the frozen outline, 275.6
+and 154.0 ps on the derivative, from ``make insertion-delay``) less the
+need, that is the hold margin that a top whose tree is balanced to the mean
+keeps on these pins. The worst pins are ``rdo_req_bx[7:0]`` and
+``rdo_req_bx[11:8]`` alike. The west inputs, outputs and APB pins moved by
+under 1 ps.
+
+The committed views are in ``views/bxmatch/`` and
+``views/compact/bxmatch/``, with the five files of Hand-off under the same
+names. ``make bxmatch-views`` (and ``LAYOUT=compact``) writes the full set
+into ``build/views-bxmatch/`` and ``build/compact/views-bxmatch/``, and
+``make bxmatch-views-update`` copies the five. The spares that the change
+uses, with their sites and nets, are listed in doc/spares_bxmatch.csv and
+doc/spares_compact_bxmatch.csv, and the REVISION cells in
+doc/revision_ties_bxmatch.csv and doc/revision_ties_compact_bxmatch.csv,
+where bit 1 is driven by its spare TIEHI.
+
+Scan keeps its 16 chains, ports and modes, and the block now has 8,211
+scan flops. The four new flops join chain 8, which grows from 539 to 543
+flops and stays inverting, so a full shift takes 543 cycles in place of
+540. The 49 other spare flops are on no chain.
