@@ -77,7 +77,27 @@
      // in flight: slot 262 is read while its track frame arrives
      request(12'd262, slot_cycle(262, 10), -1, EXPECT_DISTANCE, 256, READY_RANDOM);
      // in flight and held while its own record replaces the old one
-@@ -2053,12 +2074,20 @@
+@@ -2034,6 +2055,19 @@
+     request(12'd275, slot_cycle(277, 0), -1, EXPECT_ZERO, 0, READY_RANDOM);
+     request(12'd280, slot_cycle(286, 0), -1, EXPECT_ZERO, 0, READY_RANDOM);
+     request(12'd281, slot_cycle(290, 0), -1, EXPECT_DISTANCE, 0, READY_HOLD);
++
++    // Every address, with bx[11:8] of the request 0 to 15 above the record's.
++    // The empty slots after the last event clear one address each from 44
++    // on, so the sweep starts there and stays ahead of them.
++    /* verilator unroll_disable */
++    for (int k = 0; k < ADDRESSES; k++) begin
++      int address;
++      int stored;
++      address = (44 + k) % ADDRESSES;
++      stored = address < 44 ? 256 + address : address;
++      request(BX_W'(stored + 256 * (address % 16)), slot_cycle(291, 0), -1, EXPECT_MODEL, 0, READY_ALWAYS);
++    end
++
+     request(12'd299, slot_cycle(305, 0), -1, EXPECT_DISTANCE, 0, READY_RANDOM);
+     request(12'd43, slot_cycle(305, 0), -1, EXPECT_DISTANCE, BX_SLOTS - 256, READY_RANDOM);
+ 
+@@ -2053,12 +2087,20 @@
        plan_event(k, 6, vertex_time(k), normal_event(rng_state));
      end
      request(12'd4095, -1, 4095, EXPECT_DISTANCE, 0, READY_ALWAYS);
@@ -98,7 +118,7 @@
      request(12'd3850, slot_cycle(4108, 0), -1, EXPECT_ZERO, 0, READY_RANDOM);
      check_counters();
      expect_count("records", result_count, 1 + 21 + 20);
-@@ -2366,8 +2395,12 @@
+@@ -2366,8 +2408,12 @@
      while (cycle < plan_end - 100) begin
        wait_cycles(random_range(60, 400));
        if (chance(60) && result_count > 0) begin
