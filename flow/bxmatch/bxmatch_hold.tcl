@@ -4,12 +4,16 @@
 # their port buffers, while their clock arrives through the tree and the
 # request clock gate, so they miss hold at FF as the request address flops
 # did before their hold buffers. A round measures hold at FF on the
-# sign-off extraction, puts the nearest free spare buffers or inverter pairs
-# in front of each flop that is under 13 ps, routes the changed nets and
-# extracts again. An element with its wire gave about 18 ps at FF and 36 ps
-# at SS in the first trial, so a round counts 15 and 30 to stay short of
-# the target rather than over it. Rounds go on, up to four, while a flop is
-# under 13 ps at FF or under 3 ps at SS.
+# sign-off extraction, puts the nearest free spare buffers or inverter
+# pairs in front of each flop that is under 13 ps, routes the changed nets
+# and extracts again. An element with its wire gave about 18 ps at FF in the
+# first trial, so a round counts 15 to stay short of the target rather than
+# over it. Rounds go on, up to four, while an endpoint is short.
+#
+# Hold is measured in an OpenROAD session of the own timing checks, because
+# laypnr's timing read 12.30 ps on the derivative's request address flops
+# where sign-off found 10.01 ps and the own checks 9.23 ps. Hold at SS has
+# far more margin, and the own timing checks and sign-off judge it.
 #
 # The four new clock pins on the request clock net delay that net a little,
 # which takes hold at the request address flops' scan inputs under the
@@ -22,12 +26,10 @@ source [file join [file dirname [info script]] bxmatch_spares.tcl]
 set start $::env(ECO_START)
 set out $::env(ECO_OUT)
 set hold_target 13.0
-set hold_target_slow 3.0
 set hold_enough 11.0
 set element_fast 15.0
-set element_slow 30.0
 
-eco_read $start {slow fast}
+bxmatch_read $start fast
 eco_extract
 set block [ord::get_db_block]
 set before [eco_snapshot]
@@ -60,22 +62,24 @@ foreach iterm [[$block findNet bxmatch_valid] getITerms] {
 new_path_report "bxmatch hold start:" [dict values $flops] $response_flop $and
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-for {set round 1} {$round <= 4} {incr round} {
+set pins [lmap flop [dict values $flops] {string cat [$flop getName] /D}]
+for {set round 1} {$round <= 5} {incr round} {
+  set slacks [openroad_hold $hold_enough $pins]
   set short {}
   dict for {bit flop} $flops {
-    set fast [path_slack fast min -to [get_pins [$flop getName]/D]]
-    set slow [path_slack slow min -to [get_pins [$flop getName]/D]]
-    if {$fast < $hold_target || $slow < $hold_target_slow} {
-      set count [expr {max(1, int(ceil(($hold_target - $fast) / $element_fast)),
-        int(ceil(($hold_target_slow - $slow) / $element_slow)))}]
-      dict set short $bit $count
+    set fast [dict get $slacks [$flop getName]/D]
+    if {![string is double -strict $fast]} {
+      error "bxmatch hold: no hold path into [$flop getName]/D"
+    }
+    puts [format "bxmatch hold check %d: %s/D %.2f ps at FF" $round [$flop getName] $fast]
+    if {$fast < $hold_target} {
+      dict set short $bit [expr {max(1, int(ceil(($hold_target - $fast) / $element_fast)))}]
     }
   }
   set others {}
-  foreach path [find_timing_paths -corner fast -path_delay min -slack_max $hold_enough \
-      -group_path_count 100 -endpoint_path_count 1] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+  dict for {name slack} $slacks {
+    if {![string is double -strict $slack] || $slack >= $hold_enough
+        || ![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
       continue
     }
     set inst [$block findInst $inst_name]
@@ -86,10 +90,16 @@ for {set round 1} {$round <= 4} {incr round} {
       error "bxmatch hold: endpoint $name not found in the database"
     }
     if {$inst ni [dict values $flops]} {
+      puts [format "bxmatch hold check %d: %s %.2f ps at FF" $round $name $slack]
       lappend others [$inst findITerm $pin_name]
     }
   }
   if {[dict size $short] == 0 && [llength $others] == 0} {
+    puts "bxmatch hold: every new flop at least $hold_target ps and every other endpoint at least $hold_enough ps at FF"
+    break
+  }
+  if {$round == 5} {
+    puts "bxmatch hold: still short after four rounds"
     break
   }
   global_route -start_incremental

@@ -20,7 +20,9 @@ set out $::env(ECO_OUT)
 set chains_in $::env(BXMATCH_CHAINS_IN)
 set chains_out $::env(BXMATCH_CHAINS_OUT)
 
-eco_read $start {slow fast}
+# The stage reports its new paths at SS alone; hold at FF is judged by the
+# next stage in a session of its own.
+bxmatch_read $start slow
 set block [ord::get_db_block]
 set before [eco_snapshot]
 

@@ -3,6 +3,39 @@
 set ::bxmatch_used {}
 set ::bxmatch_touched {}
 
+# The database at one corner (slow or fast), as eco_read reads it, but with
+# the sequential Liberty that the own timing checks read: the ICG cells'
+# clock arc loses its condition on the enables, which OpenSTA otherwise
+# times with another arc and reads the request clock up to 4 ps early at FF.
+proc bxmatch_read {db_file corner} {
+  set folder $::env(ECO_WORK)/liberty
+  file mkdir $folder
+  define_corners $corner
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      set count [regsub -all -line {^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text "" text]
+      if {$count == 0} {
+        error "bxmatch: no ICG clock condition found in $lib"
+      }
+      set lib $folder/[file tail $lib]
+      set out [open $lib w]
+      puts -nonewline $out $text
+      close $out
+    }
+    read_liberty -corner $corner $lib
+    lappend ::bxmatch_libs $lib
+  }
+  read_db $db_file
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::eco_corners [list $corner]
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -221,17 +254,51 @@ proc chain_insert {chains after flop} {
 
 # worst slack in ps of the paths that report_checks would give, at one corner
 proc path_slack {corner side args} {
-  set paths [find_timing_paths -corner $corner -path_delay $side {*}$args]
+  if {$::eco_corners ne "slow"} {
+    lappend args -corner $corner
+  }
+  set paths [find_timing_paths -path_delay $side {*}$args]
   if {[llength $paths] == 0} {
     return "none"
   }
   format %.2f [get_property [lindex $paths 0] slack]
 }
 
-# setup and hold of the new paths at both corners, and of the response bit
+# Hold at FF in OpenROAD, which sign-off and the own timing checks use, on
+# the DEF and SPEF of the last eco_extract: a dict of endpoint and slack for
+# every endpoint under a limit (ps), with the given pins whatever their slack.
+# laypnr's own timing read the request address flops 3 to 4 ps better.
+set ::bxmatch_script_dir [file dirname [info script]]
+proc openroad_hold {limit pins} {
+  set work $::env(ECO_WORK)
+  set log $work/hold_slacks.log
+  if {[catch {exec env TIMING_DEF=$work/eco.def TIMING_SPEF=$work/eco.spef TIMING_LIBS=$::bxmatch_libs \
+      TIMING_SDC=$::env(ECO_SDC) BXMATCH_HOLD_LIMIT=$limit BXMATCH_HOLD_PINS=$pins \
+      BXMATCH_TIMING_LOAD=[file normalize $::bxmatch_script_dir/../../scripts/timing_load.tcl] \
+      openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::bxmatch_script_dir/bxmatch_hold_slacks.tcl > $log 2>@1} message]} {
+    error "bxmatch: hold slacks failed, see $log: $message"
+  }
+  set in [open $log]
+  set text [read $in]
+  close $in
+  if {![string match "*hold slacks: done*" $text]} {
+    error "bxmatch: hold slacks did not finish, see $log"
+  }
+  set slacks {}
+  foreach line [split $text \n] {
+    if {[regexp {^(endpoint|pin) (\S+) (\S+)$} $line -> kind name slack]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+# setup and hold of the new paths at the corners of the session, and of the
+# response bit
 proc new_path_report {label flops response_flop and} {
   set response_d "[$response_flop getName]/D"
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     foreach flop $flops {
       set name [$flop getName]
       puts [format "%s %s %-13s hold at D %8s  setup at D %8s  setup from QN %8s" $label $corner $name \
