@@ -14,6 +14,21 @@ kecapi_trg,setup_slack_ns,0.042955
 kecapi_trg,synth_cells,38414
 kecapi_trg,timed_endpoints,34654
 kecapi_trg,wire_length_um,300789
+kecapi_trg_bxmatch,bench_cycles_per_event,25
+kecapi_trg_bxmatch,bench_latency_cycles,47
+kecapi_trg_bxmatch,cell_area_um2,6894.75
+kecapi_trg_bxmatch,core_area_um2,17539.3
+kecapi_trg_bxmatch,die_area_um2,18139.1
+kecapi_trg_bxmatch,excepted_endpoints,1750
+kecapi_trg_bxmatch,exceptions,16
+kecapi_trg_bxmatch,hold_slack_ns,0.012825
+kecapi_trg_bxmatch,max_delays_ns,1
+kecapi_trg_bxmatch,period_ns,1
+kecapi_trg_bxmatch,power_mw,33.6147
+kecapi_trg_bxmatch,setup_slack_ns,0.042987
+kecapi_trg_bxmatch,synth_cells,38528
+kecapi_trg_bxmatch,timed_endpoints,34670
+kecapi_trg_bxmatch,wire_length_um,301724
 kecapi_trg_compact,bench_cycles_per_event,25
 kecapi_trg_compact,bench_latency_cycles,47
 kecapi_trg_compact,cell_area_um2,6904.3
@@ -29,6 +44,21 @@ kecapi_trg_compact,setup_slack_ns,0.038575
 kecapi_trg_compact,synth_cells,38414
 kecapi_trg_compact,timed_endpoints,34654
 kecapi_trg_compact,wire_length_um,299508
+kecapi_trg_compact_bxmatch,bench_cycles_per_event,25
+kecapi_trg_compact_bxmatch,bench_latency_cycles,47
+kecapi_trg_compact_bxmatch,cell_area_um2,6904.3
+kecapi_trg_compact_bxmatch,core_area_um2,15824.6
+kecapi_trg_compact_bxmatch,die_area_um2,16400.7
+kecapi_trg_compact_bxmatch,excepted_endpoints,1750
+kecapi_trg_compact_bxmatch,exceptions,16
+kecapi_trg_compact_bxmatch,hold_slack_ns,0.010007
+kecapi_trg_compact_bxmatch,max_delays_ns,1
+kecapi_trg_compact_bxmatch,period_ns,1
+kecapi_trg_compact_bxmatch,power_mw,33.5582
+kecapi_trg_compact_bxmatch,setup_slack_ns,0.038526
+kecapi_trg_compact_bxmatch,synth_cells,38528
+kecapi_trg_compact_bxmatch,timed_endpoints,34670
+kecapi_trg_compact_bxmatch,wire_length_um,300380
 kecapi_trg_eco,bench_cycles_per_event,25
 kecapi_trg_eco,bench_latency_cycles,47
 kecapi_trg_eco,cell_area_um2,6862.22
