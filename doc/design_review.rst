@@ -379,7 +379,7 @@ patch set and the ECO stages were written.
        pin. Hold needed more than the plan counted (about 45 ps at FF on
        the frozen outline), so the hold stage adds the nearest free
        buffers, then inverter pairs, on the sign-off extraction: 43 spares
-       in all on release 2.0's layout and 33 on the derivative.
+       in all on release 2.0's layout and 36 on the derivative.
      - The electrical and clocks checks of both ECO sign-off runs; the
        spare tables of both layouts (doc/spares_bxmatch.csv and
        doc/spares_compact_bxmatch.csv).

@@ -726,15 +726,15 @@ flops in place of eight and arrives about 23 ps later at SS.
 readout inputs, hold need  frozen SS (ps) frozen FF (ps) compact SS     compact FF
 ========================== ============== ============== ============== ==============
 release 2.0 and 2.1        218.5          123.8          209.0          123.8
-release 2.2                245.5          134.8          235.6          134.9
-margin to the mean arrival 81.3           40.5           40.0           19.1
+release 2.2                247.7          134.8          234.9          133.9
+margin to the mean arrival 79.2           40.5           40.7           20.1
 ========================== ============== ============== ============== ==============
 
 The hold needs are the readout group of the view checks of ``make
 bxmatch-views`` (``build/views-bxmatch/check/func_ss.rpt`` and
 ``func_ff.rpt``, and the same under ``build/compact/``), where the views
-agree with flat timing within 0.3 ps. The margin is the mean clock arrival
-at the block's registers (326.8 and 175.3 ps on the frozen outline, 275.6
+agree with flat timing within 0.2 ps. The margin is the mean clock arrival
+at the block's registers (326.9 and 175.3 ps on the frozen outline, 275.6
 and 154.0 ps on the derivative, from ``make insertion-delay``) less the
 need, that is the hold margin that a top whose tree is balanced to the mean
 keeps on these pins. The worst pins are ``rdo_req_bx[7:0]`` and
@@ -747,7 +747,7 @@ names. ``make bxmatch-views`` (and ``LAYOUT=compact``) writes the full set
 into ``build/views-bxmatch/`` and ``build/compact/views-bxmatch/``, and
 ``make bxmatch-views-update`` copies the five. The spares that the change
 uses, with their sites and nets, are listed in doc/spares_bxmatch.csv and
-doc/spares_compact_bxmatch.csv, and the REVISION cells in
+doc/spares_compact_bxmatch.csv (43 and 36 in use), and the REVISION cells in
 doc/revision_ties_bxmatch.csv and doc/revision_ties_compact_bxmatch.csv,
 where bit 1 is driven by its spare TIEHI.
 
