@@ -163,3 +163,42 @@ and ``make spares-table`` fails if an input of a free spare is not on its
 group's tie net, if a REVISION bit's tie cell drives no net or if its spare
 tie cell is connected. The REVISION tie cells in use are read in the APB
 runs of the testbench on the RTL and on the synthesized and final netlists.
+
+Release 2.2
+-----------
+
+Release 2.2's testbench is release 2.0's with ``eco/tb.patch`` applied, on
+the patched copy of the RTL and model (``make eco-src``), with
+``KT_REVISION`` at 16'h0202. Each readout response is checked against the
+model's rule for bit 383, and an assertion checks, on every response of a
+valid slot, that the record's bx[7:0] equals the requested bx[7:0]. Beside
+overwritten, in-flight, empty and requested slots, the readout run asks for
+BX values whose record differs in one of bits 9, 10 and 11 alone (612, 1124
+and 2168 while BX is below 256), and ends with a readout of every address
+with bx[11:8] of the request 0 to 15 above the record's. The wrap run asks
+for events 512, 1024 and 2048 crossings older than its last records, and
+the random runs change bx[11:8] in half their requests. The event buffer's
+unit testbench stores each record at its own bx[7:0], keeps, flips one of
+or randomizes bits 11:8 of each request, and requires at least 50
+single-bit mismatches on each of bits 8 to 11.
+
+Five faults planted in the patched copy (the compare dropped, and each of
+bits 8 to 11 left out) each fail the bench's readout run and the unit
+testbench, and release 2.0's three faults, planted in the copy, keep their
+guards (``signoff/kecapi_trg.eco.toml``). Coverage and the mutant draw of
+sign-off give release 2.0's figures (99.86% lines, 99.06% branches, 29 of
+30 mutants and 20 of 20 control mutants), with the same survivor in
+``kt_config_cdc``. A second draw with another seed (``--seed 2``), run once
+and not part of sign-off, passed the bars (28 of 30, 18 of 20) but left
+four survivors in logic that the ECO does not touch:
+``kecapi_trg.sv:291`` (``jet_present[6]``), ``kt_pair_scan.sv:116``
+(``buffer_mass[4]``), ``kt_apb_regs.sv:76`` (``apb_pready``) and
+``kt_status_cdc.sv:43`` (``request``). They have no better test yet. A
+fifth, in the event buffer's slot-drop decode, is caught by the
+all-address readout.
+
+Neither bx[7:0] assertion has fired, and no planted fault is caught by them
+alone. A valid slot whose record has BX 0 and every other field 0, asked
+for another BX, returns six zero words, exactly as a slot that is not
+valid, so the requester cannot tell those two apart. Both mean that the
+requested event is not there.
