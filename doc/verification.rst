@@ -197,8 +197,49 @@ four survivors in logic that the ECO does not touch:
 fifth, in the event buffer's slot-drop decode, is caught by the
 all-address readout.
 
-Neither bx[7:0] assertion has fired, and no planted fault is caught by them
-alone. A valid slot whose record has BX 0 and every other field 0, asked
+Each bx[7:0] assertion has been seen to fire on a bad input (``make
+bxmatch-assert-bad``, each case in its own copy of the patched sources
+under build/bxmatch/assert_bad with a patch of ``eco/faults``), and
+neither catches a fault of the design that no other check catches.
+
+In the event buffer's unit testbench the assertion follows, on the last
+beat, the two response checks, which compare the response buffer and each
+beat with the bench's own copy of the record. Whenever it is reached, the
+response therefore equals that copy, whose bx[7:0] is what the stimulus
+wrote, and the assertion can fail only on a stimulus that writes a record
+whose bx[7:0] is not its address: no fault of the event buffer reaches it.
+Two faults of the event buffer, each record written one address up and
+record bit 320 (bx[0]) inverted on its way into SRAM 5, were run once on
+the unit testbench, and each stopped at the response buffer check
+("response buffer misloaded for address 255") on the first response of a
+valid slot, when it was loaded, before its last beat. With the stimulus
+writing each record with bx[7:0] one above its address
+(``eco/faults/unit_record_bx_off.patch``), the run stopped on the
+assertion: "response for bx dff holds record bx c00".
+Which check stops such a run depends on the first response of a valid
+slot: a record with valid bit 1 whose bx[11:8] equal the request's would
+stop it at the valid-bit check, since the event buffer compares bx[11:8]
+alone and the bench's copy all twelve bits. With the unit seed (1) the
+assertion stopped the run first.
+
+In the top-level testbench the readout check accepts a response only if it
+equals the expected response of a state of the slot in the bench's model
+of the event buffer. A valid state is entered only with a record that has
+matched the model's record of its event, written at the event's own
+bx[7:0], and the expected response changes bit 383 alone, so on an
+accepted response from a valid slot the assertion restates the bench's
+bookkeeping and cannot fail. When the check rejects a response, the bench
+counts it as from a valid slot unless it is all zeros, and the assertion
+reports the same response a second time. With the event buffer writing
+each record one address up (``eco/faults/event_buffer_write_addr.patch``),
+the readout run stopped at 30 mismatches; 11 were the assertion's
+("readout of bx 10 from a valid slot gave record bx 9" the first), each
+directly after the readout check's own report of the same response in the
+same cycle. The assertion names the bx[7:0] that differs, but it is never
+the only report. With /dev/null for both fault patches, both runs passed
+and the target failed ("the run passed").
+
+A valid slot whose record has BX 0 and every other field 0, asked
 for another BX, returns six zero words, exactly as a slot that is not
 valid, so the requester cannot tell those two apart. Both mean that the
 requested event is not there.

@@ -265,7 +265,10 @@ power-breakdown` runs the power check in its own folder and writes the
 breakdown of its total into runs/power/ or runs/power_compact/, and `make
 bench-revision-bad` and `make unit-revision-bad` show the top-level and
 APB unit testbenches failing without their REVISION define and on a wrong
-value. Give `build/` a link to a folder outside the checkout if space is
+value. `make bxmatch-assert-bad` shows the two bx[7:0] assertions of
+release 2.2 firing, each testbench on its own copy of the patched sources
+with a fault of eco/faults.
+Give `build/` a link to a folder outside the checkout if space is
 short.
 
 Tools needed: the `signoff` command, which is the project's sign-off;
