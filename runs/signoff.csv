@@ -24,11 +24,11 @@ kecapi_trg_bxmatch,exceptions,16
 kecapi_trg_bxmatch,hold_slack_ns,0.012825
 kecapi_trg_bxmatch,max_delays_ns,1
 kecapi_trg_bxmatch,period_ns,1
-kecapi_trg_bxmatch,power_mw,33.6147
-kecapi_trg_bxmatch,setup_slack_ns,0.042987
+kecapi_trg_bxmatch,power_mw,33.6145
+kecapi_trg_bxmatch,setup_slack_ns,0.042994
 kecapi_trg_bxmatch,synth_cells,38528
 kecapi_trg_bxmatch,timed_endpoints,34670
-kecapi_trg_bxmatch,wire_length_um,301724
+kecapi_trg_bxmatch,wire_length_um,301725
 kecapi_trg_compact,bench_cycles_per_event,25
 kecapi_trg_compact,bench_latency_cycles,47
 kecapi_trg_compact,cell_area_um2,6904.3
@@ -51,14 +51,14 @@ kecapi_trg_compact_bxmatch,core_area_um2,15824.6
 kecapi_trg_compact_bxmatch,die_area_um2,16400.7
 kecapi_trg_compact_bxmatch,excepted_endpoints,1750
 kecapi_trg_compact_bxmatch,exceptions,16
-kecapi_trg_compact_bxmatch,hold_slack_ns,0.010007
+kecapi_trg_compact_bxmatch,hold_slack_ns,0.01103
 kecapi_trg_compact_bxmatch,max_delays_ns,1
 kecapi_trg_compact_bxmatch,period_ns,1
-kecapi_trg_compact_bxmatch,power_mw,33.5582
+kecapi_trg_compact_bxmatch,power_mw,33.5609
 kecapi_trg_compact_bxmatch,setup_slack_ns,0.038526
 kecapi_trg_compact_bxmatch,synth_cells,38528
 kecapi_trg_compact_bxmatch,timed_endpoints,34670
-kecapi_trg_compact_bxmatch,wire_length_um,300380
+kecapi_trg_compact_bxmatch,wire_length_um,300472
 kecapi_trg_eco,bench_cycles_per_event,25
 kecapi_trg_eco,bench_latency_cycles,47
 kecapi_trg_eco,cell_area_um2,6862.22
