@@ -10,7 +10,14 @@ sign-off command. The map prints each window's count of
 runs, north at the top, and the script fails if a folder has no window.
 
   $PYTHON_EXE scripts/drc_windows.py DIE_WIDTH DIE_HEIGHT RUN_FOLDER...
+  $PYTHON_EXE scripts/drc_windows.py --spares SPARES.csv DIE_WIDTH ...
+
+With --spares, the spare table of scripts/spares_table.tcl is read too and
+the windows that hold a used spare's origin are listed, checked or not; a
+table without a used spare fails.
 """
+
+import csv
 
 import glob
 import math
@@ -41,7 +48,20 @@ def window_cell(path, pitch_x, pitch_y):
     return (int(statistics.median(centres_x) // pitch_x), int(statistics.median(centres_y) // pitch_y))
 
 
+def used_spares(path):
+    with open(path) as table:
+        rows = [row for row in csv.DictReader(line for line in table if not line.startswith("#"))]
+    used = [row for row in rows if row["state"] == "used"]
+    if not used:
+        raise SystemExit(f"FAIL {path}: no used spare")
+    return used
+
+
 def main():
+    spares = None
+    if sys.argv[1] == "--spares":
+        spares = used_spares(sys.argv[2])
+        del sys.argv[1:3]
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     pitch_x, pitch_y = width / columns, height / rows
@@ -60,6 +80,16 @@ def main():
         print(f"{row:>3} " + " ".join(f"{counts.get((column, row), 0):>2}" for column in range(columns)))
     missing = [cell for cell in ((c, r) for r in range(rows) for c in range(columns)) if cell not in counts]
     print("never checked (column, row): " + " ".join(f"({c},{r})" for c, r in missing))
+    if spares is not None:
+        windows = {}
+        for row in spares:
+            cell = (int(float(row["x_um"]) // pitch_x), int(float(row["y_um"]) // pitch_y))
+            windows.setdefault(cell, []).append(row["name"])
+        checked = sorted(cell for cell in windows if cell in counts)
+        unchecked = sorted(cell for cell in windows if cell not in counts)
+        print(f"used spares: {len(spares)} in {len(windows)} windows, {len(checked)} checked")
+        for label, cells in (("checked", checked), ("never checked", unchecked)):
+            print(f"  {label}: " + " ".join(f"({c},{r}) {len(windows[(c, r)])}" for c, r in cells))
 
 
 main()
