@@ -49,3 +49,18 @@ clone_2_1,e051c06,signoff,,,,,0,,,"clean clone, make -j2 signoff SIGNOFF_ARGS=--
 clone_probe,e051c06-dirty,3_place,,,,,,,,"in the clean clone, the derivative's stage gap set to 2.1 um: make -q layout-place 0 for release 2.0 and 1 for the derivative, which placed again in 68 s; release 2.0's DEFs untouched (R21-2)"
 ci_2_1,e051c06,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 997 s, both layouts placed, proved equivalent and checked"
 compact_drc,9222215,drc,,,,,0,,,"10 runs of --only drc --seed N on the derivative, all pass; with the whole and release runs 138 of 180 windows checked, the 42 left over the SRAM band, its halo and channel, and the north-west corner"
+bxmatch_patch_frozen,83878f9,bxmatch_patch,425.5,0,-31.4,,0,,,"release 2.2 patch stage on release 2.0's final database: 24 spares wired, 0 cells added, removed, resized or moved, 0 router violations; new paths' setup at SS 425.5 ps; new flops' hold at FF -25.0 to -31.4 ps (OpenROAD, sign-off extraction)"
+bxmatch_patch_compact,83878f9,bxmatch_patch,439.4,0,-20.2,,0,,,"release 2.2 patch stage on the derivative's final database: 24 spares wired, 0 cells added, removed, resized or moved, 0 router violations; new flops' hold at FF -6.6 to -20.2 ps"
+bxmatch_hold_try1,0f95d61-dirty,bxmatch_hold,-315,,,,,,,"first hold stage (10 ps an element, SS deficit counted twice): 47 delay elements in front of the four new flops, setup at their inputs -315 ps; not kept"
+bxmatch_hold_try2_frozen,374851e,signoff,42.99,0,12.83,,0,,,"hold stage measured in laypnr, any endpoint under 11 ps mended (request_addr[4]/SI): whole sign-off of kecapi_trg_bxmatch with --record, SIGNOFF PASS 31 checks (record of 76b9a9c)"
+bxmatch_hold_try2_compact,374851e,signoff,38.53,0,10.01,,0,,,"hold stage measured in laypnr: whole sign-off of kecapi_trg_compact_bxmatch with --record, SIGNOFF PASS 31 checks with hold 10.01 ps at request_addr[2]/D, where laypnr read 12.30 and the own checks 9.23; replaced"
+bxmatch_hold_kept,4655be3,bxmatch_hold,,,12.82,,0,,,"hold stage measured in OpenROAD with the own checks' loader: 19 spares on release 2.0's layout (worst FF hold 12.82 ps, SS 33.93) and 12 on the derivative (11.03 ps at request_addr[5]/D, SS 35.61), make bxmatch-checks pass on both; final DEFs 9e0fcc44... and 2c5b8457..."
+signoff_2_2_main,8d639cb,signoff,42.99,0,12.83,,0,6895,63.7,"make -j2 signoff SIGNOFF_ARGS=--record in the work area from an empty build folder, 4237 s: base final DEFs 8c7986ee.../63bb915c... and edc35299.../71fcc094..., SIGNOFF PASS 30 checks each (record unchanged); release 2.2 DEFs 9e0fcc44... and 2c5b8457..., SIGNOFF PASS 31 checks each with the record written; own checks pass on all four"
+signoff_2_2_compact,8d639cb,signoff,38.53,0,11.03,,0,6904,70.6,"the derivative's release 2.2 whole run in the same make signoff: SIGNOFF PASS 31 checks, power 33.561 mW, IR 0.27%, 0 router violations, 36 of 180 DRC windows; hold at FF 11.03 ps at request_addr[5]/D"
+clone_2_2,8d639cb,signoff,,,,,0,,,"clean clone beside a copy of the lock, make -j2 signoff SIGNOFF_ARGS=--release in 4272 s: the same eight final DEFs and views, SIGNOFF PASS 31 checks for each base and 32 for each release 2.2 configuration (lock and record included), own checks pass on all four"
+bxmatch_paths,3ea5858,bxmatch_paths,214.5,0,18.8,,,,,"make bxmatch-paths on both release 2.2 layouts: new paths' worst setup at SS 218.35 and 214.54 ps, worst hold at FF 18.77 and 19.26 ps (port to new flop); fails on release 2.0's DEF"
+ci_2_2,f523061,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 724 s, the patched copy's bench (make bxmatch-bench) and both layouts included"
+release_2_2_frozen,f523061,signoff,42.99,0,12.83,,0,6895,63.7,"signoff/kecapi_trg_bxmatch.toml with the release bars in the work area: SIGNOFF PASS 32 checks in 1606 s, lock, record (6374ad2) and frozen included"
+release_2_2_compact,f523061,signoff,38.53,0,11.03,,0,6904,70.6,"signoff/kecapi_trg_compact_bxmatch.toml with the release bars in the work area: SIGNOFF PASS 32 checks in 1605 s, lock, record (6374ad2) and frozen included"
+drc_2_2_frozen,f523061,drc,,,,,0,,,"16 runs of --only drc --seed N on release 2.2's layout of release 2.0, all pass; with the whole run 162 of 192 windows checked, every window with a used spare among them (drc_windows.py --spares)"
+drc_2_2_compact,f523061,drc,,,,,0,,,"8 runs of --only drc --seed N on release 2.2's layout of the derivative, all pass; with the whole run 134 of 180 windows checked, every window with a used spare among them"

@@ -10,11 +10,125 @@ SRAMs for readout by bunch-crossing number. The block is hardened flat in
 ASAP7 as `kecapi_trg`, with four pair-mass lanes, in two layouts of the
 same netlist: release 2.0's in its frozen outline, and the compact
 derivative of release 2.1, 9.6% smaller, for a chip floorplan that takes a
-smaller macro. A chip uses one of the two.
+smaller macro. A chip uses one of the two. Release 2.2 changes the readout
+in metal on both: a response's valid bit now also says that the record is
+the one for the requested bunch crossing.
 
-![Routed layouts of release 2.0 (left) and the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange and the 530 spare cells in magenta](runs/img/layout_2_0.png) ![](runs/img/layout_2_1.png)
+![Routed layouts of release 2.2 on release 2.0's outline (left) and on the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange, the free spare cells in magenta and the 43 and 36 spares that release 2.2 uses in green](runs/img/layout_2_2.png) ![](runs/img/layout_2_2_compact.png)
 
-**Signed off: release 2.1**, which adds the compact derivative
+**Signed off: release 2.2**, on both layouts. Bit 383 of a readout
+response is 1 only when the slot is valid and the record's BX equals the
+requested 12-bit BX, and REVISION reads 0x0202 in both layouts. The change
+is a metal-only ECO on the final database of each released layout, wired
+from spare cells alone (43 on release 2.0's layout, 36 on the derivative),
+with no cell added, moved or resized, each LEF its base layout's byte for
+byte. The frozen RTL, testbench, model, constraints and flow are
+unchanged, and both base layouts rebuild at HEAD to their released final
+DEFs (`8c7986ee...`/`63bb915c...` and `edc35299...`/`71fcc094...`).
+
+On the files of `8d639cb`, `make -j2 signoff SIGNOFF_ARGS=--record` in the
+work area rebuilt all four layouts and gave SIGNOFF PASS for all four
+configurations: `signoff/kecapi_trg.toml` and
+`signoff/kecapi_trg_compact.toml` (30 checks each with the record
+written, the same figures as before) and
+`signoff/kecapi_trg_bxmatch.toml` and
+`signoff/kecapi_trg_compact_bxmatch.toml` (31 checks each with the record
+written, the `[frozen]` check with base layers included), and the own
+checks (make eco-checks and make bxmatch-checks) passed on all four
+layouts, in 71 minutes. A clean clone of `8d639cb` with an empty build
+folder, set beside a copy of the lock, rebuilt the same six final DEFs
+(each layout's base, release and release 2.2 DEF; release 2.2's are
+`9e0fcc44...` and `2c5b8457...`) and views with `make -j2
+signoff SIGNOFF_ARGS=--release` in 71 minutes and gave SIGNOFF PASS for
+all four with the release bars (31 checks for each base, 32 for each ECO
+configuration, lock and record included), and the own checks passed
+there too. In the work area, on the files of `f523061` with the record of
+`6374ad2`, the runs of both release 2.2 configurations with the release
+bars gave SIGNOFF PASS (32 checks each, lock, record and `[frozen]`
+included). CI passed on a clean clone of `f523061` with an empty HOME in
+724 s, the patched copy's bench and both layouts included. The figures are
+in runs/release_2_2.rst.
+
+| target | specification | release 2.2 on release 2.0's layout | release 2.2 on the derivative | run, commit |
+|---|---|---|---|---|
+| outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2, release 2.0's LEF byte for byte | 16,401 um2, the derivative's LEF byte for byte | whole sign-off runs (frozen, rebuilt), files of `8d639cb` |
+| metal only | no cell added, moved, resized or removed; ports, pins, pin order, outline and base layers as in the base final DEF | 0 changes in each; the DEF's COMPONENTS section is the base's byte for byte (95,498 components; sign-off counts 1 cell removed, see the open list) | the same (90,114 components) | whole sign-off runs (frozen), files of `8d639cb`; DEF comparison |
+| clock | 1.0 GHz, setup at func SS at least +30 ps | +42.99 ps (func SS), +312.1 ps (shift SS) | +38.53 ps (func SS), +226.5 ps (shift SS) | whole sign-off runs, files of `8d639cb` |
+| hold | met at SS; at least +10 ps at FF in both modes on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF; none under 12 ps, 1,467 under 15 at FF | +35.6 ps at SS, +11.0 ps at FF (`request_addr[5]`); 1 under 12 ps, 1,626 under 15 at FF | whole sign-off runs; make bxmatch-checks, files of `8d639cb` and clean clone |
+| new paths | the BX match's paths | setup at SS at least +218.4 ps, hold at FF at least +18.8 ps (port to new flop) | setup at SS at least +214.5 ps, hold at FF at least +19.3 ps | make bxmatch-paths, `3ea5858` (runs/bxmatch_paths*.txt) |
+| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -13.6 to +14.4 ps at SS, -16.3 to +0.2 ps at FF | each on its own gate; -9.1 to +4.5 ps at SS, -10.5 to -0.9 ps at FF | make bxmatch-checks, files of `8d639cb` |
+| power | at most 35.0 mW on the workload at TT | 33.61 mW (estimate: the SRAM has a typical view only) | 33.56 mW (estimate) | whole sign-off runs (goals), files of `8d639cb` |
+| REVISION | 0x0202 in both layouts | 0x0202; bit 1 moved to the TIEHI beside its TIELO | the same | whole sign-off runs (bench, gatesim); doc/revision_ties_bxmatch.csv and doc/revision_ties_compact_bxmatch.csv |
+| spare cells | spares only, nearest the request register, SRAM 5's read pins and the response buffer | 43 of 530 in use (24 for the logic, 19 for hold), doc/spares_bxmatch.csv | 36 of 530 (24 and 12), doc/spares_compact_bxmatch.csv | make bxmatch-spares-table, `f7baf83` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, files of `8d639cb` |
+| latency | 47 cycles (at most 58) | 47 cycles | 47 cycles | bench, files of `8d639cb` |
+| size | about 50,000 placed cells | 46,211 placed cells, taps aside (38,528 synthesized from the patched copy) | 46,679 placed cells | whole sign-off runs, files of `8d639cb` |
+| SLVT share | at most 25% of cells | 5.39% | 4.84% | make bxmatch-checks, files of `8d639cb` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make bxmatch-checks, files of `8d639cb` |
+| IR drop | within 3% per rail | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, files of `8d639cb` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; every changed net on M2 to M7 | the same | whole sign-off runs; make bxmatch-wires, `8531a5e` and `f7baf83` |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 162 of the 192 windows (whole run and 16 seed runs), including all 17 windows that hold a used spare | 0 router violations, LVS pass; DRC pass in 134 of the 180 windows (whole run and 8 seed runs), including all 19 that hold a used spare | whole sign-off runs, files of `8d639cb`; seed runs on the same layouts; drc_windows.py --spares, `cf5f1d8` |
+| scan | full scan, 16 chains; the new flops on clk chains | 8,211 scan flops, all 16 chains shift; the four new flops in chain 8 (543 flops) | the same | make bxmatch-checks (scan shift simulation), files of `8d639cb` and clean clone |
+| verification | the sign-off bars, on the patched copy | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20; 13 planted faults caught; gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `8d639cb` |
+
+The base layouts keep release 2.0's and 2.1's figures (the table of
+Release 2.1 below), confirmed by their whole runs at `8d639cb`. The
+supply join and pin access of the trial top (`make top-test`) were not run
+again for release 2.2, whose LEFs are the base layouts' byte for byte.
+
+## Release 2.2
+
+- **The change.** A readout response's bit 383 is 1 only when the slot is
+  valid and the record's BX (bits 331:320) equals the requested 12-bit BX;
+  every other bit is as stored, a slot that is not valid still returns six
+  zero words, and REVISION reads 0x0202 in both layouts
+  (doc/specification.rst, Event buffer and readout; doc/interface.rst,
+  Readout port). A valid slot at address bx[7:0] always holds a record with
+  that bx[7:0], so the event buffer compares bits 11:8 alone: four request
+  flops take `rdo_req_bx[11:8]` with the request, and their compare with
+  SRAM 5's read data is ANDed into response bit 383 as it is loaded.
+- **Frozen sources, patched copy.** The RTL, testbench, model,
+  design.json, constraints and flow of releases 2.0 and 2.1 are
+  unchanged. The change is a patch set in eco/ (RTL, model, top-level
+  testbench, event buffer unit testbench) that `make eco-src` applies to a
+  copy under `build/bxmatch/src`, with its own design file
+  (eco/design.json, `KT_REVISION` 16'h0202). The ECO's bench, coverage,
+  mutants, synthesis, equivalence and gate-level simulation read that
+  copy.
+- **Metal only.** Two scripted stages on each layout's final database
+  (`make bxmatch-final`, flow/bxmatch/): the patch stage wires 24 spare
+  cells (four port buffers of groups 3 and 4, four flops clocked from the
+  request clock gate's output, an AO22 with two inverters for each XNOR,
+  two NANDs, a NOR and an AO21), stitches the four flops into scan chain
+  8, moves REVISION bit 1 to the TIEHI beside it and routes the changed
+  nets on M2 to M7; the hold stage measures hold at FF on the sign-off
+  extraction and puts spare buffers or inverter pairs in front of the new
+  flops and of the request address flops that the four new clock pins
+  made late. No cell is added, moved, resized or removed, and each LEF is
+  its base layout's byte for byte.
+- **Sign-off.** `signoff/kecapi_trg_bxmatch.toml` and
+  `signoff/kecapi_trg_compact_bxmatch.toml` include their layout's locked
+  limits, the settings that every configuration shares
+  (signoff/kecapi_trg.common.toml) and the ECO's own
+  (signoff/kecapi_trg.eco.toml: eco/design.json and 13 faults planted in
+  the patched copy), and add a `[frozen]` table against the base final
+  DEF (ports, pins, pin order, outline, base layers) and the power goal of
+  35.0 mW. The frozen design's own settings moved to
+  signoff/kecapi_trg.base.toml, and both base configurations give the same
+  checks as before.
+- **Hand-off.** views/bxmatch/ and views/compact/bxmatch/ hold the LEF and
+  the SS and FF Liberty of both modes. doc/integration.rst (Release 2.2)
+  gives the rule, the new `rdo_req_bx[11:8]` arcs and the readout inputs'
+  hold need, and doc/spares_bxmatch.csv and doc/spares_compact_bxmatch.csv
+  list every spare used with its group, site and net.
+- **Records.** The design review has rows R22-1 to R22-4, doc/verification.rst
+  a section on release 2.2's bench, faults and mutants, and
+  runs/release_2_2.rst the patch and hold stages, the new paths' slack,
+  the wire lengths, the sign-off runs and what failed or went unchecked.
+
+## Release 2.1 (previous release)
+
+Release 2.1, signed off, adds the compact derivative
 (`kecapi_trg_compact`, `make ... LAYOUT=compact`): release 2.0's RTL and
 netlist, unchanged, laid out a second time at 62% starting utilization
 (die 112.570 x 145.693 um, 16,401 um2, against 18,139 um2). Both layouts
@@ -34,7 +148,7 @@ lay outside the work area, so the lock check had no lock to compare), and
 the project's own checks passed on both layouts. CI passed on a clean
 clone of `e051c06` in 997 s, both layouts included.
 
-| target | specification | release 2.0, frozen outline | compact derivative | run, commit |
+| target (release 2.1) | specification | release 2.0, frozen outline | compact derivative | run, commit |
 |---|---|---|---|---|
 | outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2: 118.373 x 153.237 um, release 1.0's LEF | 16,401 um2: 112.570 x 145.693 um, 62.1% starting utilization | whole sign-off runs, `9222215` |
 | clock | 1.0 GHz, setup in every mode at SS 0.63 V 100 C with 5% OCV; the flow keeps 30 ps at func SS | +42.96 ps (func SS), +312.1 ps (shift SS), TNS 0 | +38.58 ps (func SS), +226.5 ps (shift SS), TNS 0 | whole sign-off runs, `9222215` |
@@ -55,6 +169,7 @@ clone of `e051c06` in 997 s, both layouts included.
 | supply join | a top's grid joins the block's M9 straps | VDD and VSS each one piece, all 1,002 pins routed with 0 violations | the same, with 10 VDD and 11 VSS straps | make top-test, `7082635` |
 | verification | the sign-off bars | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20 | the same testbench and netlist, the same figures | whole sign-off runs, `9222215` |
 
+
 Release 2.0's layout rebuilt at HEAD is the one it was released with
 (final DEF `63bb915c...`), and its whole run at `9222215` gave release
 2.0's figures again. The derivative's figures come from its whole run at
@@ -62,7 +177,6 @@ Release 2.0's layout rebuilt at HEAD is the one it was released with
 of their time. The lock now also holds the derivative's limits file, so at
 their commits the lock check fails on that file alone.
 
-## Release 2.1
 
 - **Two layouts in one tree.** `LAYOUT` (`frozen`, the default, or
   `compact`) selects the layout. The layout's folder (`build/` or
@@ -179,18 +293,22 @@ release sign-off runs gave SIGNOFF PASS (30 checks), and CI passed
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
-in doc/ (rows R2-1 to R2-5 for release 2.0 and R21-1 to R21-5 for release
-2.1); the RTL of release 2.0; the testbench (eleven runs, both goals met,
-held fixed since release 2.0) and twelve unit testbenches; constraints for
-`func` and `shift`; synthesis, scan, floorplan, placement, clock tree,
+in doc/ (rows R2-1 to R2-5 for release 2.0, R21-1 to R21-5 for release
+2.1 and R22-1 to R22-4 for release 2.2); the RTL of release 2.0; the
+testbench (eleven runs, both goals met, held fixed since release 2.0) and
+twelve unit testbenches; release 2.2's patch set and its bench, unit
+testbenches, faults, coverage and mutants on the patched copy; constraints
+for `func` and `shift`; synthesis, scan, floorplan, placement, clock tree,
 spare cells, routing and GDS of both layouts; the ECO stages on the routed
-database (SRAM clock, setup where the layout asks for it, hold at FF); the
-hand-off views of both layouts, of which the LEF and the SS and FF Liberty
-views are committed in views/ and views/compact/ and compared with the
-rebuilt ones at every sign-off run; the power breakdowns of both layouts;
-the supply join and pin access at a trial top for both; the whole sign-off
-runs of both configurations. `signoff/pending` is empty, and no locked
-limit misstates the requirements.
+database (SRAM clock, setup where the layout asks for it, hold at FF) and
+release 2.2's metal-only stages (patch, hold) on both; the hand-off views
+of both layouts and of release 2.2 on both, of which the LEF and the SS
+and FF Liberty views are committed in views/, views/compact/,
+views/bxmatch/ and views/compact/bxmatch/ and compared with the rebuilt
+ones at every sign-off run; the power breakdowns of both layouts; the
+supply join and pin access at a trial top for both base layouts; the whole
+sign-off runs of all four configurations. `signoff/pending` is empty, and
+no locked limit misstates the requirements.
 
 `make top-test` places the macro alone in a top, builds the top's grid with
 the grid generator, joins its M9 straps to the block's and routes all 1,002
@@ -225,10 +343,47 @@ Open, or checked only in part:
   (doc/verification.rst).
 - What releases 1.0 and 1.1 answer at 0x02C rests on their own runs, not on
   the testbench at HEAD (doc/verification.rst).
-- The spare cells and the REVISION bits' spare tie cells have no function
-  and are exercised by no test.
+- Spare cells: release 2.2 uses 43 spares on release 2.0's layout and 36
+  on the derivative, and REVISION bit 1's spare TIEHI. Those are exercised
+  by the ECO sign-off runs (gate-level simulation of the routed netlist
+  with the patched bench, equivalence with the patched RTL's synthesis,
+  scan shift through chain 8 in make bxmatch-checks). The other 487 and
+  494 spares and the other 15 spare tie cells have no function and are
+  exercised by no test.
+- DRC on release 2.2: the whole runs checked 39 of 192 and 36 of 180
+  windows, all clean. With 16 seed runs on release 2.0's layout and 8 on
+  the derivative's, 162 of 192 and 134 of 180 windows were checked, all
+  clean, among them every window that holds a used spare; the windows
+  left lie over the SRAM band and its channel, but for two corners of
+  release 2.0's die and (2,13) and (0,14) of the derivative's
+  (runs/release_2_2.rst). The router reported 0 violations after
+  every ECO step, and LVS passed on both.
+- Sign-off's `[frozen]` figures read 1 cell removed on both release 2.2
+  layouts while the check passes and the COMPONENTS sections of the base
+  and ECO DEFs are equal byte for byte. The one cell whose state changed is
+  REVISION bit 1's TIELO, which now drives no net; that this is the cell
+  counted is an inference, not read from the command.
+- Hold at FF on the derivative's release 2.2 layout is 11.03 ps, 1.03 ps
+  above the target, at `u_event_buffer.request_addr[5]`, whose request
+  clock arrives later since the four new flops load it. Own checks and
+  sign-off agree on it (11.03 ps); an earlier hold stage timed in the
+  router's own session and read 12.30 ps where sign-off found 10.01
+  (runs/release_2_2.rst).
+- Mutants of the patched copy: the sign-off draw gives release 2.0's 29 of
+  30 and 20 of 20. A second draw with `--seed 2`, run once, passed the bars
+  but left four survivors outside the ECO's logic (`kecapi_trg.sv:291`,
+  `kt_pair_scan.sv:116`, `kt_apb_regs.sv:76`, `kt_status_cdc.sv:43`), which
+  have no better test yet (doc/verification.rst, Release 2.2).
+- The bx[7:0] assertions of release 2.2 fire only on bad inputs that other
+  checks also catch: the unit one on a bad stimulus alone, the top-level
+  one only after the readout check has rejected the same response (make
+  bxmatch-assert-bad; doc/verification.rst).
+- A valid slot whose record is all zeros (BX 0, no jets, no tracks), asked
+  for another BX, returns six zero words, as a slot that is not valid
+  does; both mean that the requested event is not there.
 - At the commits of releases 1.0 to 2.0 the lock check now fails, on the
-  derivative's limits file that the lock gained later.
+  derivative's limits file that the lock gained later (and, before release
+  2.0, on the RTL that the lock now holds).
 
 The limits file's `cells = 100000` is a ceiling at twice the planned count,
 since synthesis settings alone move the count by half; it is not a target.
@@ -236,10 +391,13 @@ since synthesis settings alone move the count by half; it is not a target.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
-coverage and mutant checks under the sign-off command, the unit testbenches
-and synthesis, and then for both layouts side by side the layout flow
-through placement, equivalence of the placed netlist with the RTL, the
-early sign-off run on the placed design and the floorplan check.
+coverage and mutant checks under the sign-off command, the same checks on
+release 2.2's patched copy (`make bxmatch-bench`, the design and bench
+checks of `signoff/kecapi_trg_bxmatch.toml`, which both ECO
+configurations share), the unit testbenches and synthesis, and then for
+both layouts side by side the layout flow through placement, equivalence
+of the placed netlist with the RTL, the early sign-off run on the placed
+design and the floorplan check.
 
 `LAYOUT=compact` on a make line selects the derivative for every layout,
 view, check and sign-off target below; without it they act on release
@@ -252,7 +410,20 @@ layout's configuration (`SIGNOFF_ARGS=--release` adds the release bars)
 and then the project's own checks on the release layout (`make
 eco-checks`: scan shift through every chain, reset from unknown, SLVT
 share, slice sites, the SRAM clock gates, and setup, hold and SRAM clock
-arrival at SS and FF). `make layout-grt` stops after global routing and
+arrival at SS and FF), and then the same for release 2.2 on that layout:
+the ECO stages on the release layout's database (`make bxmatch-final`),
+its views (`make bxmatch-views`), the whole sign-off of
+`signoff/kecapi_trg_bxmatch.toml` or
+`signoff/kecapi_trg_compact_bxmatch.toml` and the own checks on the
+release 2.2 layout (`make bxmatch-checks`). `make eco-src` writes the
+patched copy under build/bxmatch/src, `make unit-bxmatch` runs the unit
+testbenches on it, `make bxmatch-paths` writes the new paths' slack at SS
+and FF (after `make bxmatch-checks`), and `make bxmatch-spares-table`,
+`make bxmatch-wires` and `make bxmatch-picture` write the spare and tie
+tables, the routed lengths of the changed nets and the picture of the
+release 2.2 layout; `make bxmatch-spares-bad` shows the REVISION table
+failing when a bit is driven by both or neither of its tie cells. `make
+layout-grt` stops after global routing and
 `make region-report` writes density, overflow and routing demand by
 region. `make eco-views-update` copies the committed views into views/ or
 views/compact/ after a layout change. `make top-test` and `make
@@ -267,8 +438,7 @@ bench-revision-bad` and `make unit-revision-bad` show the top-level and
 APB unit testbenches failing without their REVISION define and on a wrong
 value. `make bxmatch-assert-bad` shows the two bx[7:0] assertions of
 release 2.2 firing, each testbench on its own copy of the patched sources
-with a fault of eco/faults.
-Give `build/` a link to a folder outside the checkout if space is
+with a fault of eco/faults. Give `build/` a link to a folder outside the checkout if space is
 short.
 
 Tools needed: the `signoff` command, which is the project's sign-off;
@@ -295,10 +465,11 @@ them runs each step.
 | tb/ | self-checking top-level testbench |
 | tests/ | unit testbenches, simulation models, scan and reset testbenches, the trial top of the views, hand-worked cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), view scripts, layout picture |
-| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views` |
+| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), release 2.2's stages (flow/bxmatch), view scripts, layout picture |
+| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views`; release 2.2's in views/bxmatch/ and views/compact/bxmatch/, generated by `make bxmatch-views` |
+| eco/ | release 2.2's patch set (RTL, model, testbench, unit testbench), its design file, make include and the faults of `make bxmatch-assert-bad` |
 | scripts/ | the project's own checks, the testbench's source list, the power breakdown |
-| signoff/ | sign-off configurations of release 2.0 and of the derivative, their shared settings, locked limits and open items |
+| signoff/ | sign-off configurations of release 2.0, the derivative and release 2.2 on each, the settings they share (kecapi_trg.common.toml) and those of the frozen design (kecapi_trg.base.toml) and of the ECO (kecapi_trg.eco.toml), locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | table of runs and a record of each deciding run |
