@@ -59,14 +59,14 @@ in runs/release_2_2.rst.
 | SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -13.6 to +14.4 ps at SS, -16.3 to +0.2 ps at FF | each on its own gate; -9.1 to +4.5 ps at SS, -10.5 to -0.9 ps at FF | make bxmatch-checks, files of `8d639cb` |
 | power | at most 35.0 mW on the workload at TT | 33.61 mW (estimate: the SRAM has a typical view only) | 33.56 mW (estimate) | whole sign-off runs (goals), files of `8d639cb` |
 | REVISION | 0x0202 in both layouts | 0x0202; bit 1 moved to the TIEHI beside its TIELO | the same | whole sign-off runs (bench, gatesim); doc/revision_ties_bxmatch.csv and doc/revision_ties_compact_bxmatch.csv |
-| spare cells | spares only, nearest the request register, SRAM 5's read pins and the response buffer | 43 of 530 in use (24 for the logic, 19 for hold), doc/spares_bxmatch.csv | 36 of 530 (24 and 12), doc/spares_compact_bxmatch.csv | make bxmatch-spares-table, `f7baf83` |
+| spare cells | spares only, nearest the request register, SRAM 5's read pins and the response buffer | 43 of 530 in use (24 for the logic, 19 for hold), doc/spares_bxmatch.csv | 36 of 530 (24 and 12), doc/spares_compact_bxmatch.csv | make bxmatch-spares-table, `f7baf83`; written again unchanged from the layouts rebuilt at `8d639cb` |
 | throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, files of `8d639cb` |
 | latency | 47 cycles (at most 58) | 47 cycles | 47 cycles | bench, files of `8d639cb` |
 | size | about 50,000 placed cells | 46,211 placed cells, taps aside (38,528 synthesized from the patched copy) | 46,679 placed cells | whole sign-off runs, files of `8d639cb` |
 | SLVT share | at most 25% of cells | 5.39% | 4.84% | make bxmatch-checks, files of `8d639cb` |
 | slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make bxmatch-checks, files of `8d639cb` |
 | IR drop | within 3% per rail | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, files of `8d639cb` |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; every changed net on M2 to M7 | the same | whole sign-off runs; make bxmatch-wires, `8531a5e` and `f7baf83` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; every changed net on M2 to M7 | the same | whole sign-off runs; make bxmatch-wires, `f7baf83`, written again unchanged from the layouts rebuilt at `8d639cb` |
 | DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 162 of the 192 windows (whole run and 16 seed runs), including all 17 windows that hold a used spare | 0 router violations, LVS pass; DRC pass in 134 of the 180 windows (whole run and 8 seed runs), including all 19 that hold a used spare | whole sign-off runs, files of `8d639cb`; seed runs on the same layouts; drc_windows.py --spares, `cf5f1d8` |
 | scan | full scan, 16 chains; the new flops on clk chains | 8,211 scan flops, all 16 chains shift; the four new flops in chain 8 (543 flops) | the same | make bxmatch-checks (scan shift simulation), files of `8d639cb` and clean clone |
 | verification | the sign-off bars, on the patched copy | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20; 13 planted faults caught; gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `8d639cb` |
