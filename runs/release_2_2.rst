@@ -127,6 +127,37 @@ runs/bxmatch_wires_compact.csv. The longest are the flops' outputs to the
 compare (66 to 106 um on the frozen outline, up to M7), and every new net
 lies on M2 to M7.
 
+Spares used
+-----------
+
+Summed up from doc/spares_bxmatch.csv, doc/spares_compact_bxmatch.csv
+(each spare with its group, site, row and output net) and
+runs/bxmatch_wires.csv, runs/bxmatch_wires_compact.csv (each new or
+rewired net's routed length by layer). The site range is that of the
+cells' origins, and the wire is the routed length of each cell's output
+net.
+
+============ ======== ================= ===================== ==================
+layout, role spares   groups            sites x, y (um)       output wires (um)
+============ ======== ================= ===================== ==================
+2.0: ports   4 BUFx2  3, 4              52.9-68.1, 8.4-8.9    14.9 to 43.9
+2.0: flops   4 SDFHx1 2, 3, 7, 8        41.4-55.9, 8.6-24.0   65.8 to 106.0
+2.0: compare 16       19, 23, 24, 29    51.7-69.9, 54.3-84.8  0.2 to 32.0
+2.0: hold    19       1-4, 7-9, 12      23.1-68.0, 8.1-38.6   0.1 to 18.5
+deriv: ports 4 BUFx2  3, 4              50.4-64.6, 7.8-8.4    48.4 to 89.9
+deriv: flops 4 SDFHx1 17, 18, 22, 23    39.5-53.6, 51.3-65.6  43.1 to 83.6
+deriv: cmp.  16       29, 33, 34, 39    49.7-66.7, 79.9-108.5 0.3 to 30.2
+deriv: hold  12       12, 17-19, 22-24, 36.6-64.1, 37.3-79.7  0.5 to 18.1
+                      28
+============ ======== ================= ===================== ==================
+
+The compare is, on each layout, four AO22, eight inverters, two NAND2, a
+NOR2 and an AO21. The 47 nets that release 2.2 made or rewired on release
+2.0's layout have 758 um of wire in all, the longest the output of bit
+11's flop (106.0 um); the 40 on the derivative have 785 um, the longest
+the port buffer's output of bit 9 (89.9 um), since the derivative's
+request register sits 63 um from the pins.
+
 Slack of the new paths
 ----------------------
 
