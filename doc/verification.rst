@@ -195,7 +195,40 @@ four survivors in logic that the ECO does not touch:
 (``buffer_mass[4]``), ``kt_apb_regs.sv:76`` (``apb_pready``) and
 ``kt_status_cdc.sv:43`` (``request``). They have no better test yet. A
 fifth, in the event buffer's slot-drop decode, is caught by the
-all-address readout.
+all-address readout. The same draw run again in this form (``signoff run
+signoff/kecapi_trg_bxmatch.toml --only mutants --seed 2``, in its own
+output folder, on the files of ``3525640``) passed with the same four
+survivors, which its mutant table gives as:
+
+- ``u_pair_scan.jet_present[6]`` stuck at 1 (``kecapi_trg.sv:291``): one
+  of the presence flags of the two jet buffers claims a leading jet that
+  may be empty. If bit 6 is buffer 1's leading jet 0, the mutant changes
+  nothing: every pairing uses four jets, and with jet 0 empty the other
+  five are empty too, since the non-empty leading jets are a prefix
+  (specification, Sort). Which buffer and jet the flattened bit 6 names
+  was not traced; for a later jet, an event with fewer jets than that
+  would show it.
+- ``buffer_mass[4]`` inverted on pair B of pipe 2's operand mux
+  (``kt_pair_scan.sv:116``): one pairing's second mass is off by 16 in its
+  low bits, so only an event in which that pairing and another are within
+  that step of each other would change the best split.
+- ``apb_pready`` stuck at 0 in ``!apb_pready`` of the access term
+  (``kt_apb_regs.sv:76``): the slave responds again in the cycle in which
+  it already drives PREADY, so PREADY stays high one cycle into the next
+  SETUP phase or IDLE, where an APB master does not sample it, and the
+  repeated write or read loads the same value again. No transfer of a
+  compliant master was found on which a register or a response differs; a
+  check that PREADY is low outside the access phase would catch it, but
+  it would be stricter than the protocol.
+- ``request`` stuck at 0 in ``!request`` of the status crossing's snapshot
+  term (``kt_status_cdc.sv:43``): the core side reloads its holding
+  register while a request is still open, so the APB side can copy
+  counters that changed during the handshake. A read of the status
+  registers in the cycles in which a counter changes during the handshake
+  would be needed to show it; no run of the bench catches it.
+
+They stay listed: the frozen testbench cannot take a better test, and the
+patched testbench has none yet.
 
 Each bx[7:0] assertion has been seen to fire on a bad input (``make
 bxmatch-assert-bad``, each case in its own copy of the patched sources
