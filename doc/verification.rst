@@ -188,7 +188,7 @@ testbench, and release 2.0's three faults, planted in the copy, keep their
 guards (``signoff/kecapi_trg.eco.toml``). Coverage and the mutant draw of
 sign-off give release 2.0's figures (99.86% lines, 99.06% branches, 29 of
 30 mutants and 20 of 20 control mutants), with the same survivor in
-``kt_config_cdc``. A second draw with another seed (``--seed 2``), run once
+``kt_config_cdc``. A second draw with another seed (``--seed 2``), run twice
 and not part of sign-off, passed the bars (28 of 30, 18 of 20) but left
 four survivors in logic that the ECO does not touch:
 ``kecapi_trg.sv:291`` (``jet_present[6]``), ``kt_pair_scan.sv:116``

@@ -332,8 +332,8 @@ What failed or went unchecked
 * Sign-off's ``[frozen]`` figures read 1 cell removed on both layouts
   while its items pass, and the COMPONENTS sections of the base and
   release 2.2 DEFs are equal byte for byte (95,498 and 90,114
-  components). The only cell that changes state is REVISION bit 1's TIELO,
-  which now drives no net, and that it is the one counted is an inference.
+  components). The only cell that had a net and now has none is REVISION
+  bit 1's TIELO, and that it is the one counted is an inference.
 * ``make top-test`` (supply join and pin access at a trial top) was not
   run on the release 2.2 views; their LEFs are the base layouts' byte for
   byte, which the rebuilt check of each sign-off run compares.

@@ -354,15 +354,15 @@ Open, or checked only in part:
   windows, all clean. With 16 seed runs on release 2.0's layout and 8 on
   the derivative's, 162 of 192 and 134 of 180 windows were checked, all
   clean, among them every window that holds a used spare; the windows
-  left lie over the SRAM band and its channel, but for two corners of
-  release 2.0's die and (2,13) and (0,14) of the derivative's
+  left lie over the SRAM band, its halo and its channel, but for two
+  corners of release 2.0's die and (2,13) and (0,14) of the derivative's
   (runs/release_2_2.rst). The router reported 0 violations after
   every ECO step, and LVS passed on both.
 - Sign-off's `[frozen]` figures read 1 cell removed on both release 2.2
   layouts while the check passes and the COMPONENTS sections of the base
-  and ECO DEFs are equal byte for byte. The one cell whose state changed is
-  REVISION bit 1's TIELO, which now drives no net; that this is the cell
-  counted is an inference, not read from the command.
+  and ECO DEFs are equal byte for byte. The only cell that had a net and
+  now has none is REVISION bit 1's TIELO; that this is the cell counted is
+  an inference, not read from the command.
 - Hold at FF on the derivative's release 2.2 layout is 11.03 ps, 1.03 ps
   above the target, at `u_event_buffer.request_addr[5]`, whose request
   clock arrives later since the four new flops load it. Own checks and
@@ -370,7 +370,7 @@ Open, or checked only in part:
   router's own session and read 12.30 ps where sign-off found 10.01
   (runs/release_2_2.rst).
 - Mutants of the patched copy: the sign-off draw gives release 2.0's 29 of
-  30 and 20 of 20. A second draw with `--seed 2`, run once, passed the bars
+  30 and 20 of 20. A second draw with `--seed 2`, run twice, passed the bars
   but left four survivors outside the ECO's logic (`kecapi_trg.sv:291`,
   `kt_pair_scan.sv:116`, `kt_apb_regs.sv:76`, `kt_status_cdc.sv:43`), which
   have no better test yet (doc/verification.rst, Release 2.2).
