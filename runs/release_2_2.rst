@@ -263,6 +263,15 @@ the lock check not applicable there), the unit testbenches, synthesis, and
 for both layouts placement, equivalence, the early run and the floorplan
 check.
 
+At ``216f9c1``, on the same layouts, the whole runs of both base
+configurations, each with an output folder of its own, gave again::
+
+  SIGNOFF PASS kecapi_trg: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS kecapi_trg_compact: 31 passed; not applicable: frozen, antenna, levels
+
+in about 29 minutes each, with the lock and the record among the passed
+checks.
+
 Before and after
 ----------------
 

@@ -65,3 +65,4 @@ release_2_2_compact,f523061,signoff,38.53,0,11.03,,0,6904,70.6,"signoff/kecapi_t
 drc_2_2_frozen,f523061,drc,,,,,0,,,"16 runs of --only drc --seed N on release 2.2's layout of release 2.0, all pass; with the whole run 162 of 192 windows checked, every window with a used spare among them (drc_windows.py --spares)"
 drc_2_2_compact,f523061,drc,,,,,0,,,"8 runs of --only drc --seed N on release 2.2's layout of the derivative, all pass; with the whole run 134 of 180 windows checked, every window with a used spare among them"
 mutants_seed2,3525640,mutants,,,,,,,,"signoff/kecapi_trg_bxmatch.toml --only mutants --seed 2: pass (28 of 30, 18 of 20) with four survivors outside the ECO's logic (jet_present[6], buffer_mass[4] of pipe 2, apb_pready in the access term, request in the status snapshot); no better test yet"
+base_head_2_2,216f9c1,signoff,42.96,0,12.83,,0,6895,63.7,"whole runs of signoff/kecapi_trg.toml and signoff/kecapi_trg_compact.toml at HEAD on the base layouts rebuilt to the released DEFs: SIGNOFF PASS 31 checks each (lock and record included) in 1723 and 1725 s"

@@ -72,7 +72,11 @@ in runs/release_2_2.rst.
 | verification | the sign-off bars, on the patched copy | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20; 13 planted faults caught; gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `8d639cb` |
 
 The base layouts keep release 2.0's and 2.1's figures (the table of
-Release 2.1 below), confirmed by their whole runs at `8d639cb`. The
+Release 2.1 below), confirmed by their whole runs at `8d639cb` and again
+at `216f9c1`, where `signoff/kecapi_trg.toml` and
+`signoff/kecapi_trg_compact.toml` each gave SIGNOFF PASS with 31 checks,
+lock and record included, on the layouts that rebuilt to the released
+DEFs. The
 supply join and pin access of the trial top (`make top-test`) were not run
 again for release 2.2, whose LEFs are the base layouts' byte for byte.
 
