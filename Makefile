@@ -191,8 +191,6 @@ bxmatch-wires: $(BX_FINAL_DEF) scripts/net_lengths.py
 BX_PATHS := runs/bxmatch_paths$(layout_suffix_$(LAYOUT)).txt
 BX_PATHS_DEF ?= $(BX_FINAL_DEF)
 BX_PATHS_DIR := $(LAYOUT_BUILD)/checks-bxmatch/timing
-bx_paths_libs = $(foreach lib,$(call views_libs,$(1)),\
-  $(if $(findstring _SEQ_,$(lib)),$(BX_PATHS_DIR)/liberty/$(notdir $(lib)),$(lib)))
 
 .PHONY: bxmatch-paths
 
@@ -200,7 +198,7 @@ bxmatch-paths: scripts/bxmatch_paths.tcl
 	test -s $(BX_PATHS_DIR)/kecapi_trg.spef || { echo "no parasitics: run make bxmatch-checks first"; exit 1; }
 	mkdir -p $(BX_PATHS_DIR)/paths
 	for corner in ss ff; do \
-	  case $$corner in ss) libs='$(call bx_paths_libs,ss)';; ff) libs='$(call bx_paths_libs,ff)';; esac; \
+	  case $$corner in ss) libs='$(call timing_libs,ss,$(BX_PATHS_DIR))';; ff) libs='$(call timing_libs,ff,$(BX_PATHS_DIR))';; esac; \
 	  TIMING_DEF=$(BX_PATHS_DEF) TIMING_SPEF=$(BX_PATHS_DIR)/kecapi_trg.spef TIMING_LIBS="$$libs" \
 	    TIMING_SDC=constraints/kecapi_trg_func.sdc TIMING_CORNER=$${corner^^} \
 	    $(CHECKS_OPENROAD) scripts/bxmatch_paths.tcl > $(BX_PATHS_DIR)/paths/$$corner.log 2>&1 \

@@ -67,8 +67,10 @@ TIMING_SESSIONS := func_ss func_ff shift_ss shift_ff
 timing_setup_limit_ss := 30
 timing_sram_limit_func := 25
 timing_platform_libs := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# $(call timing_libs,CORNER[,TIMING FOLDER]): the corner's Liberty, with the
+# sequential files taken from the folder's run-time copies
 timing_libs = $(foreach lib,$(call views_libs,$(1)),\
-  $(if $(findstring _SEQ_,$(lib)),$(TIMING_DIR)/liberty/$(notdir $(lib)),$(lib)))
+  $(if $(findstring _SEQ_,$(lib)),$(or $(2),$(TIMING_DIR))/liberty/$(notdir $(lib)),$(lib)))
 
 timing-checks:
 	mkdir -p $(TIMING_DIR)/liberty
