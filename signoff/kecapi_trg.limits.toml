@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Planned size: about 50,000 placed cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

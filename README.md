@@ -389,9 +389,6 @@ Open, or checked only in part:
   derivative's limits file that the lock gained later (and, before release
   2.0, on the RTL that the lock now holds).
 
-The limits file's `cells = 100000` is a ceiling at twice the planned count,
-since synthesis settings alone move the count by half; it is not a target.
-
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
