@@ -76,8 +76,8 @@ First review
      - medium
      - A core reset during a held readout response lost the remaining beats
        and ``rdo_rsp_last``.
-     - A core reset ends a response at once, and the requester is in the
-       core's reset domain.
+     - A core reset ends a response at its third ``clk`` edge after
+       ``rst_n`` falls, and the requester is in the core's reset domain.
      - ``test=core_reset``: reset during a held response, then a request in
        the first cycle after release.
    * - DR-8
@@ -222,10 +222,12 @@ reviewed in the same way before its RTL was changed.
        track input register. A gate on an asynchronous enable gives runt
        clock pulses, and a gate's 17 to 28 ps on a port register breaks the
        50 ps hold to the mean arrival.
-     - Synchronizers and port registers are never gated. Release 2.0 gates
-       no register beyond the SRAMs and the slot-valid register.
-     - The crossings check of sign-off, and its port budgets, which are
-       taken from the mean arrival at the port registers.
+     - Synchronizers and the track input register are never gated. Release
+       2.0 adds no gate beyond the SRAMs and the slot-valid register, and
+       the port registers that already sit behind gates (jet, vertex,
+       readout request, result and response) are timed through them.
+     - The crossings check of sign-off, and its port budgets and port
+       register checks, which time the port registers at their clock pins.
    * - R2-5
      - low
      - Behind its gate the SRAM model no longer makes its read data unknown

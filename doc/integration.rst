@@ -304,30 +304,44 @@ specification (Resets) give the detail, summed up here.
 ============================== =============================================================
 event                          first access and what the top sees
 ============================== =============================================================
-core reset asserted            The event pipeline, slot grid, BX counter, slot-valid register,
-                               status counters and readout port are cleared, and a response in
-                               progress ends at once. Streams are ignored and
-                               ``rdo_req_ready`` is low. SRAM contents are kept but marked
-                               not valid.
-core reset released            A few ``clk`` cycles later the synchronizer releases,
-                               ``rdo_req_ready`` rises and a request is taken. Stream beats
-                               are taken, and the first ``trk_sof`` with ``trk_valid``
-                               anchors BX 0. The core asks for the configuration again by
-                               itself, and events are dropped until it has arrived.
+core reset asserted            The reset acts at the third ``clk`` edge after ``rst_n``
+                               falls. Until then the block runs on, and a record, a response
+                               beat or ``rdo_req_ready`` can still appear. At that edge the
+                               event pipeline, slot grid, BX counter, slot-valid register,
+                               status counters and readout port are cleared, and a response
+                               in progress ends. From then until the release the streams are
+                               ignored and ``rdo_req_ready`` is low. SRAM contents are kept
+                               but marked not valid.
+core reset released            With ``rst_n`` driven from ``clk`` and cycle 0 the cycle in
+                               which it rises, stream beats in cycles 0 to 3 are ignored, a
+                               ``trk_sof`` among them included. From cycle 4 beats are taken,
+                               and the first ``trk_sof`` with ``trk_valid`` from cycle 4 on
+                               anchors BX 0. ``rdo_req_ready`` is high from cycle 5, and a
+                               request is then taken. The core asks for the configuration
+                               again by itself, and events are dropped until it has arrived.
 APB write during a core reset  Completes without waiting, and the shadow takes the value.
 APB reset                      The APB registers return to their defaults, which are sent to
                                the core and used from its next track start after they arrive.
                                The core keeps running.
-APB reset released             A transfer is taken normally. A configuration write may wait
-                               (``apb_pready`` low) while the defaults are being sent.
+APB reset released             With cycle 0 the ``pclk`` cycle in which ``presetn`` rises,
+                               the reset ends at the fourth ``pclk`` edge after the rise and
+                               ``apb_pready`` can rise first at the fifth. A transfer whose
+                               setup phase is in cycle 1 completes in its fourth access
+                               cycle, and one whose setup phase is in cycle 2 in its third. A
+                               configuration write may wait up to three more ``pclk``
+                               periods (``apb_pready`` low) while the defaults are being
+                               sent.
 ============================== =============================================================
 
 A configuration write reaches the core at most 4 ``pclk`` periods plus 4
 ``clk`` periods after it completes. The readout requester must be in the
-core's clock and reset domain, since a core reset ends a response at once.
-A requester that counts crossings itself should count from the first track
-start-of-event after the core reset, which is BX 0, and compare the
-response's BX as (requested BX - record BX) mod 4096.
+core's clock and reset domain, since a core reset ends a response at its
+third ``clk`` edge. A requester that counts crossings itself should count
+from the first track start-of-event that the block takes after the core
+reset, which is BX 0, and compare the response's BX as (requested BX -
+record BX) mod 4096. A track start-of-event in cycles 0 to 3 of the table
+above is ignored, so the track source should send its first one in cycle 4
+or later.
 
 Test
 ----

@@ -93,11 +93,17 @@ Readout port
 ------------
 
 A request is taken in a cycle with ``rdo_req_valid`` and ``rdo_req_ready``
-both high. ``rdo_req_ready`` then stays low until the sixth beat of the
-response has been taken. Response beats are taken in cycles with
-``rdo_rsp_valid`` and ``rdo_rsp_ready`` both high. Word i of the record
-(bits [64i+63:64i]) is beat i, and ``rdo_rsp_last`` is high with beat 5. The
-requester is in the core's clock and reset domain.
+both high. ``rdo_req_valid`` may fall, and ``rdo_req_bx`` change, before the
+request is taken, and the block then takes nothing. Once a request is
+taken, ``rdo_req_ready`` stays low and rises in the cycle after the sixth
+beat is taken. Response beats are taken in cycles with ``rdo_rsp_valid`` and
+``rdo_rsp_ready`` both high. ``rdo_rsp_valid``, ``rdo_rsp_last`` and
+``rdo_rsp_data`` stay unchanged until the beat is taken. The first beat is
+valid in the third cycle after the request is taken, or in the fourth when
+a record is written in the cycle after it (``res_valid`` high in the second
+cycle after it). Word i of the record (bits [64i+63:64i]) is beat i, and
+``rdo_rsp_last`` is high with beat 5. The requester is in the core's clock
+and reset domain.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,13 +111,21 @@ Outcomes where requests meet
 ========================================== ===============================================================
 case                                       outcome
 ========================================== ===============================================================
-request in the cycle ``res_valid`` is high the response holds that record (the SRAM write is no later)
+request near the record's ``res_valid``    taken two cycles before ``res_valid`` is high, or later: the
+                                           response holds that record (its read follows the SRAM write);
+                                           taken earlier: as for an event still in flight
 read and record write in the same cycle    the write goes first, and the read follows in the next cycle
                                            with the new data
 record written while a response is held    the response is unchanged, since it was copied whole
 request for an event still in flight       the previous record of that address, or zeros if that address
                                            is not valid; D = 256 for a valid record
-request for a dropped event                six zero words (record valid bit 0)
+request for a dropped event                six zero words (record valid bit 0) once its address is marked
+                                           not valid, that is for a request taken at offset 23 of its
+                                           slot or later when the slot has no accepted jet frame, in the
+                                           cycle after the breaking beat or later when its jet frame
+                                           breaks, and one cycle before its ``res_valid`` would have been
+                                           high, or later, when it is dropped at record assembly; taken
+                                           earlier: as for an event still in flight
 request for a BX never written             six zero words
 request for an overwritten BX              the newer record; D is neither 0 nor 256
 ========================================== ===============================================================
@@ -138,13 +152,15 @@ has bit 383 at 0.
 APB registers
 -------------
 
-The APB slave follows APB3 and registers its response, so every transfer
-has one wait state (``apb_pready`` rises in the second access cycle). A
-configuration write waits longer, with ``apb_pready`` low, while a transfer
-to the core is in progress, at most about 4 ``pclk`` periods. While the core is in reset,
-writes complete without waiting. Unmapped addresses and writes to read-only
-registers complete with ``apb_pslverr`` high and have no effect, and read
-data is then 0. Unused bits read as 0 and ignore writes.
+The APB slave follows APB3 and registers its response, so a transfer has
+one wait state (``apb_pready`` rises in the second access cycle), except
+just after an APB reset (Resets). A configuration write waits longer, with
+``apb_pready`` low, while a transfer to the core is in progress: at most
+three more ``pclk`` periods, so ``apb_pready`` rises in its fifth access
+cycle at the latest. While the core is in reset, writes complete without
+waiting. Unmapped addresses and writes to read-only registers complete with
+``apb_pslverr`` high and have no effect, and read data is then 0. Unused
+bits read as 0 and ignore writes.
 
 ======= ================= ===== ========== ======================================================
 address name              bits  reset      function
@@ -156,8 +172,8 @@ address name              bits  reset      function
 0x010   JET_THRESHOLD     13:0  120        jets with pt above this are counted
 0x020   RECORD_COUNT      15:0  0          records produced since core reset, read-only
 0x024   DROP_COUNT        15:0  0          drops since core reset, read-only
-0x028   CORE_STATUS       1:0   --         bit 0 core in reset, bit 1 transfer in progress,
-                                           read-only
+0x028   CORE_STATUS       1:0   --         bit 0 core in reset, bit 1 configuration transfer
+                                           to the core in progress, read-only
 0x02C   REVISION          15:0  --         layout release, major in 15:8 and minor in 7:0,
                                            read-only, from release 1.2
 ======= ================= ===== ========== ======================================================
@@ -165,7 +181,10 @@ address name              bits  reset      function
 A value written to a configuration register reaches the core at most 4
 ``pclk`` periods plus 4 ``clk`` periods after its write completes, and is
 used from the next track start-of-event after that. RECORD_COUNT and
-DROP_COUNT wrap at 65536 and are copies at most 100 ns old.
+DROP_COUNT wrap at 65536 and are copies at most 100 ns old. During a core
+reset they read 0 from at most 33 ns after ``rst_n`` falls. After an APB
+reset they read their reset value 0 until the first copy arrives, at most
+90 ns after ``presetn`` rises.
 
 REVISION gives the release of the layout that a part carries, with the major
 number in bits 15:8 and the minor number in bits 7:0. A read completes with
@@ -200,21 +219,38 @@ Resets
 ======================================= =======================================================
 case                                    outcome
 ======================================= =======================================================
-core reset alone                        event pipeline, grid, BX, slot-valid register and status
-                                        counters cleared; a response in progress ends at once;
-                                        streams ignored and ``rdo_req_ready`` low while asserted;
-                                        SRAM contents kept but not valid
+core reset alone                        acts at the third ``clk`` edge after ``rst_n`` falls;
+                                        until then the block runs on, and a record, a response
+                                        beat or ``rdo_req_ready`` can still appear; at that edge
+                                        the event pipeline, grid, BX, slot-valid register and
+                                        status counters are cleared and a response in progress
+                                        ends; from then until the release the streams are
+                                        ignored and ``rdo_req_ready`` is low; SRAM contents kept
+                                        but not valid; RECORD_COUNT and DROP_COUNT read 0 (APB
+                                        registers)
 APB write while the core is in reset    completes without waiting; the shadow takes the value
-first cycle after the core reset ends   ``rdo_req_ready`` is high once the synchronizer has
-                                        released (a request then is taken); stream beats are
-                                        taken, and the first track start-of-event anchors the
-                                        grid; events are dropped until the configuration
-                                        arrives
+leaving the core reset                  with ``rst_n`` driven from ``clk`` and cycle 0 the cycle
+                                        in which it rises: stream beats in cycles 0 to 3 are
+                                        ignored, a track start-of-event among them included;
+                                        from cycle 4 beats are taken, and the first track
+                                        start-of-event from cycle 4 on anchors BX 0;
+                                        ``rdo_req_ready`` is high from cycle 5 (a request then
+                                        is taken); events are dropped until the configuration
+                                        arrives, at most 48 ns after ``rst_n`` rises
 APB reset alone                         APB registers back to their defaults, which are sent to
-                                        the core and used from its next track start after they
-                                        arrive; the core keeps running
-first APB cycle after the APB reset     a transfer is taken normally; a write may wait while the
-                                        defaults are being sent
+                                        the core, are there at most 63 ns after ``presetn``
+                                        rises and are used from its next track start after
+                                        that; RECORD_COUNT and DROP_COUNT read 0 until the first
+                                        copy (APB registers); the core keeps running
+leaving the APB reset                   with ``presetn`` driven from ``pclk`` and cycle 0 the
+                                        ``pclk`` cycle in which it rises: the reset ends at the
+                                        fourth ``pclk`` edge after the rise and ``apb_pready``
+                                        can rise first at the fifth, so a transfer whose setup
+                                        phase is in cycle 1 completes in its fourth access
+                                        cycle, one whose setup phase is in cycle 2 in its third,
+                                        and one from cycle 3 on has its one wait state; a
+                                        configuration write may also wait while the defaults
+                                        are being sent (APB registers)
 ======================================= =======================================================
 
 A core reset of any width is followed by a new configuration transfer,

@@ -130,7 +130,8 @@ carried to the core as one word. The core uses, for each event, the
 configuration that it holds at the event's track start (offset 0). A value
 written over APB is in the core at most 4 ``pclk`` periods plus 4 ``clk``
 periods after its APB write completes. After a core reset the core holds no
-configuration until the whole set has crossed again. Events whose track start
+configuration until the whole set has crossed again, at most 48 ns after
+``rst_n`` rises while the APB side is out of reset. Events whose track start
 comes before it has arrived are dropped.
 
 Track gate and sum
@@ -278,12 +279,17 @@ Event buffer and readout
 ------------------------
 
 Each record is written to all six SRAMs at address bx[7:0] in the same clock
-edge that loads the result register, so a readout request made in the cycle
-in which ``res_valid`` is high, or later, finds it. A 256-bit slot-valid
-register, cleared by a core reset, marks the addresses written since then.
-An address is marked not valid when its slot ends without an accepted jet
-frame (at offset 22), when its accepted jet frame breaks, and when its event
-is dropped at record assembly.
+edge that loads the result register, and a read in the cycle of the write
+follows it, so a readout request taken two cycles before the cycle in which
+``res_valid`` is high, or later, finds it. A 256-bit slot-valid register,
+cleared by a core reset, marks the addresses written since then. An address
+is marked not valid when its slot ends without an accepted jet frame (at
+offset 22), when its accepted jet frame breaks, and when its event is
+dropped at record assembly. A request finds the address not valid when it
+is taken at offset 23 of the slot or later, in the cycle after the breaking
+beat or later, or, for an event dropped at record assembly, one cycle
+before the cycle in which its ``res_valid`` would have been high, or later.
+A request taken earlier finds the address as it was.
 
 A readout request (``rdo_req_valid`` with ``rdo_req_ready``) names a 12-bit
 BX. The block reads all six SRAMs at bx[7:0] in one cycle into a response
@@ -327,9 +333,9 @@ bits of the two BX values are equal and
 The block therefore compares only bits 331:328 of the record (bits 11:8 of
 SRAM 5's word) with bits 11:8 of the request, which four flops keep beside
 the read address. All four bits are needed. For example, a request for BX
-3000 (0xBB8) that finds the record of BX 3512 (0xDB8) gives
-D = 256 x ((11 - 13) mod 16) = 3584, an overwritten slot, although the two
-BX values differ in bit 9 alone. Its response has bit 383 at 0 in release
+3000 (0xBB8) that finds the record of BX 2488 (0x9B8) gives
+D = 256 x ((11 - 9) mod 16) = 512, an overwritten slot, although the two
+BX values differ in bit 9 alone. Its response has bit 383 at 0 from release
 2.2 and at 1 in releases 2.0 and 2.1.
 
 Clocks and resets
@@ -360,21 +366,30 @@ it has fallen. The core asks for the configuration with a level that stays
 high from its reset until a configuration has arrived, so a core reset of any
 width is followed by a new transfer. Status counters cross from ``clk`` to
 ``pclk`` with the same handshake, and the APB status registers are at most
-100 ns old. Each handshake line and each reset seen across domains passes a
-two-flop synchronizer.
+100 ns old. While the APB side sees the core reset, it holds both status
+copies at 0, the value of the cleared counters. An APB reset clears the
+copies and sets the APB side's acknowledge, so that a request raised before
+or during it completes without a copy, and the first copy after it is of a
+snapshot taken after it. The interface specification (APB registers) gives
+the times that software sees. Each handshake line and each reset seen
+across domains passes a two-flop synchronizer.
 
-A core reset alone clears the event pipeline, the event store, the BX
-counter, the slot grid, the slot-valid register, the status counters and the
-readout port, and ends a response in progress at once. While it is asserted
-the streams are ignored and ``rdo_req_ready`` is low. The SRAM contents are
-kept but are no longer marked valid. On the APB side writes complete without
-waiting while the core is in reset, and the shadow keeps its values. After the
-core leaves reset the configuration is sent again, and the first track start
-anchors the grid.
+The core reset acts at the third ``clk`` edge after ``rst_n`` falls. Until
+that edge the block runs on, so a record, a response beat or
+``rdo_req_ready`` can still appear at its ports. At that edge a core reset
+alone clears the event pipeline, the event store, the BX counter, the slot
+grid, the slot-valid register, the status counters and the readout port,
+and ends a response in progress. From then until the synchronizer releases
+(interface, Resets) the streams are ignored and ``rdo_req_ready`` is low.
+The SRAM contents are kept but are no longer marked valid. On the APB side
+writes complete without waiting while the core is in reset, and the shadow
+keeps its values. After the core leaves reset the configuration is sent
+again, and the first track start anchors the grid.
 
 An APB reset alone returns the APB registers to their defaults and sends the
-defaults to the core, which uses them from its next track start after they
-arrive. The core keeps running throughout.
+defaults to the core, where they are at most 63 ns after ``presetn`` rises
+and are used from its next track start after they arrive. The core keeps
+running throughout.
 
 Clock gating and power
 ----------------------
@@ -413,13 +428,27 @@ to 1.2.
 Other registers without a gate would be gated only where the power
 breakdown shows a saving larger than the gate's own power, which is
 0.459 uW plus 1.743 uW times the share of edges that the gate passes.
-Synchronizers (``kt_sync``, ``kt_reset_sync``) and the port registers are
-never gated. A synchronizer changes only on its asynchronous input, which
-a gate's enable would have to sample, and a gate's 17 to 28 ps at SS would
-move a port register away from the mean arrival that the port budgets
-count from. The track input register, held on 57% of its edges, is such a
-port register. The rows that pass the rule without being synchronizers or
-port registers are 53 groups, from the 58 configuration copy registers
+Synchronizers (``kt_sync``, ``kt_reset_sync``) are never gated, because a
+synchronizer changes only on its asynchronous input, which a gate's enable
+would have to sample. Port registers can be gated, because sign-off's port
+budgets and its check of the registers on port paths time them at their
+clock pins, behind their gates, so a gate's 17 to 28 ps at SS is part of
+their port figures. These port registers sit behind clock gates: the jet
+input register (``jet_q``, enabled by ``jet_valid``), the vertex register
+(``vtx_z0_q``, enabled by ``vtx_valid``), the readout request register
+(``request_addr`` and, from release 2.2, ``request_bx_high``, enabled when
+a request is taken), the result register behind ``res_data`` (enabled by
+``mem_write``) and the response buffer behind ``rdo_rsp_data`` (enabled
+when a read ends or a beat is taken). From release 2.2 the request gate's
+output also clocks the four BX flops, so the request register is clocked
+later, which raises the readout inputs' hold need (integration notes,
+Release 2.2), and ``request_addr[5]`` holds the lowest hold slack of the
+compact derivative, 11.03 ps at FF. Only the track input register, the
+valid, start and handshake flops and the APB registers are on the free
+clock. The track input register, held on 57% of its edges, loads on every
+track beat (89% of the cycles on the workload), so a gate on its load would
+pass most edges. The rows that pass the rule without being synchronizers
+or port registers are 53 groups, from the 58 configuration copy registers
 (59 uW) down to single control flops, and together they would save at most
 0.28 mW. Each needs an enable of its own and another branch of a tree that
 is balanced to 30 ps, so release 2.0 leaves them free.

@@ -229,8 +229,12 @@ pins, which were clocked on every cycle while the SRAMs are enabled on
   the other 99 gates, so every access happens in the cycle it did before.
   The 256 slot-valid registers have one gate, enabled by `mem_write`,
   `drop_clear`, `slot_clear` or the core reset. No other free register is
-  gated: synchronizers and port registers never are, and the rest would
-  save at most 0.28 mW (doc/specification.rst, Clock gating and power).
+  gated: synchronizers never are, the track input register loads on most
+  edges, and the rest would save at most 0.28 mW (doc/specification.rst,
+  Clock gating and power). The jet and vertex input registers, the readout
+  request register, the result register and the response buffer sit behind
+  gates, through which sign-off's port budget and port register checks time
+  them.
   REVISION reads 0x0200, each bit from a tie cell that synthesis keeps,
   with a spare tie cell of the other value beside it.
 - **Layout.** The flow of release 1.0 runs from the netlist synthesized at
