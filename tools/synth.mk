@@ -78,9 +78,21 @@ $(LAYOUT_STAMPS)/eqcheck.done: $(EQ_IN)/kecapi_trg.ref.v $(EQ_IN)/placed.v $(SYN
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 	touch $@
 
-# synthesis of release 2.2's patched copy (make eco-src), the reference of
-# the ECO layouts' equivalence
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+# synthesis of a release's patched copy, the reference of its layouts'
+# equivalence: $(call synth_copy,FOLDER,DESIGN FILE)
+define synth_copy
+rm -rf $(1)/run
+mkdir -p $(1)/run
+SYNTH_DIR=$(1)/run SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) LANES=$(LANES) \
+RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(2)"))["files"]))')" \
+gatesyn --run-record $(1)/run/synth.run.json tools/synth.tcl \
+  > $(1)/run/synth.log 2>&1 || { tail -20 $(1)/run/synth.log; exit 1; }
+grep -E '^Note: \[FLOW-04[0-2]\]' $(1)/run/synth.log
+$(call update_if_changed,$(1)/run/kecapi_trg.v,$(1)/kecapi_trg.v)
+touch $(1)/synth.done
+endef
+
+# release 2.2 (make eco-src)
 ECO_SYNTH_DIR := $(BUILD)/bxmatch/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kecapi_trg.v
 
@@ -89,13 +101,19 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kecapi_trg.v
 synth-bxmatch: $(ECO_SYNTH_DIR)/synth.done
 
 $(ECO_SYNTH_DIR)/synth.done: $(STAMPS)/eco_src.done $(call content_stamp,synth_bxmatch,eco/design.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
-	rm -rf $(ECO_SYNTH_DIR)/run
-	mkdir -p $(ECO_SYNTH_DIR)/run
-	SYNTH_DIR=$(ECO_SYNTH_DIR)/run SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) LANES=$(LANES) \
-	RTL_FILES="$(ECO_RTL_FILES)" gatesyn --run-record $(ECO_SYNTH_DIR)/run/synth.run.json tools/synth.tcl \
-	  > $(ECO_SYNTH_DIR)/run/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/run/synth.log; exit 1; }
-	grep -E '^Note: \[FLOW-04[0-2]\]' $(ECO_SYNTH_DIR)/run/synth.log
-	$(call update_if_changed,$(ECO_SYNTH_DIR)/run/kecapi_trg.v,$(ECO_SYNTH_NETLIST))
-	touch $@
+	$(call synth_copy,$(ECO_SYNTH_DIR),eco/design.json)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.done ;
+
+# release 2.3 (make status-src)
+STATUS_SYNTH_DIR := $(BUILD)/status/synth
+STATUS_SYNTH_NETLIST := $(STATUS_SYNTH_DIR)/kecapi_trg.v
+
+.PHONY: synth-status
+
+synth-status: $(STATUS_SYNTH_DIR)/synth.done
+
+$(STATUS_SYNTH_DIR)/synth.done: $(STAMPS)/status_src.done $(call content_stamp,synth_status,eco/status/design.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
+	$(call synth_copy,$(STATUS_SYNTH_DIR),eco/status/design.json)
+
+$(STATUS_SYNTH_NETLIST): $(STATUS_SYNTH_DIR)/synth.done ;
