@@ -59,6 +59,21 @@ kecapi_trg_compact_bxmatch,setup_slack_ns,0.038526
 kecapi_trg_compact_bxmatch,synth_cells,38528
 kecapi_trg_compact_bxmatch,timed_endpoints,34670
 kecapi_trg_compact_bxmatch,wire_length_um,300472
+kecapi_trg_compact_status,bench_cycles_per_event,25
+kecapi_trg_compact_status,bench_latency_cycles,47
+kecapi_trg_compact_status,cell_area_um2,6904.3
+kecapi_trg_compact_status,core_area_um2,15824.6
+kecapi_trg_compact_status,die_area_um2,16400.7
+kecapi_trg_compact_status,excepted_endpoints,1750
+kecapi_trg_compact_status,exceptions,16
+kecapi_trg_compact_status,hold_slack_ns,0.01103
+kecapi_trg_compact_status,max_delays_ns,1
+kecapi_trg_compact_status,period_ns,1
+kecapi_trg_compact_status,power_mw,33.5609
+kecapi_trg_compact_status,setup_slack_ns,0.038529
+kecapi_trg_compact_status,synth_cells,38563
+kecapi_trg_compact_status,timed_endpoints,34670
+kecapi_trg_compact_status,wire_length_um,300538
 kecapi_trg_eco,bench_cycles_per_event,25
 kecapi_trg_eco,bench_latency_cycles,47
 kecapi_trg_eco,cell_area_um2,6862.22
@@ -89,3 +104,18 @@ kecapi_trg_rev,setup_slack_ns,0.035774
 kecapi_trg_rev,synth_cells,38441
 kecapi_trg_rev,timed_endpoints,34643
 kecapi_trg_rev,wire_length_um,297471
+kecapi_trg_status,bench_cycles_per_event,25
+kecapi_trg_status,bench_latency_cycles,47
+kecapi_trg_status,cell_area_um2,6894.75
+kecapi_trg_status,core_area_um2,17539.3
+kecapi_trg_status,die_area_um2,18139.1
+kecapi_trg_status,excepted_endpoints,1750
+kecapi_trg_status,exceptions,16
+kecapi_trg_status,hold_slack_ns,0.012825
+kecapi_trg_status,max_delays_ns,1
+kecapi_trg_status,period_ns,1
+kecapi_trg_status,power_mw,33.6147
+kecapi_trg_status,setup_slack_ns,0.042994
+kecapi_trg_status,synth_cells,38563
+kecapi_trg_status,timed_endpoints,34670
+kecapi_trg_status,wire_length_um,301833

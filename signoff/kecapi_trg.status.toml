@@ -120,7 +120,7 @@ name = "status_clear_core_reset_dropped_unit"
 patch = "tests/faults/status_clear_core_reset_dropped.patch"
 build = "make status-src"
 command = "make unit-status/kt_cdc_tb"
-says = "did not hold the pair"
+says = "status copies"
 
 [[fault]]
 name = "status_acknowledge_reset_low"
@@ -143,3 +143,12 @@ patch = "tests/faults/status_copy_after_acknowledge.patch"
 build = "make status-src"
 command = "make unit-status/kt_cdc_tb"
 says = "status copies"
+
+# a survivor of release 2.2's second mutant draw, caught by the unit
+# testbench of the crossings
+[[fault]]
+name = "status_snapshot_in_request"
+patch = "tests/faults/status_snapshot_in_request.patch"
+build = "make status-src"
+command = "make unit-status/kt_cdc_tb"
+says = "status copy of a holding register that changed"
