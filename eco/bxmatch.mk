@@ -28,10 +28,13 @@ $(STAMPS)/eco_src.done: $(eco_src_inputs)
 # tools/unit.mk runs them with the copy's folders and the bench defines of
 # eco/design.json, in build/bxmatch/unit.
 ECO_UNIT_DIR := $(BUILD)/bxmatch/unit
-eco_unit_defines := $(shell python3 -c 'import json, shlex; \
-  defines = json.load(open("eco/design.json"))["bench"]["defines"]; \
+# $(call unit_defines,DESIGN FILE) gives its bench defines as a UNIT_DEFINES
+# word for the make line
+unit_defines = $(shell python3 -c 'import json, shlex, sys; \
+  defines = json.load(open(sys.argv[1]))["bench"]["defines"]; \
   words = [f"+define+{name}" if value is None else f"+define+{name}={value}" for name, value in defines.items()]; \
-  print(shlex.quote("UNIT_DEFINES=" + " ".join(shlex.quote(word) for word in words)))')
+  print(shlex.quote("UNIT_DEFINES=" + " ".join(shlex.quote(word) for word in words)))' $(1))
+eco_unit_defines := $(call unit_defines,eco/design.json)
 eco_unit_make = $(MAKE) --no-print-directory -f tools/unit.mk UNIT_DIR=$(ECO_UNIT_DIR) \
   UNIT_TESTS=$(ECO_SRC)/tests/unit UNIT_RTL=$(ECO_SRC)/rtl UNIT_MODELS=$(ECO_SRC)/tests/models \
   UNIT_DESIGN=eco/design.json $(eco_unit_defines)

@@ -26,10 +26,7 @@ $(STAMPS)/status_src.done: $(STAMPS)/eco_src.done $(status_src_inputs)
 
 # unit testbenches on the copy, in build/status/unit
 STATUS_UNIT_DIR := $(BUILD)/status/unit
-status_unit_defines := $(shell python3 -c 'import json, shlex; \
-  defines = json.load(open("eco/status/design.json"))["bench"]["defines"]; \
-  words = [f"+define+{name}" if value is None else f"+define+{name}={value}" for name, value in defines.items()]; \
-  print(shlex.quote("UNIT_DEFINES=" + " ".join(shlex.quote(word) for word in words)))')
+status_unit_defines := $(call unit_defines,eco/status/design.json)
 status_unit_make = $(MAKE) --no-print-directory -f tools/unit.mk UNIT_DIR=$(STATUS_UNIT_DIR) \
   UNIT_TESTS=$(STATUS_SRC)/tests/unit UNIT_RTL=$(STATUS_SRC)/rtl UNIT_MODELS=$(STATUS_SRC)/tests/models \
   UNIT_DESIGN=eco/status/design.json $(status_unit_defines)

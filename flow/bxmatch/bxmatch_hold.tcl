@@ -116,13 +116,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     puts "bxmatch hold round $round: $count delay elements in front of [$flop getName] (bx\[$bit\])"
   }
-  foreach net [touched_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  route_touched
   eco_extract
   puts [format "bxmatch hold round %d: setup %.2f ps, hold %.2f ps" $round [eco_worst max] [eco_worst min]]
   new_path_report "bxmatch hold round $round:" [dict values $flops] $response_flop $and

@@ -207,30 +207,8 @@ foreach flop $flops {
 }
 write_chains $chains $chains_out
 
-# REVISION bit 1: the bit's load moves to the TIEHI beside its TIELO
-set revision_low [$block findInst {u_apb_regs.g_revision\[1\].u_bit.g_zero.u_tie}]
-set revision_high [$block findInst {u_apb_regs.g_revision\[1\].u_bit.g_zero.u_other}]
-if {$revision_low eq "NULL" || $revision_high eq "NULL"} {
-  error "bxmatch: REVISION bit 1 is not a TIELO with its spare TIEHI"
-}
-$revision_low setDoNotTouch 0
-$revision_high setDoNotTouch 0
-set revision_net [[$revision_low findITerm L] getNet]
-[$revision_low findITerm L] disconnect
-[$revision_high findITerm H] connect $revision_net
-touch_net $revision_net
-$revision_low setDoNotTouch 1
-$revision_high setDoNotTouch 1
-puts "bxmatch: REVISION bit 1 net [$revision_net getName] moved to [$revision_high getName]"
-
-# routing of the changed nets
-foreach net [touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+revision_set 1
+route_touched
 
 eco_changes $before "bxmatch patch"
 spare_report

@@ -105,6 +105,38 @@ proc touched_nets {} {
   dict values $::bxmatch_touched
 }
 
+# A REVISION bit that reads 0 moves its one load from its TIELO to the
+# TIEHI beside it.
+proc revision_set {bit} {
+  set block [ord::get_db_block]
+  set low [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_tie"]
+  set high [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_other"]
+  if {$low eq "NULL" || $high eq "NULL"} {
+    error "REVISION bit $bit is not a TIELO with its spare TIEHI"
+  }
+  $low setDoNotTouch 0
+  $high setDoNotTouch 0
+  set net [[$low findITerm L] getNet]
+  [$low findITerm L] disconnect
+  [$high findITerm H] connect $net
+  touch_net $net
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  puts "REVISION bit $bit net [$net getName] moved to [$high getName]"
+}
+
+# The touched nets lose their wires and are routed again, on M2 to M7, after
+# an incremental global route that global_route -start_incremental opened.
+proc route_touched {} {
+  foreach net [touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+}
+
 proc new_net {name} {
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} {

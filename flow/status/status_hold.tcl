@@ -69,13 +69,7 @@ for {set round 1} {$round <= 5} {incr round} {
     delay_insert $pin [delay_pick [inst_center $inst]] status_hold_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
     puts "status hold round $round: a delay element in front of [$inst getName]/[[$pin getMTerm] getName]"
   }
-  foreach net [touched_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  route_touched
   eco_extract
   puts [format "status hold round %d: setup %.2f ps, hold %.2f ps" $round [eco_worst max] [eco_worst min]]
 }

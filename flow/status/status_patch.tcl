@@ -163,30 +163,8 @@ spare_connect $ao21 B $reset_net
 spare_connect $ao21 Y $acknowledge_next
 [$acknowledge findITerm D] connect $acknowledge_next
 
-# REVISION bit 0: the bit's load moves to the TIEHI beside its TIELO
-set revision_low [$block findInst {u_apb_regs.g_revision\[0\].u_bit.g_zero.u_tie}]
-set revision_high [$block findInst {u_apb_regs.g_revision\[0\].u_bit.g_zero.u_other}]
-if {$revision_low eq "NULL" || $revision_high eq "NULL"} {
-  error "status: REVISION bit 0 is not a TIELO with its spare TIEHI"
-}
-$revision_low setDoNotTouch 0
-$revision_high setDoNotTouch 0
-set revision_net [[$revision_low findITerm L] getNet]
-[$revision_low findITerm L] disconnect
-[$revision_high findITerm H] connect $revision_net
-touch_net $revision_net
-$revision_low setDoNotTouch 1
-$revision_high setDoNotTouch 1
-puts "status: REVISION bit 0 net [$revision_net getName] moved to [$revision_high getName]"
-
-# routing of the changed nets
-foreach net [touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+revision_set 0
+route_touched
 
 eco_changes $before "status patch"
 spare_report
