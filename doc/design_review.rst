@@ -401,3 +401,86 @@ patch set and the ECO stages were written.
        (make bxmatch-checks); the REVISION tables of both ECO layouts;
        make bxmatch-spares-bad, in which the table fails when both or
        neither tie cell of bit 1 drive its load.
+
+Release 2.3 findings
+--------------------
+
+Release 2.3 repairs the status crossing. The rows give the failing cases
+at the ports, what the repair met on the layouts, and the tests that cover
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R23-1
+     - high
+     - Core reset alone, with 27 records and 23 drops counted: RECORD_COUNT
+       and DROP_COUNT read 27 and 23 through a reset of 2.4 us and still
+       39 ns after ``rst_n`` rose. The core side takes no snapshot while it
+       is in reset, and the APB side had no sign of the reset.
+     - The APB side holds both copies at 0 while it sees the core reset,
+       through the configuration crossing's synchronizer of it
+       (``core_in_reset_apb``).
+     - Unit testbench of the crossings, three long core resets with reads
+       through them; top-level ``test=status_reset``, case 1; the planted
+       fault status_clear_core_reset_dropped (bench and unit testbench).
+   * - R23-2
+     - high
+     - APB reset alone of 300 ns with traffic running: a request raised
+       before the reset stayed high with its snapshot, and the first copy
+       after the reset returned 20 while the count was 28, a value 386 ns
+       old.
+     - An APB reset sets the status acknowledge, so the core drops a
+       request raised before or during the reset without a copy, and the
+       first copy after it is of a snapshot taken once the acknowledge has
+       fallen.
+     - Unit testbench, APB resets of 2 ns to 350 ns between reads with the
+       counters moving; top-level ``test=status_reset``, case 2; the
+       planted fault status_acknowledge_reset_low (bench and unit
+       testbench).
+   * - R23-3
+     - medium
+     - The configuration crossing holds the shadow for its handshake, so
+       either reset could in principle deliver a held value late. A core
+       reset drops the APB request once seen, and the next transfer sends
+       the shadow as it then stands. An APB reset drops the request, and
+       the shadow takes the defaults only once the request is low, a
+       ``pclk`` cycle later, while the core can copy for three ``clk``
+       cycles after the request falls, which a pclk period of at least four
+       ``clk`` periods puts before that edge. The APB side keeps no copy of
+       its own, so nothing held is delivered after either reset. No
+       change.
+     - None needed.
+     - Unit testbench: every configuration the core takes must equal the
+       shadow as it stands, with ten core resets and ten APB resets that
+       cut a transfer off and eight nested resets. The check fired on two
+       scratch variants of the crossing that keep a held copy of the
+       shadow across a cut-off handshake; neither is a planted fault.
+   * - R23-4
+     - medium
+     - The copies' reset term (``~prst``, pin A3 of the AO32 in front of
+       each copy) is a net that other APB logic shares on both layouts, and
+       the derivative's repair rebuffered it differently from release 2.0's
+       layout, so the term cannot take the new clear by moving one driver.
+     - The patch stage finds ``prst`` from the acknowledge's NOR, checks
+       the term against it, and moves the 32 term pins to a spare inverter
+       of the new clear on both layouts.
+     - Equivalence of both routed netlists with the synthesis of the
+       patched copy and gate-level simulation in the whole sign-off runs.
+   * - R23-5
+     - low
+     - The mutant draw on the patched copy left alive a copy loaded in the
+       cycles after the acknowledge rises (``!acknowledge`` inverted in the
+       copy term). The copies then take the same holding register one
+       ``pclk`` period later, which the 100 ns rule at the ports cannot
+       tell.
+     - The unit testbench checks at every ``pclk`` edge that the copies
+       take the holding register at the edge that raises the acknowledge,
+       are cleared while either reset is seen, and hold otherwise.
+     - The planted fault status_copy_after_acknowledge (unit testbench).

@@ -769,3 +769,28 @@ Scan keeps its 16 chains, ports and modes, and the block now has 8,211
 scan flops. The four new flops join chain 8, which grows from 539 to 543
 flops and stays inverting, so a full shift takes 543 cycles in place of
 540. The 49 other spare flops are on no chain.
+
+Release 2.3
+-----------
+
+Release 2.3 changes how RECORD_COUNT and DROP_COUNT cross the two resets
+(interface, APB registers): they read 0 during a core reset, and after an
+APB reset they never show a snapshot taken before it. REVISION reads
+0x0203 in both layouts. Nothing else at the ports changes.
+
+The change uses three spare gates and REVISION bit 0's spare TIEHI on the
+final database of release 2.2, so each layout's LEF is still its base
+layout's file byte for byte. All new logic is on ``pclk``. The timing
+figures of the view checks (``make status-views``) move by at most 0.5 ps
+from release 2.2's, the largest on the APB scan output, and the readout
+inputs' hold need is release 2.2's (table above).
+
+The committed views are in ``views/status/`` and
+``views/compact/status/``. ``make status-views`` (and ``LAYOUT=compact``)
+writes the full set into ``build/views-status/`` and
+``build/compact/views-status/``, and ``make status-views-update`` copies
+the five. doc/spares_status.csv and doc/spares_compact_status.csv list the
+spares in use (46 and 39, release 2.2's and three more), and
+doc/revision_ties_status.csv and doc/revision_ties_compact_status.csv the
+REVISION cells, with bits 0 and 1 on their spare TIEHI. Scan is release
+2.2's: no flop was added.

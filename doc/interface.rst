@@ -205,13 +205,17 @@ release layout                  read at 0x02C  ``apb_pslverr``
 2.1     compact derivative      0x0200         low
 2.2     frozen outline          0x0202         low
 2.2     compact derivative      0x0202         low
+2.3     frozen outline          0x0203         low
+2.3     compact derivative      0x0203         low
 ======= ======================= ============== ===============
 
 Releases 1.0 and 1.1 have no REVISION register, so software can tell them
 from later releases, but not from each other. Release 2.1's compact
 derivative is a second layout of release 2.0's netlist and reads the same
 value. Release 2.2 adds the BX match of the readout port to both layouts and
-reads 0x0202 in each, which differs from 0x0200 in bit 1 alone.
+reads 0x0202 in each, which differs from 0x0200 in bit 1 alone. Release 2.3
+repairs how RECORD_COUNT and DROP_COUNT cross either reset (APB registers)
+and reads 0x0203, which differs from 0x0202 in bit 0 alone.
 
 Resets
 ------

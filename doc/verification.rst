@@ -276,3 +276,105 @@ A valid slot whose record has BX 0 and every other field 0, asked
 for another BX, returns six zero words, exactly as a slot that is not
 valid, so the requester cannot tell those two apart. Both mean that the
 requested event is not there.
+
+Release 2.3
+-----------
+
+Release 2.3's testbench is release 2.2's with ``eco/status/tb.patch``
+applied, on the copy that ``make status-src`` writes, with ``KT_REVISION``
+at 16'h0203. Its new run, ``test=status_reset``, builds the counter history
+from what it sees at the ports (a record at ``res_valid``, and drops of the
+kinds that the bench counts at the ports: no jet frame, a jet start
+rejected at offset 23 and an off-grid track start), with a core reset
+clearing the counters at the third ``clk`` edge after ``rst_n`` falls and
+three cycles of slack between a port event and the counter. Every read of
+RECORD_COUNT and DROP_COUNT must return a value that the counter held
+within 100 ns plus one ``pclk`` period before the read completed, since the
+slave registers its response, and after an APB reset 0 counts as the reset
+value until 100 ns after the reset synchronizer releases. Case 1 runs 32
+slots of traffic, holds ``rst_n`` low for 2.4 us with idle streams while
+reading back to back, and reads on after the release with traffic again.
+Case 2 runs traffic throughout, with an APB reset of 300 ns and then three
+each of 100, 40, 12, 5 and 2 ns at random phases, reading back to back
+after each. The run takes 12 us of simulated time.
+
+The crossings' unit testbench gets ``eco/status/unit.patch``. Beside the
+read check above it checks the status registers at every ``pclk`` edge in
+the new cases against a strict 100 ns, with three core resets of 1.8 to
+2.4 us and APB resets of 2 to 350 ns between back-to-back reads. It also
+checks at every ``pclk`` edge that the copies take the holding register at
+the edge that raises the acknowledge, are 0 while either reset is seen and
+hold otherwise. For the configuration crossing, every configuration that
+the core takes must equal the shadow as it stands, outside an APB reset,
+with ten core resets and ten APB resets that cut a transfer off and eight
+resets nested in the other one. The run fails if a case is not reached.
+
+On release 2.2's RTL both fail. The unit testbench does not build, since
+2.2's crossing has no ``core_in_reset_apb`` input; with that input
+declared and unused it stopped in the first long core reset at "status
+registers RECORD_COUNT 2167 and DROP_COUNT 1448 in a core reset, 77.0 ns
+after rst_n fell: the core did not hold the pair in the last 100.0 ns", and
+with that case left out, after the 300 ns APB reset at "... 60.1 ns after
+presetn rose from an APB reset of 300.0 ns: the core did not hold the pair
+in the last 100.0 ns". The top-level run gave BENCH FAIL with 12
+mismatches, among them "core reset after 27 records and 10 drops: 76 of 80
+reads of RECORD_COUNT and DROP_COUNT were older than 110.0 ns" and
+"DROP_COUNT read 17 at 5218.3 ns, 83.8 ns after presetn rose from an APB
+reset of 300.0 ns: the counter last held 17 at 4882.0 ns, 336.3 ns before
+the read". Those runs were made on scratch copies and are not repeated by
+a make target. On release 2.3's copy both pass, and so do the other eleven
+unit testbenches and every other bench run. The oldest value read was
+96.3 ns old in the top-level run and 97.9 to 98.7 ns in the unit runs
+(seeds 1 to 4).
+
+Four faults planted in release 2.3's copy (``signoff/kecapi_trg.status.toml``,
+six entries) each fail where listed, besides release 2.2's thirteen
+entries:
+
+========================================= =============================================
+fault                                     fails
+========================================= =============================================
+status_clear_core_reset_dropped           bench (status_reset, case 1); unit testbench,
+                                          at the copy-edge check
+status_acknowledge_reset_low              bench (status_reset, case 2); unit testbench
+status_copy_after_acknowledge             unit testbench, at the copy-edge check
+status_snapshot_in_request                unit testbench, at its check of a holding
+                                          register that changes just before a copy
+========================================= =============================================
+
+Coverage and the sign-off mutant draw on the copy give 99.86% of lines,
+99.07% of branches, 28 of 30 mutants and 20 of 20 control mutants. One
+survivor is release 2.0's in ``kt_config_cdc``. The other is new:
+``!acknowledge`` inverted in the copy term (``kt_status_cdc.sv:98``), so
+the copies load in the cycles after the acknowledge rises, with the same
+holding register one ``pclk`` period later, which reads at the ports
+against the 100 ns rule cannot tell. The copy-edge check of the unit
+testbench catches it, and it is planted as the fault
+status_copy_after_acknowledge. Release 2.2's seed-2 survivor in the
+status snapshot term (the request stuck at 0) was already caught by the
+unit testbench's check of a holding register that changes just before a
+copy ("status copy of a holding register that changed 2.140 ns before"),
+and is now planted as status_snapshot_in_request. The other three survivors
+of that draw are outside the status crossing and keep their entry above.
+
+These are not covered:
+
+- APB resets of 2 and 5 ns did not fail on release 2.2's RTL in either
+  testbench. The snapshot that such a reset lets through was 102 to 108 ns
+  old when read, inside the read check's 110 ns, and the unit testbench's
+  per-edge check caught a 5 ns reset in one of three seeds.
+- The read checks allow one ``pclk`` period beyond 100 ns for the
+  registered response, so a copy a few ns over 100 ns old passes them.
+  Release 2.3 reads up to 98.7 ns, so a strict bound at the port would
+  leave 1 to 4 ns. Only the unit testbench's per-edge check is strict.
+- The reset value's allowance after an APB reset and the three cycles
+  between a port event and its count are the testbenches' reading of the
+  documents, which give neither.
+- The top-level history counts no drop at record assembly, since the
+  bench's model counts those at offset 24.
+- The unit testbench makes no status read during an APB reset, and case 1
+  of the top-level run has only three reads within 100 ns after ``rst_n``
+  rises.
+- The configuration check has never failed on a planted fault. It fired on
+  two scratch variants of the crossing, and its branch for a copy made
+  while the APB side is in reset was never reached.

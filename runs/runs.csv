@@ -66,3 +66,12 @@ drc_2_2_frozen,f523061,drc,,,,,0,,,"16 runs of --only drc --seed N on release 2.
 drc_2_2_compact,f523061,drc,,,,,0,,,"8 runs of --only drc --seed N on release 2.2's layout of the derivative, all pass; with the whole run 134 of 180 windows checked, every window with a used spare among them"
 mutants_seed2,3525640,mutants,,,,,,,,"signoff/kecapi_trg_bxmatch.toml --only mutants --seed 2: pass (28 of 30, 18 of 20) with four survivors outside the ECO's logic (jet_present[6], buffer_mass[4] of pipe 2, apb_pready in the access term, request in the status snapshot); no better test yet"
 base_head_2_2,216f9c1,signoff,42.96,0,12.83,,0,6895,63.7,"whole runs of signoff/kecapi_trg.toml and signoff/kecapi_trg_compact.toml at HEAD on the base layouts rebuilt to the released DEFs: SIGNOFF PASS 31 checks each (lock and record included) in 1723 and 1725 s"
+signoff_lock50k,b6700ab,signoff,42.99,0,12.83,,0,6895,63.7,"make -j2 signoff SIGNOFF_ARGS=--record in the work area from an empty build folder with the locked planned size of 50,000 cells, 3759 s: all six final DEFs of releases 2.0 to 2.2 rebuilt to the released ones, SIGNOFF PASS 30/30/31/31 checks (record unchanged); size check 38245 (base) and 38357 (release 2.2) cells against 75000"
+status_stages,8cbc76d,eco,,,,,0,,,"make status-final on both layouts: 3 spares each (NAND, INVx2, AO21; groups 10 and 21) and REVISION bit 0, 0 cells added/removed/resized/moved, 0 router violations; hold at FF at least 34.62 and 33.64 ps into the 33 changed flops, every endpoint above 11 ps, hold stage added nothing"
+status_bench,8cbc76d,bench,,,,,,,,"make status-bench: bench 16 of 16 with test=status_reset, coverage 99.86/99.07%, mutants 28 of 30 and 20 of 20; new survivor kt_status_cdc.sv:98 ('!acknowledge' inverted in the copy term), then caught by the unit testbench's copy-edge check and planted as a fault"
+signoff_2_3_frozen,8cbc76d,signoff,42.99,0,12.83,,0,6895,63.7,"signoff/kecapi_trg_status.toml --record in the work area, 1561 s: 30 passed, faults 17 of 18 (status_clear_core_reset_dropped_unit stopped at the copy-edge check, not at the expected message; the entry was changed in fc50e32); power 33.615 mW, frozen 0 changes with 2 cells counted removed"
+signoff_2_3_compact,8cbc76d,signoff,38.53,0,11.03,,0,6904,70.6,"signoff/kecapi_trg_compact_status.toml --record in the work area, 1603 s: 30 passed, faults 17 of 18 on the same entry; power 33.561 mW; hold at FF 11.03 ps at request_addr[5]/D as in release 2.2"
+ci_2_3,fc50e32,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 644 s, release 2.3's bench (make status-bench) and both layouts included"
+drc_2_3_compact,8cbc76d,drc,,,,,0,,,"2 runs of --only drc --seed N on release 2.3's layout of the derivative, both pass; with the whole run, 14 of the 20 windows that hold a used spare checked, group 21's window (2,6) among them"
+clone_2_3,fc50e32,signoff,42.99,0,12.83,,0,6895,63.7,"clean clone beside a copy of the lock, make -j2 signoff SIGNOFF_ARGS=--release in 3943 s: the same eight final DEFs (release 2.3 e9b1dd8f.../d28c54b9...) and views, SIGNOFF PASS 31 checks for each base and 32 for each release 2.3 configuration (lock, record, frozen, faults 19 of 19), own checks pass on all four"
+refactor_2_3,b49dc5c,eco,,,,,0,,,"stages of releases 2.2 and 2.3 rebuilt in the work area with the shared procedures: the four final DEFs the same bytes as before, GDS equal but for date records"

@@ -10,77 +10,127 @@ SRAMs for readout by bunch-crossing number. The block is hardened flat in
 ASAP7 as `kecapi_trg`, with four pair-mass lanes, in two layouts of the
 same netlist: release 2.0's in its frozen outline, and the compact
 derivative of release 2.1, 9.6% smaller, for a chip floorplan that takes a
-smaller macro. A chip uses one of the two. Release 2.2 changes the readout
-in metal on both: a response's valid bit now also says that the record is
-the one for the requested bunch crossing.
+smaller macro. A chip uses one of the two. Two later releases change both
+layouts in metal: in release 2.2 a readout response's valid bit also says
+that the record is the one for the requested bunch crossing, and in release
+2.3 the status registers no longer show counts from before a reset.
 
-![Routed layouts of release 2.2 on release 2.0's outline (left) and on the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange, the free spare cells in magenta and the 43 and 36 spares that release 2.2 uses in green](runs/img/layout_2_2.png) ![](runs/img/layout_2_2_compact.png)
+![Routed layouts of release 2.3 on release 2.0's outline (left) and on the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange, the free spare cells in magenta and the 46 and 39 spares that releases 2.2 and 2.3 use in green](runs/img/layout_2_3.png) ![](runs/img/layout_2_3_compact.png)
 
-**Signed off: release 2.2**, on both layouts. Bit 383 of a readout
-response is 1 only when the slot is valid and the record's BX equals the
-requested 12-bit BX, and REVISION reads 0x0202 in both layouts. The change
-is a metal-only ECO on the final database of each released layout, wired
-from spare cells alone (43 on release 2.0's layout, 36 on the derivative),
-with no cell added, moved or resized, each LEF its base layout's byte for
-byte. The frozen RTL, testbench, model, constraints and flow are
-unchanged, and both base layouts rebuild at HEAD to their released final
-DEFs (`8c7986ee...`/`63bb915c...` and `edc35299...`/`71fcc094...`).
+**Signed off: release 2.3**, on both layouts (what stays open is listed
+under What is closed and what is open). RECORD_COUNT and DROP_COUNT read 0 from at most
+33 ns after `rst_n` falls to the end of a core reset, never show a snapshot
+from before an APB reset, and are otherwise copies at most 100 ns old;
+REVISION reads 0x0203 in both layouts. The change is a metal-only ECO on
+release 2.2's final database of each layout, wired from three spare gates
+and REVISION bit 0's spare TIEHI, with no cell added, moved, resized or
+removed, each LEF its base layout's byte for byte. The frozen RTL,
+testbench, model, constraints and flow are unchanged, and the base layouts
+and release 2.2's layouts rebuild at HEAD to their released final DEFs.
 
-On the files of `8d639cb`, `make -j2 signoff SIGNOFF_ARGS=--record` in the
-work area rebuilt all four layouts and gave SIGNOFF PASS for all four
-configurations: `signoff/kecapi_trg.toml` and
-`signoff/kecapi_trg_compact.toml` (30 checks each with the record
-written, the same figures as before) and
-`signoff/kecapi_trg_bxmatch.toml` and
-`signoff/kecapi_trg_compact_bxmatch.toml` (31 checks each with the record
-written, the `[frozen]` check with base layers included), and the own
-checks (make eco-checks and make bxmatch-checks) passed on all four
-layouts, in 71 minutes. A clean clone of `8d639cb` with an empty build
-folder, set beside a copy of the lock, rebuilt the same six final DEFs
-(each layout's base, release and release 2.2 DEF; release 2.2's are
-`9e0fcc44...` and `2c5b8457...`) and views with `make -j2
-signoff SIGNOFF_ARGS=--release` in 71 minutes and gave SIGNOFF PASS for
-all four with the release bars (31 checks for each base, 32 for each ECO
-configuration, lock and record included), and the own checks passed
-there too. In the work area, on the files of `f523061` with the record of
-`6374ad2`, the runs of both release 2.2 configurations with the release
-bars gave SIGNOFF PASS (32 checks each, lock, record and `[frozen]`
-included). CI passed on a clean clone of `f523061` with an empty HOME in
-724 s, the patched copy's bench and both layouts included. The figures are
-in runs/release_2_2.rst.
+A clean clone of `fc50e32` with an empty build folder, set beside a copy
+of the lock, ran `make -j2 signoff SIGNOFF_ARGS=--release` in 3,943 s. It
+rebuilt all eight final DEFs (base, release and release 2.2 DEFs of each
+layout as released; release 2.3's are `e9b1dd8f...` and `d28c54b9...`,
+MD5) and the views, and gave SIGNOFF PASS with the release bars for all
+four configurations it runs: `signoff/kecapi_trg.toml` and
+`signoff/kecapi_trg_compact.toml` (31 checks each) and
+`signoff/kecapi_trg_status.toml` and
+`signoff/kecapi_trg_compact_status.toml` (32 checks each, lock, record and
+`[frozen]` included, all 19 fault entries caught), and the own checks
+(`make eco-checks`, `make status-checks`) passed on all four layouts. The
+figures below come from the whole runs with `--record` on the files of
+`8cbc76d`, which failed only one fault entry's expected message, since
+mended (runs/release_2_3.rst), and from the release runs, which compared
+them with that record. CI passed on a clean clone of `fc50e32` with an
+empty HOME in 644 s. At HEAD (`b49dc5c` and later) the ECO stages share
+two procedures, and the work area rebuilt the same release 2.2 and 2.3
+DEFs with them.
 
-| target | specification | release 2.2 on release 2.0's layout | release 2.2 on the derivative | run, commit |
+| target | specification | release 2.3 on release 2.0's layout | release 2.3 on the derivative | run, commit |
 |---|---|---|---|---|
-| outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2, release 2.0's LEF byte for byte | 16,401 um2, the derivative's LEF byte for byte | whole sign-off runs (frozen, rebuilt), files of `8d639cb` |
-| metal only | no cell added, moved, resized or removed; ports, pins, pin order, outline and base layers as in the base final DEF | 0 changes in each; the DEF's COMPONENTS section is the base's byte for byte (95,498 components; sign-off counts 1 cell removed, see the open list) | the same (90,114 components) | whole sign-off runs (frozen), files of `8d639cb`; DEF comparison |
-| clock | 1.0 GHz, setup at func SS at least +30 ps | +42.99 ps (func SS), +312.1 ps (shift SS) | +38.53 ps (func SS), +226.5 ps (shift SS) | whole sign-off runs, files of `8d639cb` |
-| hold | met at SS; at least +10 ps at FF in both modes on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF; none under 12 ps, 1,467 under 15 at FF | +35.6 ps at SS, +11.0 ps at FF (`request_addr[5]`); 1 under 12 ps, 1,626 under 15 at FF | whole sign-off runs; make bxmatch-checks, files of `8d639cb` and clean clone |
-| new paths | the BX match's paths | setup at SS at least +218.4 ps, hold at FF at least +18.8 ps (port to new flop) | setup at SS at least +214.5 ps, hold at FF at least +19.3 ps | make bxmatch-paths, `3ea5858` (runs/bxmatch_paths*.txt) |
-| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -13.6 to +14.4 ps at SS, -16.3 to +0.2 ps at FF | each on its own gate; -9.1 to +4.5 ps at SS, -10.5 to -0.9 ps at FF | make bxmatch-checks, files of `8d639cb` |
-| power | at most 35.0 mW on the workload at TT | 33.61 mW (estimate: the SRAM has a typical view only) | 33.56 mW (estimate) | whole sign-off runs (goals), files of `8d639cb` |
-| REVISION | 0x0202 in both layouts | 0x0202; bit 1 moved to the TIEHI beside its TIELO | the same | whole sign-off runs (bench, gatesim); doc/revision_ties_bxmatch.csv and doc/revision_ties_compact_bxmatch.csv |
-| spare cells | spares only, nearest the request register, SRAM 5's read pins and the response buffer | 43 of 530 in use (24 for the logic, 19 for hold), doc/spares_bxmatch.csv | 36 of 530 (24 and 12), doc/spares_compact_bxmatch.csv | make bxmatch-spares-table, `f7baf83`; written again unchanged from the layouts rebuilt at `8d639cb` |
-| throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, files of `8d639cb` |
-| latency | 47 cycles (at most 58) | 47 cycles | 47 cycles | bench, files of `8d639cb` |
-| size | about 50,000 placed cells | 46,211 placed cells, taps aside (38,528 synthesized from the patched copy) | 46,679 placed cells | whole sign-off runs, files of `8d639cb` |
-| SLVT share | at most 25% of cells | 5.39% | 4.84% | make bxmatch-checks, files of `8d639cb` |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make bxmatch-checks, files of `8d639cb` |
-| IR drop | within 3% per rail | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, files of `8d639cb` |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; every changed net on M2 to M7 | the same | whole sign-off runs; make bxmatch-wires, `f7baf83`, written again unchanged from the layouts rebuilt at `8d639cb` |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in 162 of the 192 windows (whole run and 16 seed runs), including all 17 windows that hold a used spare | 0 router violations, LVS pass; DRC pass in 134 of the 180 windows (whole run and 8 seed runs), including all 19 that hold a used spare | whole sign-off runs, files of `8d639cb`; seed runs on the same layouts; drc_windows.py --spares, `cf5f1d8` |
-| scan | full scan, 16 chains; the new flops on clk chains | 8,211 scan flops, all 16 chains shift; the four new flops in chain 8 (543 flops) | the same | make bxmatch-checks (scan shift simulation), files of `8d639cb` and clean clone |
-| verification | the sign-off bars, on the patched copy | 99.86% lines, 99.06% branches, mutants 29 of 30 and 20 of 20; 13 planted faults caught; gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `8d639cb` |
+| outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2, release 2.0's LEF byte for byte | 16,401 um2, the derivative's LEF byte for byte | whole sign-off runs, files of `8cbc76d` |
+| metal only | no cell added, moved, resized or removed; ports, pins, pin order, outline and base layers as in the base final DEF | 0 changes in each; the DEF's COMPONENTS section is the base's byte for byte (sign-off counts 2 cells removed, see the open list) | the same | whole sign-off runs (frozen), files of `8cbc76d`; DEF comparison |
+| clock | 1.0 GHz, setup at func SS at least +30 ps | +42.99 ps (func SS), +310.8 ps (shift SS) | +38.53 ps (func SS), +226.4 ps (shift SS) | whole sign-off runs; make status-checks, files of `8cbc76d` |
+| hold | met at SS; at least +10 ps at FF in both modes on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF | +35.6 ps at SS, +11.0 ps at FF (`request_addr[5]`, as in release 2.2) | whole sign-off runs; make status-checks, files of `8cbc76d` |
+| new paths | the status crossing's changed paths (all on `pclk`) into the acknowledge and the 32 copies | setup at SS at least +839.9 ps; hold at least +83.2 ps at SS and +34.6 ps at FF | setup at SS at least +839.9 ps; hold at least +81.5 ps at SS and +33.6 ps at FF | the status stages' reports on the sign-off extraction, files of `8cbc76d` |
+| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -13.6 to +14.4 ps at SS, -16.3 to +0.2 ps at FF | each on its own gate; -9.1 to +4.5 ps at SS, -10.5 to -0.9 ps at FF | make status-checks, files of `8cbc76d` |
+| power | at most 35.0 mW on the workload at TT | 33.61 mW (estimate: the SRAM has a typical view only) | 33.56 mW (estimate) | whole sign-off runs (goals), files of `8cbc76d` |
+| REVISION | 0x0203 in both layouts | 0x0203; bits 0 and 1 on the TIEHI beside their TIELO | the same | whole sign-off runs (bench, gatesim); doc/revision_ties_status.csv and doc/revision_ties_compact_status.csv |
+| spare cells | spares only, nearest the logic they change | 46 of 530 in use (release 2.2's 43 and a NAND, an inverter and an AO21 of group 10), doc/spares_status.csv | 39 of 530 (36 and three of group 21), doc/spares_compact_status.csv | make status-spares-table, files of `8cbc76d` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, files of `8cbc76d` |
+| latency | 47 cycles (at most 58) | 47 cycles | 47 cycles | bench, files of `8cbc76d` |
+| size | about 50,000 placed cells; the synthesized netlist at most 75,000 cells, buffers and ties aside | 46,211 placed cells, taps aside; 38,563 synthesized from the patched copy, 38,397 of them counted by the size check (at most 75,000) | 46,679 placed cells | whole sign-off runs (size), files of `8cbc76d` |
+| SLVT share | at most 25% of cells | 5.39% | 4.84% | make status-checks, files of `8cbc76d` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make status-checks, files of `8cbc76d` |
+| IR drop | within 3% per rail | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, files of `8cbc76d` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; the stage routes on M2 to M7, and its three new nets lie on M2 to M5 | no signal net above M7; the three new nets on M2 to M6 | whole sign-off runs; make status-wires (runs/status_wires*.csv) |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in the 39 windows of the whole run, the two that hold the three new spares among them | 0 router violations, LVS pass; DRC pass in the 36 windows of the whole run and in two seed runs, which checked the window of the three new spares | whole sign-off runs and `--only drc --seed 1` and `2`, files of `8cbc76d` |
+| scan | full scan, 16 chains | 8,211 scan flops, all 16 chains shift, release 2.2's chains | the same | make status-checks (scan shift simulation), files of `8cbc76d` |
+| verification | the sign-off bars, on the patched copy | 99.86% lines, 99.07% branches, mutants 28 of 30 and 20 of 20; all 19 fault entries caught (release 2.2's 13 and release 2.3's six, for four faults); gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `8cbc76d`; faults in the clean clone's release runs, `fc50e32` |
 
 The base layouts keep release 2.0's and 2.1's figures (the table of
-Release 2.1 below), confirmed by their whole runs at `8d639cb` and again
-at `216f9c1`, where `signoff/kecapi_trg.toml` and
-`signoff/kecapi_trg_compact.toml` each gave SIGNOFF PASS with 31 checks,
-lock and record included, on the layouts that rebuilt to the released
-DEFs. The
-supply join and pin access of the trial top (`make top-test`) were not run
-again for release 2.2, whose LEFs are the base layouts' byte for byte.
+Release 2.1 below), and release 2.2's layouts rebuild to its final DEFs
+(`9e0fcc44...` and `2c5b8457...`, MD5). The supply join and pin access of
+the trial top (`make top-test`) were not run again for releases 2.2 and
+2.3, whose LEFs are the base layouts' byte for byte.
 
-## Release 2.2
+## Release 2.3
+
+- **The change.** While the APB side sees the core reset it holds
+  RECORD_COUNT and DROP_COUNT at 0, the value of the cleared counters, and
+  an APB reset sets the status handshake's acknowledge, so a snapshot held
+  for a handshake that either reset cut off is never delivered later
+  (doc/specification.rst, Clocks and resets; doc/interface.rst, APB
+  registers, which gives 33 ns into a core reset and at most 90 ns of the
+  reset value after `presetn` rises). The configuration crossing was
+  checked for the same pattern and has none (doc/design_review.rst,
+  R23-3). REVISION reads 0x0203.
+- **Patched copy.** `make status-src` copies release 2.2's patched copy
+  to `build/status/src` and applies eco/status/ (RTL, top-level
+  testbench, crossings' unit testbench), with its own design file
+  (eco/status/design.json, `KT_REVISION` 16'h0203 and the new bench run
+  `test=status_reset`).
+- **Metal only.** Two scripted stages on each layout's release 2.2 final
+  database (`make status-final`, flow/status/): the patch stage wires a
+  spare NAND (`~prst` and `~core_in_reset_apb`) in `prst`'s place at the
+  copies' enable OR, a spare inverter of it for the copies' 32 reset-term
+  pins, and a spare AO21 in front of the acknowledge, moves REVISION bit 0
+  to its TIEHI and routes the changed nets on M2 to M7; the hold stage
+  measures hold at FF on the sign-off extraction and found every endpoint
+  above 11 ps on both layouts, so it changed nothing.
+- **Sign-off.** `signoff/kecapi_trg_status.toml` and
+  `signoff/kecapi_trg_compact_status.toml` include their layout's locked
+  limits, the shared settings and release 2.3's own
+  (signoff/kecapi_trg.status.toml: eco/status/design.json, release 2.2's
+  13 fault entries on the new copy and six of its own, for four faults), with a `[frozen]` table
+  against the base final DEF and the power goal of 35.0 mW. `make signoff`
+  and `make ci` run them in place of release 2.2's.
+- **Hand-off.** views/status/ and views/compact/status/ hold the LEF and
+  the SS and FF Liberty of both modes; doc/integration.rst (Release 2.3)
+  gives what changed for a top.
+- **Records.** doc/design_review.rst rows R23-1 to R23-5,
+  doc/verification.rst (Release 2.3) and runs/release_2_3.rst.
+
+## Release 2.2 (previous release)
+
+Release 2.2 was signed off at `5a6344d`: a clean clone of `8d639cb`
+rebuilt its layouts and gave SIGNOFF PASS with the release bars for all
+four configurations, and CI passed on a clean clone of `f523061`
+(runs/release_2_2.rst holds its table and runs). Its layouts are the start
+of release 2.3's and rebuild at HEAD. With the locked limits' planned size
+of 50,000 cells (a bar of 75,000 synthesized cells), `make -j2 signoff
+SIGNOFF_ARGS=--record` in the work area, started on the files of
+`b6700ab`, rebuilt the four layouts of releases 2.0 to 2.2 to their
+released final DEFs and gave SIGNOFF PASS for `kecapi_trg`,
+`kecapi_trg_compact`, `kecapi_trg_bxmatch` and
+`kecapi_trg_compact_bxmatch` (30, 30, 31 and 31 checks with the record
+written, the record unchanged; the size check read 38,245 cells against
+75,000 for the base design) in 3,759 s. Release 2.2's own sign-off
+configurations, views and checks (`make bxmatch-bench`, `bxmatch-views`,
+`bxmatch-checks`, `bxmatch-paths`, `bxmatch-assert-bad`) stay in the tree
+and run at HEAD, but `make signoff` and `make ci` no longer run them.
+
 
 - **The change.** A readout response's bit 383 is 1 only when the slot is
   valid and the record's BX (bits 331:320) equals the requested 12-bit BX;
@@ -302,21 +352,23 @@ release sign-off runs gave SIGNOFF PASS (30 checks), and CI passed
 
 Closed: the specification, interface, integration notes and review table
 in doc/ (rows R2-1 to R2-5 for release 2.0, R21-1 to R21-5 for release
-2.1 and R22-1 to R22-4 for release 2.2); the RTL of release 2.0; the
-testbench (eleven runs, both goals met, held fixed since release 2.0) and
-twelve unit testbenches; release 2.2's patch set and its bench, unit
-testbenches, faults, coverage and mutants on the patched copy; constraints
+2.1, R22-1 to R22-4 for release 2.2 and R23-1 to R23-5 for release 2.3);
+the RTL of release 2.0; the testbench (eleven runs, both goals met, held
+fixed since release 2.0) and twelve unit testbenches; the patch sets of
+releases 2.2 and 2.3 and their benches, unit testbenches, faults, coverage
+and mutants on the patched copies; constraints
 for `func` and `shift`; synthesis, scan, floorplan, placement, clock tree,
 spare cells, routing and GDS of both layouts; the ECO stages on the routed
 database (SRAM clock, setup where the layout asks for it, hold at FF) and
-release 2.2's metal-only stages (patch, hold) on both; the hand-off views
-of both layouts and of release 2.2 on both, of which the LEF and the SS
-and FF Liberty views are committed in views/, views/compact/,
-views/bxmatch/ and views/compact/bxmatch/ and compared with the rebuilt
-ones at every sign-off run; the power breakdowns of both layouts; the
-supply join and pin access at a trial top for both base layouts; the whole
-sign-off runs of all four configurations. `signoff/pending` is empty, and
-no locked limit misstates the requirements.
+the metal-only stages (patch, hold) of releases 2.2 and 2.3 on both; the
+hand-off views of both layouts and of releases 2.2 and 2.3 on both, of
+which the LEF and the SS and FF Liberty views are committed in views/,
+views/compact/, views/bxmatch/, views/compact/bxmatch/, views/status/ and
+views/compact/status/ and compared with the rebuilt ones at every sign-off
+run; the power breakdowns of both layouts; the supply join and pin access
+at a trial top for both base layouts; the whole sign-off runs of all six
+configurations. `signoff/pending` is empty, and no locked limit misstates
+the requirements.
 
 `make top-test` places the macro alone in a top, builds the top's grid with
 the grid generator, joins its M9 straps to the block's and routes all 1,002
@@ -351,13 +403,13 @@ Open, or checked only in part:
   (doc/verification.rst).
 - What releases 1.0 and 1.1 answer at 0x02C rests on their own runs, not on
   the testbench at HEAD (doc/verification.rst).
-- Spare cells: release 2.2 uses 43 spares on release 2.0's layout and 36
-  on the derivative, and REVISION bit 1's spare TIEHI. Those are exercised
-  by the ECO sign-off runs (gate-level simulation of the routed netlist
-  with the patched bench, equivalence with the patched RTL's synthesis,
-  scan shift through chain 8 in make bxmatch-checks). The other 487 and
-  494 spares and the other 15 spare tie cells have no function and are
-  exercised by no test.
+- Spare cells: releases 2.2 and 2.3 use 46 spares on release 2.0's
+  layout and 39 on the derivative, and the spare TIEHI of REVISION bits 0
+  and 1. Those are exercised by the ECO sign-off runs (gate-level
+  simulation of the routed netlist with the patched bench, equivalence
+  with the patched RTL's synthesis, scan shift through chain 8 in the own
+  checks). The other 484 and 491 spares and the other 14 spare tie cells
+  have no function and are exercised by no test.
 - DRC on release 2.2: the whole runs checked 39 of 192 and 36 of 180
   windows, all clean. With 16 seed runs on release 2.0's layout and 8 on
   the derivative's, 162 of 192 and 134 of 180 windows were checked, all
@@ -365,23 +417,42 @@ Open, or checked only in part:
   left lie over the SRAM band, its halo and its channel, but for two
   corners of release 2.0's die and (2,13) and (0,14) of the derivative's
   (runs/release_2_2.rst). The router reported 0 violations after
-  every ECO step, and LVS passed on both.
+  every ECO step, and LVS passed on both. On release 2.3 the whole runs
+  checked 39 and 36 windows, all clean, and two seed runs on the
+  derivative more; the windows of the three spares that release 2.3 adds
+  (group 10 and group 21) were all checked, and 6 of the 20 windows that
+  hold a used spare on the derivative, and 11 of 19 on release 2.0's
+  layout, were not checked on release 2.3.
 - Sign-off's `[frozen]` figures read 1 cell removed on both release 2.2
-  layouts while the check passes and the COMPONENTS sections of the base
-  and ECO DEFs are equal byte for byte. The only cell that had a net and
-  now has none is REVISION bit 1's TIELO; that this is the cell counted is
-  an inference, not read from the command.
-- Hold at FF on the derivative's release 2.2 layout is 11.03 ps, 1.03 ps
+  layouts and 2 on both release 2.3 layouts, while the check passes and
+  the COMPONENTS sections of the base and ECO DEFs are equal byte for
+  byte. The only cells that had a net and now have none are the TIELO of
+  REVISION bit 1 and, in release 2.3, of bit 0; that these are the cells
+  counted is an inference, not read from the command.
+- Hold at FF on the derivative's release 2.2 and 2.3 layouts is 11.03 ps, 1.03 ps
   above the target, at `u_event_buffer.request_addr[5]`, whose request
   clock arrives later since the four new flops load it. Own checks and
   sign-off agree on it (11.03 ps); an earlier hold stage timed in the
   router's own session and read 12.30 ps where sign-off found 10.01
   (runs/release_2_2.rst).
-- Mutants of the patched copy: the sign-off draw gives release 2.0's 29 of
-  30 and 20 of 20. A second draw with `--seed 2`, run twice, passed the bars
-  but left four survivors outside the ECO's logic (`kecapi_trg.sv:291`,
-  `kt_pair_scan.sv:116`, `kt_apb_regs.sv:76`, `kt_status_cdc.sv:43`), which
-  have no better test yet (doc/verification.rst, Release 2.2).
+- Mutants of the patched copies: release 2.2's sign-off draw gives
+  release 2.0's 29 of 30 and 20 of 20. A second draw with `--seed 2`, run
+  twice, passed the bars but left four survivors outside the ECO's logic
+  (`kecapi_trg.sv:291`, `kt_pair_scan.sv:116`, `kt_apb_regs.sv:76`,
+  `kt_status_cdc.sv:43`). The last is caught by the crossings' unit
+  testbench and planted as a fault of release 2.3; the other three have no
+  better test yet (doc/verification.rst, Release 2.2). Release 2.3's draw
+  gives 28 of 30 and 20 of 20: release 2.0's survivor and one in the new
+  copy term, which the unit testbench's copy-edge check catches and which
+  is planted as a fault; the top-level bench cannot see it.
+- Release 2.3's tests (doc/verification.rst, Release 2.3): APB resets of 2
+  and 5 ns did not fail on release 2.2's RTL in either testbench; the read
+  checks allow one `pclk` period beyond 100 ns for the registered
+  response; the configuration check has failed only on scratch variants of
+  the crossing, never on a planted fault.
+- The configuration's bound after a core reset is given as 48 ns (46.98 ns
+  seen in 18,000 resets of a scratch simulation); a longer figure, up to
+  90 ns, has been reported for it and was not reproduced.
 - The bx[7:0] assertions of release 2.2 fire only on bad inputs that other
   checks also catch: the unit one on a bad stimulus alone, the top-level
   one only after the readout check has rejected the same response (make
@@ -397,8 +468,8 @@ Open, or checked only in part:
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
 coverage and mutant checks under the sign-off command, the same checks on
-release 2.2's patched copy (`make bxmatch-bench`, the design and bench
-checks of `signoff/kecapi_trg_bxmatch.toml`, which both ECO
+release 2.3's patched copy (`make status-bench`, the design and bench
+checks of `signoff/kecapi_trg_status.toml`, which both release 2.3
 configurations share), the unit testbenches and synthesis, and then for
 both layouts side by side the layout flow through placement, equivalence
 of the placed netlist with the RTL, the early sign-off run on the placed
@@ -407,7 +478,8 @@ design and the floorplan check.
 `LAYOUT=compact` on a make line selects the derivative for every layout,
 view, check and sign-off target below; without it they act on release
 2.0's layout. `make signoff` is the release target of both layouts. It
-synthesizes the RTL once and then, for each layout (`make -j2 signoff` runs
+synthesizes the RTL and release 2.3's patched copy once and then, for each
+layout (`make -j2 signoff` runs
 them side by side), builds the base layout (`make layout-final`), runs the
 ECO stages on the routed database (`make eco-final`), writes the views of
 the release layout (`make eco-views`), runs the whole sign-off of the
@@ -415,12 +487,18 @@ layout's configuration (`SIGNOFF_ARGS=--release` adds the release bars)
 and then the project's own checks on the release layout (`make
 eco-checks`: scan shift through every chain, reset from unknown, SLVT
 share, slice sites, the SRAM clock gates, and setup, hold and SRAM clock
-arrival at SS and FF), and then the same for release 2.2 on that layout:
-the ECO stages on the release layout's database (`make bxmatch-final`),
-its views (`make bxmatch-views`), the whole sign-off of
-`signoff/kecapi_trg_bxmatch.toml` or
-`signoff/kecapi_trg_compact_bxmatch.toml` and the own checks on the
-release 2.2 layout (`make bxmatch-checks`). `make eco-src` writes the
+arrival at SS and FF), and then the same for release 2.3 on that layout:
+release 2.2's stages on the release layout's database (`make
+bxmatch-final`) and release 2.3's on theirs (`make status-final`), the
+views (`make status-views`), the whole sign-off of
+`signoff/kecapi_trg_status.toml` or
+`signoff/kecapi_trg_compact_status.toml` and the own checks on the
+release 2.3 layout (`make status-checks`). `make status-src` writes
+release 2.3's patched copy under build/status/src, `make unit-status` runs
+the unit testbenches on it, and `make status-spares-table`, `make
+status-wires` and `make status-picture` write its spare and tie tables,
+the routed lengths of its new nets and its picture. Release 2.2's targets
+run as before: `make eco-src` writes its
 patched copy under build/bxmatch/src, `make unit-bxmatch` runs the unit
 testbenches on it, `make bxmatch-paths` writes the new paths' slack at SS
 and FF (after `make bxmatch-checks`), and `make bxmatch-spares-table`,
@@ -470,11 +548,11 @@ them runs each step.
 | tb/ | self-checking top-level testbench |
 | tests/ | unit testbenches, simulation models, scan and reset testbenches, the trial top of the views, hand-worked cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), release 2.2's stages (flow/bxmatch), view scripts, layout picture |
-| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views`; release 2.2's in views/bxmatch/ and views/compact/bxmatch/, generated by `make bxmatch-views` |
-| eco/ | release 2.2's patch set (RTL, model, testbench, unit testbench), its design file, make include and the faults of `make bxmatch-assert-bad` |
+| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), the stages of releases 2.2 (flow/bxmatch) and 2.3 (flow/status), view scripts, layout picture |
+| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views`; release 2.2's in views/bxmatch/ and views/compact/bxmatch/ (`make bxmatch-views`), release 2.3's in views/status/ and views/compact/status/ (`make status-views`) |
+| eco/ | release 2.2's patch set (RTL, model, testbench, unit testbench), its design file, make include and the faults of `make bxmatch-assert-bad`; release 2.3's patch set and design file in eco/status/ and its make include eco/status.mk |
 | scripts/ | the project's own checks, the testbench's source list, the power breakdown |
-| signoff/ | sign-off configurations of release 2.0, the derivative and release 2.2 on each, the settings they share (kecapi_trg.common.toml) and those of the frozen design (kecapi_trg.base.toml) and of the ECO (kecapi_trg.eco.toml), locked limits and open items |
+| signoff/ | sign-off configurations of release 2.0, the derivative and releases 2.2 and 2.3 on each, the settings they share (kecapi_trg.common.toml) and those of the frozen design (kecapi_trg.base.toml), of release 2.2 (kecapi_trg.eco.toml) and of release 2.3 (kecapi_trg.status.toml), locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | table of runs and a record of each deciding run |
