@@ -354,8 +354,10 @@ status_copy_after_acknowledge. Release 2.2's seed-2 survivor in the
 status snapshot term (the request stuck at 0) was already caught by the
 unit testbench's check of a holding register that changes just before a
 copy ("status copy of a holding register that changed 2.140 ns before"),
-and is now planted as status_snapshot_in_request. The other three survivors
-of that draw are outside the status crossing and keep their entry above.
+and is now planted as status_snapshot_in_request. The same draw on release
+2.3's copy (``--seed 2``, on the files of ``1bbdb06``) passed with the same
+four survivors; the other three are outside the status crossing and keep
+their entry above.
 
 These are not covered:
 

@@ -75,3 +75,6 @@ ci_2_3,fc50e32,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in
 drc_2_3_compact,8cbc76d,drc,,,,,0,,,"2 runs of --only drc --seed N on release 2.3's layout of the derivative, both pass; with the whole run, 14 of the 20 windows that hold a used spare checked, group 21's window (2,6) among them"
 clone_2_3,fc50e32,signoff,42.99,0,12.83,,0,6895,63.7,"clean clone beside a copy of the lock, make -j2 signoff SIGNOFF_ARGS=--release in 3943 s: the same eight final DEFs (release 2.3 e9b1dd8f.../d28c54b9...) and views, SIGNOFF PASS 31 checks for each base and 32 for each release 2.3 configuration (lock, record, frozen, faults 19 of 19), own checks pass on all four"
 refactor_2_3,b49dc5c,eco,,,,,0,,,"stages of releases 2.2 and 2.3 rebuilt in the work area with the shared procedures: the four final DEFs the same bytes as before, GDS equal but for date records"
+ci_2_3_head,1bbdb06,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 548 s, release 2.3's bench and both layouts included"
+faults_2_3_head,1bbdb06,faults,,,,,,,,"signoff/kecapi_trg_status.toml --only faults in the work area: 19 of 19 entries pass with the shared ECO procedures and unit defines"
+mutants23_seed2,1bbdb06,mutants,,,,,,,,"signoff/kecapi_trg_status.toml --only mutants --seed 2: pass with release 2.2's four seed-2 survivors (jet_present[6], buffer_mass[4] of pipe 2, apb_pready in the access term, request in the status snapshot); the last is caught by the crossings' unit testbench (fault status_snapshot_in_request), the other three have no better test"

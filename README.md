@@ -42,8 +42,9 @@ four configurations it runs: `signoff/kecapi_trg.toml` and
 figures below come from the whole runs with `--record` on the files of
 `8cbc76d`, which failed only one fault entry's expected message, since
 mended (runs/release_2_3.rst), and from the release runs, which compared
-them with that record. CI passed on a clean clone of `fc50e32` with an
-empty HOME in 644 s. At HEAD (`b49dc5c` and later) the ECO stages share
+them with that record. CI passed on clean clones of `fc50e32` and
+`1bbdb06` with an empty HOME in 644 s and 548 s, and the faults check at
+`1bbdb06` caught all 19 entries. At HEAD (`b49dc5c` and later) the ECO stages share
 two procedures, and the work area rebuilt the same release 2.2 and 2.3
 DEFs with them.
 
