@@ -124,8 +124,10 @@ request for a dropped event                six zero words (record valid bit 0) o
                                            slot or later when the slot has no accepted jet frame, in the
                                            cycle after the breaking beat or later when its jet frame
                                            breaks, and one cycle before its ``res_valid`` would have been
-                                           high, or later, when it is dropped at record assembly; taken
-                                           earlier: as for an event still in flight
+                                           high, or later, when it is dropped at record assembly; when a
+                                           record is written in the cycle after the request (first beat
+                                           in the fourth cycle), from offset 22 and from the breaking
+                                           beat's cycle; taken earlier: as for an event still in flight
 request for a BX never written             six zero words
 request for an overwritten BX              the newer record; D is neither 0 nor 256
 ========================================== ===============================================================

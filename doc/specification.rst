@@ -289,7 +289,10 @@ dropped at record assembly. A request finds the address not valid when it
 is taken at offset 23 of the slot or later, in the cycle after the breaking
 beat or later, or, for an event dropped at record assembly, one cycle
 before the cycle in which its ``res_valid`` would have been high, or later.
-A request taken earlier finds the address as it was.
+When a record is written in the cycle after the request (its first beat
+then comes in the fourth cycle), the read waits a cycle and sees the first
+two marks one cycle earlier: from offset 22, and from the breaking beat's
+cycle. A request taken earlier finds the address as it was.
 
 A readout request (``rdo_req_valid`` with ``rdo_req_ready``) names a 12-bit
 BX. The block reads all six SRAMs at bx[7:0] in one cycle into a response

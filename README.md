@@ -451,9 +451,6 @@ Open, or checked only in part:
   checks allow one `pclk` period beyond 100 ns for the registered
   response; the configuration check has failed only on scratch variants of
   the crossing, never on a planted fault.
-- The configuration's bound after a core reset is given as 48 ns (46.98 ns
-  seen in 18,000 resets of a scratch simulation); a longer figure, up to
-  90 ns, has been reported for it and was not reproduced.
 - The bx[7:0] assertions of release 2.2 fire only on bad inputs that other
   checks also catch: the unit one on a bad stimulus alone, the top-level
   one only after the readout check has rejected the same response (make
