@@ -117,3 +117,16 @@ $(STATUS_SYNTH_DIR)/synth.done: $(STAMPS)/status_src.done $(call content_stamp,s
 	$(call synth_copy,$(STATUS_SYNTH_DIR),eco/status/design.json)
 
 $(STATUS_SYNTH_NETLIST): $(STATUS_SYNTH_DIR)/synth.done ;
+
+# release 2.4 (make shortreset-src)
+SHORTRESET_SYNTH_DIR := $(BUILD)/shortreset/synth
+SHORTRESET_SYNTH_NETLIST := $(SHORTRESET_SYNTH_DIR)/kecapi_trg.v
+
+.PHONY: synth-shortreset
+
+synth-shortreset: $(SHORTRESET_SYNTH_DIR)/synth.done
+
+$(SHORTRESET_SYNTH_DIR)/synth.done: $(STAMPS)/shortreset_src.done $(call content_stamp,synth_shortreset,eco/shortreset/design.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
+	$(call synth_copy,$(SHORTRESET_SYNTH_DIR),eco/shortreset/design.json)
+
+$(SHORTRESET_SYNTH_NETLIST): $(SHORTRESET_SYNTH_DIR)/synth.done ;
