@@ -3,8 +3,8 @@
 #
 # Two stages (flow/shortreset), each from the database of the one before,
 # from the final database of the variant status (tools/status.mk):
-#   1 the core reset copy held through settling, REVISION 0x0204   shortreset_1_patch.odb
-#   2 hold at FF on the sign-off extraction, with spare cells      6_1_fill.odb
+#   1 the status crossing's synchronizer of settling, REVISION 0x0204   shortreset_1_patch.odb
+#   2 hold at FF on the sign-off extraction, with spare cells           6_1_fill.odb
 # The flow's final report and GDS merge then write the variant's 6_final.*.
 
 SHORTRESET_VARIANT := shortreset
@@ -29,17 +29,18 @@ shortreset-final: $(SHORTRESET_FINAL_DEF)
 $(SHORTRESET_RESULTS)/shortreset_1_patch.odb: $(STATUS_FINAL_DEF) $(shortreset_patch_inputs)
 	mkdir -p $(SHORTRESET_RESULTS)
 	$(shortreset_env) ECO_START=$(SHORTRESET_START) ECO_OUT=$@.tmp \
+	  SHORTRESET_CHAINS_IN=$(STATUS_RESULTS)/scan_chains.txt SHORTRESET_CHAINS_OUT=$(SHORTRESET_RESULTS)/scan_chains.txt \
 	  $(SHORTRESET_MAKE) run RUN_SCRIPT=$(abspath flow/shortreset/shortreset_patch.tcl) RUN_LOG_NAME_STEM=shortreset_1_patch
 	mv $@.tmp $@
 
-# The constraints, slices and scan chains of release 2.3 go with the
-# variant, since the stages change none of them.
+# The constraints and slices of release 2.3 go with the variant, since the
+# stages change neither; the patch stage wrote the scan chains.
 $(SHORTRESET_RESULTS)/6_1_fill.odb: $(SHORTRESET_RESULTS)/shortreset_1_patch.odb $(shortreset_hold_inputs)
 	$(shortreset_env) ECO_START=$< ECO_OUT=$@.tmp \
 	  $(SHORTRESET_MAKE) run RUN_SCRIPT=$(abspath flow/shortreset/shortreset_hold.tcl) RUN_LOG_NAME_STEM=shortreset_2_hold
 	cp $(STATUS_RESULTS)/6_final.sdc $(SHORTRESET_RESULTS)/6_1_fill.sdc
 	cp $(STATUS_RESULTS)/6_final.sdc $(SHORTRESET_RESULTS)/6_final.sdc
-	cp $(STATUS_RESULTS)/slices.txt $(STATUS_RESULTS)/scan_chains.txt $(SHORTRESET_RESULTS)/
+	cp $(STATUS_RESULTS)/slices.txt $(SHORTRESET_RESULTS)/
 	mv $@.tmp $@
 
 $(SHORTRESET_FINAL_DEF) $(SHORTRESET_FINAL_GDS) &: $(SHORTRESET_RESULTS)/6_1_fill.odb

@@ -92,32 +92,6 @@ $(call update_if_changed,$(1)/run/kecapi_trg.v,$(1)/kecapi_trg.v)
 touch $(1)/synth.done
 endef
 
-# release 2.2 (make eco-src)
-ECO_SYNTH_DIR := $(BUILD)/bxmatch/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kecapi_trg.v
-
-.PHONY: synth-bxmatch
-
-synth-bxmatch: $(ECO_SYNTH_DIR)/synth.done
-
-$(ECO_SYNTH_DIR)/synth.done: $(STAMPS)/eco_src.done $(call content_stamp,synth_bxmatch,eco/design.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
-	$(call synth_copy,$(ECO_SYNTH_DIR),eco/design.json)
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.done ;
-
-# release 2.3 (make status-src)
-STATUS_SYNTH_DIR := $(BUILD)/status/synth
-STATUS_SYNTH_NETLIST := $(STATUS_SYNTH_DIR)/kecapi_trg.v
-
-.PHONY: synth-status
-
-synth-status: $(STATUS_SYNTH_DIR)/synth.done
-
-$(STATUS_SYNTH_DIR)/synth.done: $(STAMPS)/status_src.done $(call content_stamp,synth_status,eco/status/design.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
-	$(call synth_copy,$(STATUS_SYNTH_DIR),eco/status/design.json)
-
-$(STATUS_SYNTH_NETLIST): $(STATUS_SYNTH_DIR)/synth.done ;
-
 # release 2.4 (make shortreset-src)
 SHORTRESET_SYNTH_DIR := $(BUILD)/shortreset/synth
 SHORTRESET_SYNTH_NETLIST := $(SHORTRESET_SYNTH_DIR)/kecapi_trg.v
