@@ -31,19 +31,14 @@ layout_config_files_frozen := flow/config.mk
 layout_config_files_compact := flow/config.mk flow/compact/config.mk
 layout_signoff_frozen := kecapi_trg
 layout_signoff_compact := kecapi_trg_compact
-# release 2.2's readout ECO and release 2.3's status crossing ECO on each
-# layout
-layout_signoff_bxmatch_frozen := kecapi_trg_bxmatch
-layout_signoff_bxmatch_compact := kecapi_trg_compact_bxmatch
-layout_signoff_status_frozen := kecapi_trg_status
-layout_signoff_status_compact := kecapi_trg_compact_status
+# release 2.4's ECO on each layout
+layout_signoff_shortreset_frozen := kecapi_trg_shortreset
+layout_signoff_shortreset_compact := kecapi_trg_compact_shortreset
 # the committed hand-off views, power tables and spare tables
 layout_views_frozen := views
 layout_views_compact := views/compact
-layout_views_bxmatch_frozen := views/bxmatch
-layout_views_bxmatch_compact := views/compact/bxmatch
-layout_views_status_frozen := views/status
-layout_views_status_compact := views/compact/status
+layout_views_shortreset_frozen := views/shortreset
+layout_views_shortreset_compact := views/compact/shortreset
 layout_power_frozen := runs/power
 layout_power_compact := runs/power_compact
 layout_suffix_frozen :=
@@ -61,8 +56,7 @@ LAYOUT_UTILIZATION := $(layout_utilization_$(LAYOUT))
 VIEWS_COMMITTED_DIR := $(layout_views_$(LAYOUT))
 
 SIGNOFF_CONFIG := signoff/$(layout_signoff_$(LAYOUT)).toml
-BX_SIGNOFF_CONFIG := signoff/$(layout_signoff_bxmatch_$(LAYOUT)).toml
-STATUS_SIGNOFF_CONFIG := signoff/$(layout_signoff_status_$(LAYOUT)).toml
+SHORTRESET_SIGNOFF_CONFIG := signoff/$(layout_signoff_shortreset_$(LAYOUT)).toml
 SIGNOFF_COMMON := signoff/kecapi_trg.common.toml signoff/kecapi_trg.base.toml
 SIGNOFF_LIMITS := signoff/$(layout_signoff_$(LAYOUT)).limits.toml
 FUNC_SDC := constraints/kecapi_trg_func.sdc
@@ -97,7 +91,7 @@ define update_if_changed
 cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture bxmatch-picture clean
+.PHONY: tables bench synth equivalence early floorplan-check ci signoff picture eco-picture clean
 
 # cosh and cos tables
 tables_inputs := $(call content_stamp,tables,model/gen_tables.tcl rtl/kt_tables_pkg.sv)
@@ -135,10 +129,12 @@ bench-revision-bad:
 -include tools/eco.mk
 -include tools/bxmatch.mk
 -include tools/status.mk
+-include tools/shortreset.mk
 
-# the patch sets of releases 2.2 and 2.3 on copies of the sources
+# the patch sets of releases 2.2 to 2.4 on copies of the sources
 include eco/bxmatch.mk
 include eco/status.mk
+include eco/shortreset.mk
 
 # the project's own checks on the routed layout
 include scripts/checks.mk
@@ -156,104 +152,32 @@ include tools/views.mk
 include tools/unit.mk
 -include tools/top.mk
 
-# release 2.2's ECO layout: hand-off views, the own checks and the spare
-# tables, as for the release 2.0 layout
-BX_VIEWS_DIR := $(abspath $(LAYOUT_BUILD)/views-bxmatch)
+# release 2.4's layout: hand-off views, the own checks, the spare tables
+# and the routed length of the nets it made
+SHORTRESET_VIEWS_DIR := $(abspath $(LAYOUT_BUILD)/views-shortreset)
+SHORTRESET_WIRES := runs/shortreset_wires$(layout_suffix_$(LAYOUT)).csv
 
-.PHONY: bxmatch-bench bxmatch-views bxmatch-views-update bxmatch-checks bxmatch-spares-table bxmatch-spares-bad
+.PHONY: shortreset-views shortreset-views-update shortreset-checks shortreset-spares-table shortreset-wires
 
-bxmatch-views: $(BX_FINAL_GDS)
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(BX_VIEWS_DIR) VIEWS_LAYOUT=$(BX_RESULTS)
+shortreset-views: $(SHORTRESET_FINAL_GDS)
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(SHORTRESET_VIEWS_DIR) VIEWS_LAYOUT=$(SHORTRESET_RESULTS)
 
-bxmatch-views-update: $(BX_FINAL_GDS)
-	$(MAKE) --no-print-directory views-update VIEWS_DIR=$(BX_VIEWS_DIR) VIEWS_LAYOUT=$(BX_RESULTS) \
-	  VIEWS_COMMITTED_DIR=$(layout_views_bxmatch_$(LAYOUT))
+shortreset-views-update: $(SHORTRESET_FINAL_GDS)
+	$(MAKE) --no-print-directory views-update VIEWS_DIR=$(SHORTRESET_VIEWS_DIR) VIEWS_LAYOUT=$(SHORTRESET_RESULTS) \
+	  VIEWS_COMMITTED_DIR=$(layout_views_shortreset_$(LAYOUT))
 
-bxmatch-checks:
-	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(BX_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-bxmatch
+shortreset-checks:
+	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SHORTRESET_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-shortreset
 
-bxmatch-spares-table: $(BX_FINAL_DEF)
-	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(BX_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-bxmatch \
-	  SPARES_TABLE=doc/spares$(layout_suffix_$(LAYOUT))_bxmatch.csv \
-	  SPARES_REVISION_TABLE=doc/revision_ties$(layout_suffix_$(LAYOUT))_bxmatch.csv \
-	  SPARES_TITLE="release 2.2 on $(layout_title_$(LAYOUT))"
+shortreset-spares-table: $(SHORTRESET_FINAL_DEF)
+	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(SHORTRESET_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-shortreset \
+	  SPARES_TABLE=doc/spares$(layout_suffix_$(LAYOUT))_shortreset.csv \
+	  SPARES_REVISION_TABLE=doc/revision_ties$(layout_suffix_$(LAYOUT))_shortreset.csv \
+	  SPARES_TITLE="release 2.4 on $(layout_title_$(LAYOUT))"
 
-bxmatch-spares-bad: $(BX_FINAL_DEF)
-	$(MAKE) --no-print-directory spares-revision-bad CHECKS_RESULTS=$(BX_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-bxmatch
-
-# routed length of the nets that release 2.2 made or changed, committed as
-# runs/bxmatch_wires.csv and runs/bxmatch_wires_compact.csv
-BX_WIRES := runs/bxmatch_wires$(layout_suffix_$(LAYOUT)).csv
-BX_WIRE_NETS := 'bxmatch_.*' 'rdo_req_bx\[(8|9|10|11)\]'
-
-.PHONY: bxmatch-wires
-
-bxmatch-wires: $(BX_FINAL_DEF) scripts/net_lengths.py
-	{ echo "# Routed nets of release 2.2 on $(layout_title_$(LAYOUT)). Generated by scripts/net_lengths.py (make bxmatch-wires) from its final DEF; do not edit."; \
-	  python3 scripts/net_lengths.py --def $(BX_FINAL_DEF) $(addprefix --net ,$(BX_WIRE_NETS)); } > $(BX_WIRES)
-
-# setup and hold slack of release 2.2's new paths at SS and FF (func mode),
-# committed as runs/bxmatch_paths.txt and runs/bxmatch_paths_compact.txt;
-# reads the parasitics and Liberty copies that make bxmatch-checks wrote.
-# BX_PATHS_DEF=other.def reports on another layout (a base layout fails).
-BX_PATHS := runs/bxmatch_paths$(layout_suffix_$(LAYOUT)).txt
-BX_PATHS_DEF ?= $(BX_FINAL_DEF)
-BX_PATHS_DIR := $(LAYOUT_BUILD)/checks-bxmatch/timing
-
-.PHONY: bxmatch-paths
-
-bxmatch-paths: scripts/bxmatch_paths.tcl
-	test -s $(BX_PATHS_DIR)/kecapi_trg.spef || { echo "no parasitics: run make bxmatch-checks first"; exit 1; }
-	mkdir -p $(BX_PATHS_DIR)/paths
-	for corner in ss ff; do \
-	  case $$corner in ss) libs='$(call timing_libs,ss,$(BX_PATHS_DIR))';; ff) libs='$(call timing_libs,ff,$(BX_PATHS_DIR))';; esac; \
-	  TIMING_DEF=$(BX_PATHS_DEF) TIMING_SPEF=$(BX_PATHS_DIR)/kecapi_trg.spef TIMING_LIBS="$$libs" \
-	    TIMING_SDC=constraints/kecapi_trg_func.sdc TIMING_CORNER=$${corner^^} \
-	    $(CHECKS_OPENROAD) scripts/bxmatch_paths.tcl > $(BX_PATHS_DIR)/paths/$$corner.log 2>&1 \
-	    || { tail -3 $(BX_PATHS_DIR)/paths/$$corner.log; exit 1; }; \
-	  grep -q '^bxmatch paths: done' $(BX_PATHS_DIR)/paths/$$corner.log || exit 1; \
-	done
-	{ echo "# Slack in ps of release 2.2's new paths on $(layout_title_$(LAYOUT)), func mode, sign-off extraction."; \
-	  echo "# Generated by scripts/bxmatch_paths.tcl (make bxmatch-paths) from the final DEF; do not edit."; \
-	  grep -h '^path ' $(BX_PATHS_DIR)/paths/ss.log $(BX_PATHS_DIR)/paths/ff.log; } > $(BX_PATHS)
-
-# release 2.3's layout: hand-off views, the own checks, the spare tables
-# and the routed length of the nets it made, as for release 2.2
-STATUS_VIEWS_DIR := $(abspath $(LAYOUT_BUILD)/views-status)
-STATUS_WIRES := runs/status_wires$(layout_suffix_$(LAYOUT)).csv
-
-.PHONY: status-views status-views-update status-checks status-spares-table status-wires
-
-status-views: $(STATUS_FINAL_GDS)
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(STATUS_VIEWS_DIR) VIEWS_LAYOUT=$(STATUS_RESULTS)
-
-status-views-update: $(STATUS_FINAL_GDS)
-	$(MAKE) --no-print-directory views-update VIEWS_DIR=$(STATUS_VIEWS_DIR) VIEWS_LAYOUT=$(STATUS_RESULTS) \
-	  VIEWS_COMMITTED_DIR=$(layout_views_status_$(LAYOUT))
-
-status-checks:
-	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(STATUS_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-status
-
-status-spares-table: $(STATUS_FINAL_DEF)
-	$(MAKE) --no-print-directory spares-csv CHECKS_RESULTS=$(STATUS_RESULTS) CHECKS_DIR=$(LAYOUT_BUILD)/checks-status \
-	  SPARES_TABLE=doc/spares$(layout_suffix_$(LAYOUT))_status.csv \
-	  SPARES_REVISION_TABLE=doc/revision_ties$(layout_suffix_$(LAYOUT))_status.csv \
-	  SPARES_TITLE="release 2.3 on $(layout_title_$(LAYOUT))"
-
-status-wires: $(STATUS_FINAL_DEF) scripts/net_lengths.py
-	{ echo "# Routed nets that release 2.3 made on $(layout_title_$(LAYOUT)). Generated by scripts/net_lengths.py (make status-wires) from its final DEF; do not edit."; \
-	  python3 scripts/net_lengths.py --def $(STATUS_FINAL_DEF) --net 'status_.*'; } > $(STATUS_WIRES)
-
-# The testbench, coverage and mutants of the patched copy, once for both ECO
-# layouts, which read the same copy.
-bxmatch_bench_inputs := $(call content_stamp,bxmatch_bench,eco/design.json signoff/kecapi_trg_bxmatch.toml \
-  signoff/kecapi_trg.limits.toml signoff/kecapi_trg.common.toml signoff/kecapi_trg.eco.toml tests/models/fakeram_256x64.sv)
-
-bxmatch-bench: $(STAMPS)/bxmatch_bench.done
-
-$(STAMPS)/bxmatch_bench.done: $(bxmatch_bench_inputs) $(STAMPS)/eco_src.done
-	signoff run signoff/kecapi_trg_bxmatch.toml --only $(BENCH_CHECKS) --out $(BUILD)/bxmatch/signoff-bench -j $(THREADS)
-	touch $@
+shortreset-wires: $(SHORTRESET_FINAL_DEF) scripts/net_lengths.py
+	{ echo "# Routed nets that release 2.4 made on $(layout_title_$(LAYOUT)). Generated by scripts/net_lengths.py (make shortreset-wires) from its final DEF; do not edit."; \
+	  python3 scripts/net_lengths.py --def $(SHORTRESET_FINAL_DEF) --net 'shortreset_.*'; } > $(SHORTRESET_WIRES)
 
 # layout picture for the README and the run records
 PICTURE ?= $(LAYOUT_BUILD)/img/layout.png
@@ -273,21 +197,14 @@ eco-picture: $(ECO_FINAL_GDS) flow/picture.py
 	mkdir -p $(dir $(ECO_PICTURE))
 	$(call picture_run,$(ECO_RESULTS),$(ECO_PICTURE),1)
 
-# the release 2.2 layout, with the spare cells marked
-BX_PICTURE ?= $(LAYOUT_BUILD)/img/layout_bxmatch.png
+# the release 2.4 layout, with the spare cells marked
+SHORTRESET_PICTURE ?= $(LAYOUT_BUILD)/img/layout_shortreset.png
 
-bxmatch-picture: $(BX_FINAL_GDS) flow/picture.py
-	mkdir -p $(dir $(BX_PICTURE))
-	$(call picture_run,$(BX_RESULTS),$(BX_PICTURE),1)
+.PHONY: shortreset-picture
 
-# the release 2.3 layout, with the spare cells marked
-STATUS_PICTURE ?= $(LAYOUT_BUILD)/img/layout_status.png
-
-.PHONY: status-picture
-
-status-picture: $(STATUS_FINAL_GDS) flow/picture.py
-	mkdir -p $(dir $(STATUS_PICTURE))
-	$(call picture_run,$(STATUS_RESULTS),$(STATUS_PICTURE),1)
+shortreset-picture: $(SHORTRESET_FINAL_GDS) flow/picture.py
+	mkdir -p $(dir $(SHORTRESET_PICTURE))
+	$(call picture_run,$(SHORTRESET_RESULTS),$(SHORTRESET_PICTURE),1)
 
 # constraints and taps on the placed design
 early_inputs := $(call layout_stamp,early,$(FUNC_SDC) $(SHIFT_SDC) \
@@ -338,7 +255,7 @@ region-report: $(PLACED_DEF) $(GRT_DEF) scripts/region_report.py
 
 ci:
 	$(MAKE) bench
-	$(MAKE) status-bench
+	$(MAKE) shortreset-bench
 	$(MAKE) -j $(THREADS) unit
 	$(MAKE) synth
 	$(MAKE) -j 2 $(addprefix ci-,$(LAYOUTS))
@@ -357,15 +274,15 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) status-src
-	$(MAKE) synth-status
+	$(MAKE) shortreset-src
+	$(MAKE) synth-shortreset
 	$(MAKE) $(addprefix signoff-,$(LAYOUTS))
 
 $(addprefix signoff-,$(LAYOUTS)): signoff-%:
 	$(MAKE) signoff-layout LAYOUT=$*
 
 # sign-off of the selected layout: release 2.0's design on it, then
-# release 2.3's ECO of it, which starts from release 2.2's layout
+# release 2.4's ECO of it, which starts from release 2.3's layout
 signoff-layout:
 	$(MAKE) layout-final
 	$(MAKE) eco-final
@@ -373,9 +290,9 @@ signoff-layout:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) status-final && $(MAKE) status-views || status=1; \
-	signoff run $(STATUS_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
-	$(MAKE) status-checks || status=1; \
+	$(MAKE) shortreset-final && $(MAKE) shortreset-views || status=1; \
+	signoff run $(SHORTRESET_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	$(MAKE) shortreset-checks || status=1; \
 	exit $$status
 
 clean:
