@@ -484,3 +484,76 @@ each.
        take the holding register at the edge that raises the acknowledge,
        are cleared while either reset is seen, and hold otherwise.
      - The planted fault status_copy_after_acknowledge (unit testbench).
+
+Release 2.4 findings
+--------------------
+
+Release 2.4 makes the status crossing see a core reset of any width. The
+rows give the failing case, the other users of the synchronized core reset
+that were checked for the same pattern, and what the change met on the
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R24-1
+     - high
+     - Core reset of 0.7 ns in traffic, RECORD_COUNT and DROP_COUNT read
+       back to back from the fall of ``rst_n``: DROP_COUNT returned 19,
+       which the core had left 130 ns before the read completed. The
+       synchronized reset is high for as little as two ``clk`` cycles, so
+       ``core_in_reset_apb`` can miss it, while the core side drops the
+       snapshot in flight and takes the next one 31 ``clk`` cycles after
+       the reset.
+     - The status crossing takes its own level across: settling
+       (``!settle_count[4]``), high from the reset until 16 ``clk`` cycles
+       after it, through a two-flop ``pclk`` synchronizer, and the APB side
+       clears the copies while ``prst`` or settling is seen.
+     - Unit testbench of the crossings, 60 core resets of 0.3 to 9 ns with
+       reads from their fall and a bound on the first copy after each;
+       top-level ``test=status_reset``, case 3, 200 such resets in traffic;
+       the planted faults shortreset_settling_reset_only and
+       shortreset_clear_dropped (bench and unit testbench).
+   * - R24-2
+     - medium
+     - The other users of ``core_in_reset_apb`` can miss a short core reset
+       too. The configuration crossing drops its request and raises no new
+       one while it sees the reset, and otherwise holds nothing across it:
+       the core asks again with ``cfg_valid``, a level that stays low until
+       a configuration arrives, so a missed reset still gets a new
+       transfer. CORE_STATUS bit 0 shows the synchronized reset as it is
+       and holds nothing. The APB reset reaches the core side only as the
+       status and configuration handshake levels, which it holds for at
+       least two ``pclk`` periods. No change.
+     - None needed. CORE_STATUS bit 0 may not show a core reset shorter
+       than a ``pclk`` period (interface, APB registers).
+     - Unit testbench: 60 short core resets, every configuration the core
+       takes equal to the shadow; scratch runs of 40,000 short core resets
+       on release 2.3's RTL lost and repeated no transfer.
+   * - R24-3
+     - medium
+     - Settling must end before the first snapshot after the reset reaches
+       the APB side, or that snapshot's request meets the clear, is
+       acknowledged without a copy and leaves 0 for one more handshake.
+     - Settling ends 15 ``clk`` cycles before that snapshot's request
+       rises, more than one ``pclk`` period, so the settling synchronizer
+       releases no later than the request synchronizer rises even when one
+       of them resolves a cycle late.
+     - Derivation only. RTL simulation models no metastability, and a
+       scratch variant that ends settling with the snapshot passed both
+       testbenches.
+   * - R24-4
+     - low
+     - The two new flops need ``pclk`` and scan without new cells.
+     - The patch stage wires two spare scan flops on the nearest ``pclk``
+       leaves and stitches both into the ``pclk`` chain after its nearest
+       flop, with that flop's scan enable.
+     - Hold at FF on the sign-off extraction at least 17.7 ps on the new
+       paths; scan shift simulation of the new chains (own checks);
+       equivalence and gate-level simulation in the whole sign-off runs.

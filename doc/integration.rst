@@ -794,3 +794,33 @@ spares in use (46 and 39, release 2.2's and three more), and
 doc/revision_ties_status.csv and doc/revision_ties_compact_status.csv the
 REVISION cells, with bits 0 and 1 on their spare TIEHI. Scan is release
 2.2's: no flop was added.
+
+Release 2.4
+-----------
+
+Release 2.4 makes a core reset of any width clear RECORD_COUNT and
+DROP_COUNT (interface, APB registers). REVISION reads 0x0204 in both
+layouts. Nothing else at the ports changes, and the configuration
+crossing, CORE_STATUS and the configuration's timing after either reset
+are release 2.3's.
+
+The change uses two spare scan flops on ``pclk`` on the final database of
+release 2.3, so each layout's LEF is still its base layout's file byte for
+byte. The two flops hang on ``pclk`` leaves, which moves the APB ports'
+figures of the view checks (``make shortreset-views``) by up to 1.2 ps on
+release 2.0's layout and 1.7 ps on the derivative. The block now has 8,213
+scan flops. Both new flops join chain 15, the ``pclk`` chain, which grows
+from 121 to 123 flops and stays inverting, so a full shift still takes the
+543 cycles of chain 8. The test program needs chain 15's new order, which
+can be traced in the netlist of ``make shortreset-views``. The 47 other
+spare flops are on no chain.
+
+The committed views are in ``views/shortreset/`` and
+``views/compact/shortreset/``. ``make shortreset-views`` (and
+``LAYOUT=compact``) writes the full set into ``build/views-shortreset/``
+and ``build/compact/views-shortreset/``, and ``make
+shortreset-views-update`` copies the five. doc/spares_shortreset.csv and
+doc/spares_compact_shortreset.csv list the spares in use (48 and 41,
+release 2.3's and two flops), and doc/revision_ties_shortreset.csv and
+doc/revision_ties_compact_shortreset.csv the REVISION cells, with bit 2 on
+its spare TIEHI and bits 0 and 1 back on their TIELO.

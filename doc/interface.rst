@@ -183,10 +183,13 @@ address name              bits  reset      function
 A value written to a configuration register reaches the core at most 4
 ``pclk`` periods plus 4 ``clk`` periods after its write completes, and is
 used from the next track start-of-event after that. RECORD_COUNT and
-DROP_COUNT wrap at 65536 and are copies at most 100 ns old. During a core
-reset they read 0 from at most 33 ns after ``rst_n`` falls. After an APB
-reset they read their reset value 0 until the first copy arrives, at most
-90 ns after ``presetn`` rises.
+DROP_COUNT wrap at 65536 and are copies at most 100 ns old. After a core
+reset of any width they read 0 from at most 33 ns after ``rst_n`` falls
+until the first copy after the reset, at most 66 ns after ``rst_n`` rises.
+After an APB reset they read their reset value 0 until the first copy
+arrives, at most 90 ns after ``presetn`` rises. CORE_STATUS bit 0 is the
+core reset as the APB side samples it, so a core reset shorter than a
+``pclk`` period may not show there.
 
 REVISION gives the release of the layout that a part carries, with the major
 number in bits 15:8 and the minor number in bits 7:0. A read completes with
@@ -209,6 +212,8 @@ release layout                  read at 0x02C  ``apb_pslverr``
 2.2     compact derivative      0x0202         low
 2.3     frozen outline          0x0203         low
 2.3     compact derivative      0x0203         low
+2.4     frozen outline          0x0204         low
+2.4     compact derivative      0x0204         low
 ======= ======================= ============== ===============
 
 Releases 1.0 and 1.1 have no REVISION register, so software can tell them
@@ -217,7 +222,9 @@ derivative is a second layout of release 2.0's netlist and reads the same
 value. Release 2.2 adds the BX match of the readout port to both layouts and
 reads 0x0202 in each, which differs from 0x0200 in bit 1 alone. Release 2.3
 repairs how RECORD_COUNT and DROP_COUNT cross either reset (APB registers)
-and reads 0x0203, which differs from 0x0202 in bit 0 alone.
+and reads 0x0203, which differs from 0x0202 in bit 0 alone. Release 2.4
+makes a core reset of any width clear them and reads 0x0204, which differs
+from 0x0203 in bits 0 to 2.
 
 Resets
 ------

@@ -369,8 +369,14 @@ it has fallen. The core asks for the configuration with a level that stays
 high from its reset until a configuration has arrived, so a core reset of any
 width is followed by a new transfer. Status counters cross from ``clk`` to
 ``pclk`` with the same handshake, and the APB status registers are at most
-100 ns old. While the APB side sees the core reset, it holds both status
-copies at 0, the value of the cleared counters. An APB reset clears the
+100 ns old. The core side of the status crossing is settling from a core
+reset until 16 ``clk`` cycles after it ends, and the APB side holds both
+status copies at 0, the value of the cleared counters, while it sees that
+level through a synchronizer of its own. The synchronized reset alone can
+be high for two ``clk`` cycles, less than a ``pclk`` period, while settling
+always lasts longer than one, so a core reset of any width clears the
+copies. Settling ends 15 ``clk`` cycles before the first snapshot after the
+reset, so the copies are released before it arrives. An APB reset clears the
 copies and sets the APB side's acknowledge, so that a request raised before
 or during it completes without a copy, and the first copy after it is of a
 snapshot taken after it. The interface specification (APB registers) gives

@@ -380,3 +380,82 @@ These are not covered:
 - The configuration check has never failed on a planted fault. It fired on
   two scratch variants of the crossing, and its branch for a copy made
   while the APB side is in reset was never reached.
+
+Release 2.4
+-----------
+
+Release 2.4's testbench is release 2.3's with ``eco/shortreset/tb.patch``
+applied, on the copy that ``make shortreset-src`` writes, with
+``KT_REVISION`` at 16'h0204. ``test=status_reset`` gains a third case after
+the first two: 200 core resets of 0.3, 1.0 or 2.5 ns or a width drawn from
+0.3 to 9 ns, a quarter each, one every 100 to 350 ns of traffic with an
+event in every slot, an off-grid track start at offset 24 in three slots
+of four and a jet start rejected at offset 22 in two of five, so that both
+counters move. RECORD_COUNT and DROP_COUNT are read back to back from each
+fall of ``rst_n`` until the next, each read checked against the counter
+history with the 100 ns plus one ``pclk`` period of release 2.3. The
+streams are idle from the fall until the first slot start after the
+release. The case fails if fewer than 200 resets ran, if a reset had fewer
+than two reads or fewer than two within 100 ns after it, or if fewer than
+half the resets found both counters above 0. The case is also selectable
+alone as ``test=status_short_reset``; it is not a run of its own in the
+design file because the bench takes twelve runs at most.
+
+The crossings' unit testbench gets ``eco/shortreset/unit.patch``: 60 core
+resets of 0.3 to 9 ns at random phases of both clocks, with the status
+registers read back to back from the first falling ``pclk`` edge after the
+fall of ``rst_n`` until 200 ns after it, checked by the read check and, at
+every ``pclk`` edge, by the strict 100 ns check. The first copy of a
+snapshot taken after each reset must come at most 36 ns plus three ``pclk``
+periods after ``rst_n`` rises (interface, APB registers: 66 ns). The
+copy-edge check now clears the expected copies on the APB reset or the
+synchronized settling. The run fails if fewer than 60 such resets ran or
+one of them had fewer than six reads or fewer than two within 100 ns after
+it.
+
+On release 2.3's RTL both fail, on scratch copies with the copy-edge check
+on release 2.3's clear (seeds 1 to 3 each): the
+unit testbench at "status registers RECORD_COUNT 64 and DROP_COUNT 32 48.0
+ns after rst_n rose from a core reset of 1.1 ns: the core did not hold the
+pair in the last 100.0 ns", and the top-level run with mismatches such as
+"core reset 74 of 2.50 ns: 1 of 5 reads of RECORD_COUNT and DROP_COUNT
+were older than 110.0 ns". In 100 seeds of the unit testbench and 30 of
+the top-level case on release 2.3's RTL every run failed. On release 2.4's
+copy both pass: the oldest value read was 96.3 ns old in the top-level run
+and 97.8 to 98.4 ns in the unit runs (seeds 1 to 5), and the first copy
+came 55.2 to 65.8 ns after ``rst_n`` rose. The first-copy check fired on a
+scratch variant whose settle count has six bits ("first status copy after
+a core reset 91.2 ns after rst_n rose, over 66.1 ns").
+
+Two faults planted in release 2.4's copy (``signoff/kecapi_trg.shortreset.toml``,
+four entries) fail where listed. Release 2.3's fault
+status_clear_core_reset_dropped acts on the clear line that release 2.4
+replaces, so its two entries give way to shortreset_clear_dropped; the
+other 17 entries of release 2.3 stay.
+
+========================================= =============================================
+fault                                     fails
+========================================= =============================================
+shortreset_clear_dropped                  bench (status_reset, case 1); unit testbench, at the
+                                          copy-edge check
+shortreset_settling_reset_only            bench (status_reset, case 3); unit testbench,
+                                          at the strict 100 ns check
+========================================= =============================================
+
+These are not covered:
+
+- The ordering of settling and the first snapshot after a reset (design
+  review, R24-3) rests on a derivation. RTL simulation models no
+  metastability, and a scratch variant that ends settling in the cycle of
+  that snapshot passed both testbenches.
+- The top-level case catches release 2.3's fault narrowly. Only the second
+  read after each fall lands in the window where release 2.3 reads a stale
+  value, which happened in about one reset in 37; the stale reads were 110.3
+  to 115.3 ns old against the check's 110 ns.
+- The crossings' unit testbench's existing requirement that some transfer
+  be cut by a core reset before its copy is not reached on 16 of 200 seeds
+  with the new case (10 of 200 without it). Sign-off runs seed 1, which
+  reaches it.
+- ``test=status_reset`` fails on seeds 17, 23 and 31 with "bench error:
+  two jet beats planned", where a jet frame at offset 20 or 21 meets the
+  rejected jet start at offset 23 of case 2. Sign-off runs seed 1.

@@ -59,6 +59,21 @@ kecapi_trg_compact_bxmatch,setup_slack_ns,0.038526
 kecapi_trg_compact_bxmatch,synth_cells,38528
 kecapi_trg_compact_bxmatch,timed_endpoints,34670
 kecapi_trg_compact_bxmatch,wire_length_um,300472
+kecapi_trg_compact_shortreset,bench_cycles_per_event,25
+kecapi_trg_compact_shortreset,bench_latency_cycles,47
+kecapi_trg_compact_shortreset,cell_area_um2,6904.3
+kecapi_trg_compact_shortreset,core_area_um2,15824.6
+kecapi_trg_compact_shortreset,die_area_um2,16400.7
+kecapi_trg_compact_shortreset,excepted_endpoints,1754
+kecapi_trg_compact_shortreset,exceptions,16
+kecapi_trg_compact_shortreset,hold_slack_ns,0.011902
+kecapi_trg_compact_shortreset,max_delays_ns,1
+kecapi_trg_compact_shortreset,period_ns,1
+kecapi_trg_compact_shortreset,power_mw,33.5613
+kecapi_trg_compact_shortreset,setup_slack_ns,0.038527
+kecapi_trg_compact_shortreset,synth_cells,38595
+kecapi_trg_compact_shortreset,timed_endpoints,34678
+kecapi_trg_compact_shortreset,wire_length_um,300587
 kecapi_trg_compact_status,bench_cycles_per_event,25
 kecapi_trg_compact_status,bench_latency_cycles,47
 kecapi_trg_compact_status,cell_area_um2,6904.3
@@ -104,6 +119,21 @@ kecapi_trg_rev,setup_slack_ns,0.035774
 kecapi_trg_rev,synth_cells,38441
 kecapi_trg_rev,timed_endpoints,34643
 kecapi_trg_rev,wire_length_um,297471
+kecapi_trg_shortreset,bench_cycles_per_event,25
+kecapi_trg_shortreset,bench_latency_cycles,47
+kecapi_trg_shortreset,cell_area_um2,6894.75
+kecapi_trg_shortreset,core_area_um2,17539.3
+kecapi_trg_shortreset,die_area_um2,18139.1
+kecapi_trg_shortreset,excepted_endpoints,1754
+kecapi_trg_shortreset,exceptions,16
+kecapi_trg_shortreset,hold_slack_ns,0.012825
+kecapi_trg_shortreset,max_delays_ns,1
+kecapi_trg_shortreset,period_ns,1
+kecapi_trg_shortreset,power_mw,33.6152
+kecapi_trg_shortreset,setup_slack_ns,0.042995
+kecapi_trg_shortreset,synth_cells,38595
+kecapi_trg_shortreset,timed_endpoints,34678
+kecapi_trg_shortreset,wire_length_um,301917
 kecapi_trg_status,bench_cycles_per_event,25
 kecapi_trg_status,bench_latency_cycles,47
 kecapi_trg_status,cell_area_um2,6894.75
