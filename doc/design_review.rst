@@ -398,9 +398,9 @@ patch set and the ECO stages were written.
        table accepts a bit driven by its spare tie cell and says which cell
        drives it.
      - Scan shift simulation of both ECO netlists through all 16 chains
-       (make bxmatch-checks); the REVISION tables of both ECO layouts;
-       make bxmatch-spares-bad, in which the table fails when both or
-       neither tie cell of bit 1 drive its load.
+       (make bxmatch-checks, at ``b971bc0``); the REVISION tables of both
+       ECO layouts; make bxmatch-spares-bad at ``b971bc0``, in which the
+       table fails when both or neither tie cell of bit 1 drive its load.
 
 Release 2.3 findings
 --------------------

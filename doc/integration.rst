@@ -745,7 +745,7 @@ margin to the mean arrival 79.2           40.5           40.7           20.1
 ========================== ============== ============== ============== ==============
 
 The hold needs are the readout group of the view checks of ``make
-bxmatch-views`` (``build/views-bxmatch/check/func_ss.rpt`` and
+bxmatch-views`` at ``b971bc0`` (``build/views-bxmatch/check/func_ss.rpt`` and
 ``func_ff.rpt``, and the same under ``build/compact/``), where the views
 agree with flat timing within 0.2 ps. The margin is the mean clock arrival
 at the block's registers (326.9 and 175.3 ps on the frozen outline, 275.6
@@ -757,9 +757,10 @@ under 1 ps.
 
 The committed views are in ``views/bxmatch/`` and
 ``views/compact/bxmatch/``, with the five files of Hand-off under the same
-names. ``make bxmatch-views`` (and ``LAYOUT=compact``) writes the full set
-into ``build/views-bxmatch/`` and ``build/compact/views-bxmatch/``, and
-``make bxmatch-views-update`` copies the five. The spares that the change
+names. At ``b971bc0``, ``make bxmatch-views`` (and ``LAYOUT=compact``)
+writes the full set into ``build/views-bxmatch/`` and
+``build/compact/views-bxmatch/``, and ``make bxmatch-views-update`` copies
+the five. The spares that the change
 uses, with their sites and nets, are listed in doc/spares_bxmatch.csv and
 doc/spares_compact_bxmatch.csv (43 and 36 in use), and the REVISION cells in
 doc/revision_ties_bxmatch.csv and doc/revision_ties_compact_bxmatch.csv,
@@ -781,13 +782,13 @@ APB reset they never show a snapshot taken before it. REVISION reads
 The change uses three spare gates and REVISION bit 0's spare TIEHI on the
 final database of release 2.2, so each layout's LEF is still its base
 layout's file byte for byte. All new logic is on ``pclk``. The timing
-figures of the view checks (``make status-views``) move by at most 0.5 ps
+figures of the view checks (``make status-views`` at ``b971bc0``) move by at most 0.5 ps
 from release 2.2's, the largest on the APB scan output, and the readout
 inputs' hold need is release 2.2's (table above).
 
 The committed views are in ``views/status/`` and
-``views/compact/status/``. ``make status-views`` (and ``LAYOUT=compact``)
-writes the full set into ``build/views-status/`` and
+``views/compact/status/``. At ``b971bc0``, ``make status-views`` (and
+``LAYOUT=compact``) writes the full set into ``build/views-status/`` and
 ``build/compact/views-status/``, and ``make status-views-update`` copies
 the five. doc/spares_status.csv and doc/spares_compact_status.csv list the
 spares in use (46 and 39, release 2.2's and three more), and

@@ -78,3 +78,10 @@ refactor_2_3,b49dc5c,eco,,,,,0,,,"stages of releases 2.2 and 2.3 rebuilt in the 
 ci_2_3_head,1bbdb06,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 548 s, release 2.3's bench and both layouts included"
 faults_2_3_head,1bbdb06,faults,,,,,,,,"signoff/kecapi_trg_status.toml --only faults in the work area: 19 of 19 entries pass with the shared ECO procedures and unit defines"
 mutants23_seed2,1bbdb06,mutants,,,,,,,,"signoff/kecapi_trg_status.toml --only mutants --seed 2: pass with release 2.2's four seed-2 survivors (jet_present[6], buffer_mass[4] of pipe 2, apb_pready in the access term, request in the status snapshot); the last is caught by the crossings' unit testbench (fault status_snapshot_in_request), the other three have no better test"
+shortreset_first_try,,eco,,,,,0,,,"first version of release 2.4 (not committed): the configuration crossing's reset copy held through settling by a spare AO21; routed clean and passed 24 layout and logic checks, but scratch simulations showed the configuration after a core reset at up to 64.0 ns (48.0 before) and writes just after rst_n rises at up to 63.3 ns (44 ns rule), so it was dropped"
+shortreset_stages,864a5b5,eco,,,,,0,,,"make shortreset-final on both layouts: 2 spare flops each (groups 10 and 5; 21 and 20) on pclk leaves, stitched into chain 15 (123 flops), REVISION 0x0204, 0 cells added/removed/resized/moved, 0 router violations; hold at FF at least 17.69 and 28.80 ps on the new endpoints, so the hold stage added nothing"
+signoff_2_4_frozen,864a5b5,signoff,43.00,0,12.83,,0,6895,63.7,"signoff/kecapi_trg_shortreset.toml --record in the work area, 1651 s: SIGNOFF PASS, 31 checks, faults 21 of 21, mutants 28 of 30 and 20 of 20, power 33.615 mW, frozen 0 changes (cells_removed 3)"
+signoff_2_4_compact,864a5b5,signoff,38.53,0,11.90,,0,6904,70.6,"signoff/kecapi_trg_compact_shortreset.toml --record in the work area, 1592 s: SIGNOFF PASS, 31 checks, faults 21 of 21, power 33.561 mW; hold at FF 11.90 ps at request_addr[5]"
+drc_2_4,864a5b5,drc,,,,,0,,,"--only drc --seed 2 on release 2.0's layout and --seed 1 and 3 on the derivative's, all pass; with the whole runs every window of the two new flops checked, and 13 of 20 and 15 of 21 windows that hold a used spare"
+ci_2_4,87ca4ad,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 676 s, release 2.4's bench (make shortreset-bench) and both layouts included"
+clone_2_4,87ca4ad,signoff,43.00,0,12.83,,0,6895,63.7,"clean clone beside a copy of the lock, make -j2 signoff SIGNOFF_ARGS=--release in 4332 s: the same ten final DEFs (release 2.4 2f260e09.../1c98ba82...) and views, SIGNOFF PASS 31 checks for each base and 32 for each release 2.4 configuration (lock, record, frozen, faults 21 of 21), own checks pass on all four"

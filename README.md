@@ -10,108 +10,141 @@ SRAMs for readout by bunch-crossing number. The block is hardened flat in
 ASAP7 as `kecapi_trg`, with four pair-mass lanes, in two layouts of the
 same netlist: release 2.0's in its frozen outline, and the compact
 derivative of release 2.1, 9.6% smaller, for a chip floorplan that takes a
-smaller macro. A chip uses one of the two. Two later releases change both
+smaller macro. A chip uses one of the two. Three later releases change both
 layouts in metal: in release 2.2 a readout response's valid bit also says
-that the record is the one for the requested bunch crossing, and in release
-2.3 the status registers no longer show counts from before a reset.
+that the record is the one for the requested bunch crossing, in release
+2.3 the status registers no longer show counts from before a reset, and in
+release 2.4 a core reset of any width clears them.
 
-![Routed layouts of release 2.3 on release 2.0's outline (left) and on the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange, the free spare cells in magenta and the 46 and 39 spares that releases 2.2 and 2.3 use in green](runs/img/layout_2_3.png) ![](runs/img/layout_2_3_compact.png)
+![Routed layouts of release 2.4 on release 2.0's outline (left) and on the compact derivative (right): cell area in grey (fill, decap and taps left out), the six SRAMs, M7 wiring in blue, the 1,784 scripted slice registers in orange, the free spare cells in magenta and the 48 and 41 spares that releases 2.2 to 2.4 use in green](runs/img/layout_2_4.png) ![](runs/img/layout_2_4_compact.png)
 
-**Signed off: release 2.3**, on both layouts (what stays open is listed
-under What is closed and what is open). RECORD_COUNT and DROP_COUNT read 0 from at most
-33 ns after `rst_n` falls to the end of a core reset, never show a snapshot
-from before an APB reset, and are otherwise copies at most 100 ns old;
-REVISION reads 0x0203 in both layouts. The change is a metal-only ECO on
-release 2.2's final database of each layout, wired from three spare gates
-and REVISION bit 0's spare TIEHI, with no cell added, moved, resized or
-removed, each LEF its base layout's byte for byte. The frozen RTL,
-testbench, model, constraints and flow are unchanged, and the base layouts
-and release 2.2's layouts rebuild at HEAD to their released final DEFs.
+**Signed off: release 2.4**, on both layouts (what stays open is listed
+under What is closed and what is open). After a core reset of any width
+RECORD_COUNT and DROP_COUNT read 0 from at most 33 ns after `rst_n` falls
+until the first copy after the reset, at most 66 ns after `rst_n` rises;
+they never show a snapshot from before an APB reset, and are otherwise
+copies at most 100 ns old. REVISION reads 0x0204 in both layouts. The
+change is a metal-only ECO on release 2.3's final database of each layout,
+wired from two spare flops and REVISION bit 2's spare TIEHI, with no cell
+added, moved, resized or removed, each LEF its base layout's byte for
+byte. The frozen RTL, testbench, model, constraints and flow are
+unchanged, and the base layouts and the layouts of releases 2.2 and 2.3
+rebuild at HEAD to their released final DEFs.
 
-A clean clone of `fc50e32` with an empty build folder, set beside a copy
-of the lock, ran `make -j2 signoff SIGNOFF_ARGS=--release` in 3,943 s. It
-rebuilt all eight final DEFs (base, release and release 2.2 DEFs of each
-layout as released; release 2.3's are `e9b1dd8f...` and `d28c54b9...`,
-MD5) and the views, and gave SIGNOFF PASS with the release bars for all
-four configurations it runs: `signoff/kecapi_trg.toml` and
+A clean clone of `87ca4ad` with an empty build folder, set beside a copy
+of the lock, ran `make -j2 signoff SIGNOFF_ARGS=--release` in 4,332 s. It
+rebuilt all ten final DEFs (base, release and the DEFs of releases 2.2,
+2.3 and 2.4 of each layout, all as in the work area) with the committed
+views unchanged, and gave SIGNOFF PASS with the release bars for all four
+configurations it runs: `signoff/kecapi_trg.toml` and
 `signoff/kecapi_trg_compact.toml` (31 checks each) and
-`signoff/kecapi_trg_status.toml` and
-`signoff/kecapi_trg_compact_status.toml` (32 checks each, lock, record and
-`[frozen]` included, all 19 fault entries caught), and the own checks
-(`make eco-checks`, `make status-checks`) passed on all four layouts. The
-figures below come from the whole runs with `--record` on the files of
-`8cbc76d`, which failed only one fault entry's expected message, since
-mended (runs/release_2_3.rst), and from the release runs, which compared
-them with that record. CI passed on clean clones of `fc50e32` and
-`1bbdb06` with an empty HOME in 644 s and 548 s, and the faults check at
-`1bbdb06` caught all 19 entries. At HEAD (`b49dc5c` and later) the ECO stages share
-two procedures, and the work area rebuilt the same release 2.2 and 2.3
-DEFs with them.
+`signoff/kecapi_trg_shortreset.toml` and
+`signoff/kecapi_trg_compact_shortreset.toml` (32 checks each, lock, record
+and `[frozen]` included, all 21 fault entries caught), and the own checks
+(`make eco-checks`, `make shortreset-checks`) passed on all four layouts.
+CI passed on a clean clone of `87ca4ad` with an empty HOME in 676 s.
 
-| target | specification | release 2.3 on release 2.0's layout | release 2.3 on the derivative | run, commit |
+The figures below come from the whole runs with `--record` of
+`signoff/kecapi_trg_shortreset.toml` and
+`signoff/kecapi_trg_compact_shortreset.toml` on the files of `864a5b5`
+(SIGNOFF PASS, 31 checks each, all 21 fault entries caught; written to
+runs/signoff.csv at `87ca4ad`) and from `make shortreset-checks` on the
+same layouts (runs/release_2_4.rst).
+
+| target | specification | release 2.4 on release 2.0's layout | release 2.4 on the derivative | run, commit |
 |---|---|---|---|---|
-| outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2, release 2.0's LEF byte for byte | 16,401 um2, the derivative's LEF byte for byte | whole sign-off runs, files of `8cbc76d` |
-| metal only | no cell added, moved, resized or removed; ports, pins, pin order, outline and base layers as in the base final DEF | 0 changes in each; the DEF's COMPONENTS section is the base's byte for byte (sign-off counts 2 cells removed, see the open list) | the same | whole sign-off runs (frozen), files of `8cbc76d`; DEF comparison |
-| clock | 1.0 GHz, setup at func SS at least +30 ps | +42.99 ps (func SS), +310.8 ps (shift SS) | +38.53 ps (func SS), +226.4 ps (shift SS) | whole sign-off runs; make status-checks, files of `8cbc76d` |
-| hold | met at SS; at least +10 ps at FF in both modes on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF | +35.6 ps at SS, +11.0 ps at FF (`request_addr[5]`, as in release 2.2) | whole sign-off runs; make status-checks, files of `8cbc76d` |
-| new paths | the status crossing's changed paths (all on `pclk`) into the acknowledge and the 32 copies | setup at SS at least +839.9 ps; hold at least +83.2 ps at SS and +34.6 ps at FF | setup at SS at least +839.9 ps; hold at least +81.5 ps at SS and +33.6 ps at FF | the status stages' reports on the sign-off extraction, files of `8cbc76d` |
-| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -13.6 to +14.4 ps at SS, -16.3 to +0.2 ps at FF | each on its own gate; -9.1 to +4.5 ps at SS, -10.5 to -0.9 ps at FF | make status-checks, files of `8cbc76d` |
-| power | at most 35.0 mW on the workload at TT | 33.61 mW (estimate: the SRAM has a typical view only) | 33.56 mW (estimate) | whole sign-off runs (goals), files of `8cbc76d` |
-| REVISION | 0x0203 in both layouts | 0x0203; bits 0 and 1 on the TIEHI beside their TIELO | the same | whole sign-off runs (bench, gatesim); doc/revision_ties_status.csv and doc/revision_ties_compact_status.csv |
-| spare cells | spares only, nearest the logic they change | 46 of 530 in use (release 2.2's 43 and a NAND, an inverter and an AO21 of group 10), doc/spares_status.csv | 39 of 530 (36 and three of group 21), doc/spares_compact_status.csv | make status-spares-table, files of `8cbc76d` |
-| throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, files of `8cbc76d` |
-| latency | 47 cycles (at most 58) | 47 cycles | 47 cycles | bench, files of `8cbc76d` |
-| size | about 50,000 placed cells; the synthesized netlist at most 75,000 cells, buffers and ties aside | 46,211 placed cells, taps aside; 38,563 synthesized from the patched copy, 38,397 of them counted by the size check (at most 75,000) | 46,679 placed cells | whole sign-off runs (size), files of `8cbc76d` |
-| SLVT share | at most 25% of cells | 5.39% | 4.84% | make status-checks, files of `8cbc76d` |
-| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make status-checks, files of `8cbc76d` |
-| IR drop | within 3% per rail | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, files of `8cbc76d` |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; the stage routes on M2 to M7, and its three new nets lie on M2 to M5 | no signal net above M7; the three new nets on M2 to M6 | whole sign-off runs; make status-wires (runs/status_wires*.csv) |
-| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in the 39 windows of the whole run, the two that hold the three new spares among them | 0 router violations, LVS pass; DRC pass in the 36 windows of the whole run and in two seed runs, which checked the window of the three new spares | whole sign-off runs and `--only drc --seed 1` and `2`, files of `8cbc76d` |
-| scan | full scan, 16 chains | 8,211 scan flops, all 16 chains shift, release 2.2's chains | the same | make status-checks (scan shift simulation), files of `8cbc76d` |
-| verification | the sign-off bars, on the patched copy | 99.86% lines, 99.07% branches, mutants 28 of 30 and 20 of 20; all 19 fault entries caught (release 2.2's 13 and release 2.3's six, for four faults); gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `8cbc76d`; faults in the clean clone's release runs, `fc50e32` |
+| outline | die area at most 18,140 um2 (release 2.0) and 16,420 um2 (derivative), height 1.3 x width | 18,139 um2, release 2.0's LEF byte for byte | 16,401 um2, the derivative's LEF byte for byte | whole sign-off runs, files of `864a5b5` |
+| metal only | no cell added, moved, resized or removed; ports, pins, pin order, outline and base layers as in the base final DEF | 0 changes in each; the DEF's COMPONENTS section is the base's byte for byte (sign-off counts 3 cells removed, see the open list) | the same | whole sign-off runs (frozen), files of `864a5b5`; DEF comparison |
+| clock | 1.0 GHz, setup at func SS at least +30 ps | +43.00 ps (func SS), +310.7 ps (shift SS) | +38.53 ps (func SS), +226.4 ps (shift SS) | whole sign-off runs; make shortreset-checks, files of `864a5b5` |
+| hold | met at SS; at least +10 ps at FF in both modes on the sign-off extraction | +33.9 ps at SS, +12.8 ps at FF | +35.6 ps at SS, +11.9 ps at FF (`request_addr[5]`) | whole sign-off runs; make shortreset-checks, files of `864a5b5` |
+| new paths | the settling synchronizer and its shift paths, all on `pclk` | hold at least +50.6 ps at SS and +17.7 ps at FF; setup at SS at least +839 ps into the first flop (the crossing's max delay) | hold at least +81.9 ps at SS and +28.8 ps at FF; setup at SS at least +857 ps | the release 2.4 stages' reports on the sign-off extraction, files of `864a5b5` |
+| SRAM clock | each SRAM clock pin on its own gate, within 25 ps of its registers' mean arrival at SS and FF | each on its own gate; -13.6 to +14.4 ps at SS, -16.3 to +0.2 ps at FF | each on its own gate; -9.1 to +4.5 ps at SS, -10.5 to -0.9 ps at FF | make shortreset-checks, files of `864a5b5` |
+| power | at most 35.0 mW on the workload at TT | 33.62 mW (estimate: the SRAM has a typical view only) | 33.56 mW (estimate) | whole sign-off runs (goals), files of `864a5b5` |
+| REVISION | 0x0204 in both layouts | 0x0204; bit 2 on the TIEHI beside its TIELO, bits 0 and 1 on their TIELO | the same | whole sign-off runs (bench, gatesim); doc/revision_ties_shortreset.csv and doc/revision_ties_compact_shortreset.csv |
+| spare cells | spares only, nearest the logic they change | 48 of 530 in use (release 2.3's 46 and the flops of groups 10 and 5), doc/spares_shortreset.csv | 41 of 530 (39 and the flops of groups 21 and 20), doc/spares_compact_shortreset.csv | make shortreset-spares-table, files of `864a5b5` |
+| throughput | one event per 25 cycles | 25.000 cycles per event | 25.000 | bench `test=workload` in the whole runs, files of `864a5b5` |
+| latency | 47 cycles (at most 58) | 47 cycles | 47 cycles | bench, files of `864a5b5` |
+| size | about 50,000 placed cells; the synthesized netlist at most 75,000 cells, buffers and ties aside | 46,211 placed cells, taps aside; 38,595 synthesized from the patched copy, 38,406 of them counted by the size check (at most 75,000) | 46,679 placed cells | whole sign-off runs (size), files of `864a5b5` |
+| SLVT share | at most 25% of cells | 5.39% | 4.84% | make shortreset-checks, files of `864a5b5` |
+| slices | scripted registers within 1 um of their sites | 1,784 registers, worst 0.000 um | 1,784 registers, worst 0.000 um | make shortreset-checks, files of `864a5b5` |
+| IR drop | within 3% per rail | 0.26% VDD, 0.25% VSS | 0.27% VDD, 0.27% VSS | whole sign-off runs, files of `864a5b5` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal net above M7; the stage routes on M2 to M7, and its two new nets lie on M2 to M6 | no signal net above M7; the two new nets on M2 to M7 | whole sign-off runs; make shortreset-wires (runs/shortreset_wires*.csv) |
+| DRC, LVS | clean | 0 router violations, LVS pass; DRC pass in the 39 windows of the whole run, which hold group 10's flop, and in a run of `--seed 2`, which checked group 5's | 0 router violations, LVS pass; DRC pass in the 36 windows of the whole run and in runs of `--seed 1` and `--seed 3`, which checked the windows of both new flops | whole sign-off runs and `--only drc --seed N`, files of `864a5b5` and later |
+| scan | full scan, 16 chains | 8,213 scan flops, all 16 chains shift; chain 15 has 123 flops | the same | make shortreset-checks (scan shift simulation), files of `864a5b5` |
+| verification | the sign-off bars, on the patched copy | 99.86% lines, 99.07% branches, mutants 28 of 30 and 20 of 20; all 21 fault entries caught (release 2.2's 13, release 2.3's four and release 2.4's four, for two new faults); gate-level simulation and equivalence of the routed netlist pass | the same | whole sign-off runs, files of `864a5b5` |
 
 The base layouts keep release 2.0's and 2.1's figures (the table of
-Release 2.1 below), and release 2.2's layouts rebuild to its final DEFs
-(`9e0fcc44...` and `2c5b8457...`, MD5). The supply join and pin access of
-the trial top (`make top-test`) were not run again for releases 2.2 and
-2.3, whose LEFs are the base layouts' byte for byte.
+Release 2.1 below), and the layouts of releases 2.2 and 2.3 rebuild to
+their final DEFs (`9e0fcc44...` and `2c5b8457...`, `e9b1dd8f...` and
+`d28c54b9...`, MD5). Release 2.4's are `2f260e09...` and `1c98ba82...`.
+The supply join and pin access of the trial top (`make top-test`) were not
+run again for releases 2.2 to 2.4, whose LEFs are the base layouts' byte
+for byte.
 
-## Release 2.3
+## Release 2.4
 
-- **The change.** While the APB side sees the core reset it holds
-  RECORD_COUNT and DROP_COUNT at 0, the value of the cleared counters, and
-  an APB reset sets the status handshake's acknowledge, so a snapshot held
-  for a handshake that either reset cut off is never delivered later
-  (doc/specification.rst, Clocks and resets; doc/interface.rst, APB
-  registers, which gives 33 ns into a core reset and at most 90 ns of the
-  reset value after `presetn` rises). The configuration crossing was
-  checked for the same pattern and has none (doc/design_review.rst,
-  R23-3). REVISION reads 0x0203.
-- **Patched copy.** `make status-src` copies release 2.2's patched copy
-  to `build/status/src` and applies eco/status/ (RTL, top-level
-  testbench, crossings' unit testbench), with its own design file
-  (eco/status/design.json, `KT_REVISION` 16'h0203 and the new bench run
-  `test=status_reset`).
-- **Metal only.** Two scripted stages on each layout's release 2.2 final
-  database (`make status-final`, flow/status/): the patch stage wires a
-  spare NAND (`~prst` and `~core_in_reset_apb`) in `prst`'s place at the
-  copies' enable OR, a spare inverter of it for the copies' 32 reset-term
-  pins, and a spare AO21 in front of the acknowledge, moves REVISION bit 0
-  to its TIEHI and routes the changed nets on M2 to M7; the hold stage
-  measures hold at FF on the sign-off extraction and found every endpoint
-  above 11 ps on both layouts, so it changed nothing.
-- **Sign-off.** `signoff/kecapi_trg_status.toml` and
-  `signoff/kecapi_trg_compact_status.toml` include their layout's locked
-  limits, the shared settings and release 2.3's own
-  (signoff/kecapi_trg.status.toml: eco/status/design.json, release 2.2's
-  13 fault entries on the new copy and six of its own, for four faults), with a `[frozen]` table
-  against the base final DEF and the power goal of 35.0 mW. `make signoff`
-  and `make ci` run them in place of release 2.2's.
-- **Hand-off.** views/status/ and views/compact/status/ hold the LEF and
-  the SS and FF Liberty of both modes; doc/integration.rst (Release 2.3)
-  gives what changed for a top.
-- **Records.** doc/design_review.rst rows R23-1 to R23-5,
-  doc/verification.rst (Release 2.3) and runs/release_2_3.rst.
+- **The change.** The status crossing takes its own level across:
+  settling (`!settle_count[4]`), high from a core reset until 16 `clk`
+  cycles after it, through a two-flop `pclk` synchronizer, and the APB
+  side holds both copies at 0 while it sees it (doc/specification.rst,
+  Clocks and resets; doc/interface.rst, APB registers). Before, the APB
+  side saw the core reset only as `core_in_reset_apb`, which a reset of a
+  few `clk` cycles could pass between two `pclk` edges, while the core
+  side dropped its snapshot in flight and took the next one 31 `clk`
+  cycles later, so a copy from before the reset was read up to 130 ns
+  after the core had left the value. The configuration crossing and
+  CORE_STATUS, the other users of `core_in_reset_apb`, hold nothing across
+  a missed reset and are unchanged (doc/design_review.rst, R24-2).
+  REVISION reads 0x0204.
+- **Patched copy.** `make shortreset-src` copies release 2.3's patched
+  copy to `build/shortreset/src` and applies eco/shortreset/ (RTL,
+  top-level testbench, crossings' unit testbench), with its own design file
+  (eco/shortreset/design.json, `KT_REVISION` 16'h0204). The top-level run
+  `test=status_reset` gains a third case of 200 core resets of 0.3 to 9 ns
+  in traffic, and the unit testbench 60 such resets with a bound on the
+  first copy after each; both fail on release 2.3's RTL.
+- **Metal only.** Two scripted stages on each layout's release 2.3 final
+  database (`make shortreset-final`, flow/shortreset/): the patch stage
+  wires two spare scan flops on the nearest `pclk` leaves, feeds the first
+  from the inverter already on `settle_count[4]`'s QN, puts the second
+  one's QN at release 2.3's status clear NAND in place of
+  `~core_in_reset_apb`, stitches both into chain 15 after its nearest flop,
+  moves REVISION bits 0 and 1 back to their TIELO and bit 2 to its TIEHI,
+  and routes the changed nets on M2 to M7; the hold stage found every new
+  endpoint at least 17.7 ps at FF, so it changed nothing.
+- **Sign-off.** `signoff/kecapi_trg_shortreset.toml` and
+  `signoff/kecapi_trg_compact_shortreset.toml` include their layout's
+  locked limits, the shared settings and release 2.4's own
+  (signoff/kecapi_trg.shortreset.toml: eco/shortreset/design.json, the
+  settling synchronizer's crossing, 21 fault entries), with a `[frozen]`
+  table against the base final DEF and the power goal of 35.0 mW. `make
+  signoff` and `make ci` run them.
+- **Hand-off.** views/shortreset/ and views/compact/shortreset/ hold the
+  LEF and the SS and FF Liberty of both modes; doc/integration.rst
+  (Release 2.4) gives what changed for a top, chain 15's two new flops
+  among it.
+- **Records.** doc/design_review.rst rows R24-1 to R24-4,
+  doc/verification.rst (Release 2.4) and runs/release_2_4.rst.
+- **Earlier ECOs.** Release 2.4 starts from release 2.3's final database,
+  which starts from release 2.2's, so the patch sets and stages of both
+  (eco/, eco/status/, flow/bxmatch/, flow/status/) still build the
+  release. Their own sign-off configurations, views, checks, spare tables,
+  pictures, benches and synthesis targets are kept in the tree but have
+  left the build and CI; they run at `b971bc0` (`make signoff` there runs
+  release 2.3's configurations, and the release 2.2 targets run there as
+  its README gives them).
+
+## Release 2.3 (previous release)
+
+Release 2.3 was signed off at `b971bc0`: a clean clone of `fc50e32`
+rebuilt its layouts and gave SIGNOFF PASS with the release bars for
+`kecapi_trg_status` and `kecapi_trg_compact_status` (32 checks each, 19
+fault entries) and the base configurations, and CI passed on clean clones
+of `fc50e32` and `1bbdb06` (runs/release_2_3.rst holds its table and
+runs). It holds both copies at 0 while the APB side sees the core reset
+and lets an APB reset set the status acknowledge, from three spare gates
+and REVISION bit 0's TIEHI. Its layouts are the start of release 2.4's and
+rebuild at HEAD.
 
 ## Release 2.2 (previous release)
 
@@ -128,9 +161,9 @@ released final DEFs and gave SIGNOFF PASS for `kecapi_trg`,
 `kecapi_trg_compact_bxmatch` (30, 30, 31 and 31 checks with the record
 written, the record unchanged; the size check read 38,245 cells against
 75,000 for the base design) in 3,759 s. Release 2.2's own sign-off
-configurations, views and checks (`make bxmatch-bench`, `bxmatch-views`,
-`bxmatch-checks`, `bxmatch-paths`, `bxmatch-assert-bad`) stay in the tree
-and run at HEAD, but `make signoff` and `make ci` no longer run them.
+configurations, views and checks stay in the tree and run at `b971bc0`;
+at HEAD only `make eco-src`, `make unit-bxmatch` and `make
+bxmatch-assert-bad` remain of them.
 
 
 - **The change.** A readout response's bit 383 is 1 only when the slot is
@@ -353,23 +386,25 @@ release sign-off runs gave SIGNOFF PASS (30 checks), and CI passed
 
 Closed: the specification, interface, integration notes and review table
 in doc/ (rows R2-1 to R2-5 for release 2.0, R21-1 to R21-5 for release
-2.1, R22-1 to R22-4 for release 2.2 and R23-1 to R23-5 for release 2.3);
-the RTL of release 2.0; the testbench (eleven runs, both goals met, held
-fixed since release 2.0) and twelve unit testbenches; the patch sets of
-releases 2.2 and 2.3 and their benches, unit testbenches, faults, coverage
-and mutants on the patched copies; constraints
-for `func` and `shift`; synthesis, scan, floorplan, placement, clock tree,
-spare cells, routing and GDS of both layouts; the ECO stages on the routed
-database (SRAM clock, setup where the layout asks for it, hold at FF) and
-the metal-only stages (patch, hold) of releases 2.2 and 2.3 on both; the
-hand-off views of both layouts and of releases 2.2 and 2.3 on both, of
-which the LEF and the SS and FF Liberty views are committed in views/,
-views/compact/, views/bxmatch/, views/compact/bxmatch/, views/status/ and
-views/compact/status/ and compared with the rebuilt ones at every sign-off
-run; the power breakdowns of both layouts; the supply join and pin access
-at a trial top for both base layouts; the whole sign-off runs of all six
-configurations. `signoff/pending` is empty, and no locked limit misstates
-the requirements.
+2.1, R22-1 to R22-4 for release 2.2, R23-1 to R23-5 for release 2.3 and
+R24-1 to R24-4 for release 2.4); the RTL of release 2.0; the testbench
+(eleven runs, both goals met, held fixed since release 2.0) and twelve unit
+testbenches; the patch sets of releases 2.2 to 2.4 and release 2.4's
+bench, unit testbenches, faults, coverage and mutants on its patched copy;
+constraints for `func` and `shift`; synthesis, scan, floorplan, placement,
+clock tree, spare cells, routing and GDS of both layouts; the ECO stages on
+the routed database (SRAM clock, setup where the layout asks for it, hold
+at FF) and the metal-only stages (patch, hold) of releases 2.2 to 2.4 on
+both; the hand-off views of both layouts and of releases 2.2 to 2.4 on
+both, of which the LEF and the SS and FF Liberty views are committed in
+views/, views/compact/ and the release folders under them (bxmatch/,
+status/, shortreset/), those of the base layouts and release 2.4 compared
+with the rebuilt ones at every sign-off run; the power breakdowns of both
+layouts; the supply join and pin access at a trial top for both base
+layouts; the whole sign-off runs of the base and release 2.4
+configurations at HEAD, and those of releases 2.2 and 2.3 at `b971bc0`.
+`signoff/pending` is empty, and no locked limit misstates the
+requirements.
 
 `make top-test` places the macro alone in a top, builds the top's grid with
 the grid generator, joins its M9 straps to the block's and routes all 1,002
@@ -404,13 +439,13 @@ Open, or checked only in part:
   (doc/verification.rst).
 - What releases 1.0 and 1.1 answer at 0x02C rests on their own runs, not on
   the testbench at HEAD (doc/verification.rst).
-- Spare cells: releases 2.2 and 2.3 use 46 spares on release 2.0's
-  layout and 39 on the derivative, and the spare TIEHI of REVISION bits 0
-  and 1. Those are exercised by the ECO sign-off runs (gate-level
-  simulation of the routed netlist with the patched bench, equivalence
-  with the patched RTL's synthesis, scan shift through chain 8 in the own
-  checks). The other 484 and 491 spares and the other 14 spare tie cells
-  have no function and are exercised by no test.
+- Spare cells: releases 2.2 to 2.4 use 48 spares on release 2.0's
+  layout and 41 on the derivative, and the spare TIEHI of REVISION bit 2.
+  Those are exercised by the ECO sign-off runs (gate-level simulation of
+  the routed netlist with the patched bench, equivalence with the patched
+  RTL's synthesis, scan shift through chains 8 and 15 in the own checks).
+  The other 482 and 489 spares and the other 15 spare tie cells have no
+  function and are exercised by no test.
 - DRC on release 2.2: the whole runs checked 39 of 192 and 36 of 180
   windows, all clean. With 16 seed runs on release 2.0's layout and 8 on
   the derivative's, 162 of 192 and 134 of 180 windows were checked, all
@@ -424,18 +459,26 @@ Open, or checked only in part:
   (group 10 and group 21) were all checked, and 6 of the 20 windows that
   hold a used spare on the derivative, and 11 of 19 on release 2.0's
   layout, were not checked on release 2.3.
+- DRC on release 2.4: the whole runs checked 39 and 36 windows, all clean,
+  and seed runs (`--seed 2` on release 2.0's layout, `--seed 1` and `3`
+  on the derivative) more, all clean. The windows of the two flops that
+  release 2.4 uses were all checked; 7 of the 20 windows that hold a used
+  spare on release 2.0's layout and 6 of 21 on the derivative were not
+  checked on release 2.4 (`scripts/drc_windows.py --spares`).
 - Sign-off's `[frozen]` figures read 1 cell removed on both release 2.2
-  layouts and 2 on both release 2.3 layouts, while the check passes and
-  the COMPONENTS sections of the base and ECO DEFs are equal byte for
-  byte. The only cells that had a net and now have none are the TIELO of
-  REVISION bit 1 and, in release 2.3, of bit 0; that these are the cells
-  counted is an inference, not read from the command.
-- Hold at FF on the derivative's release 2.2 and 2.3 layouts is 11.03 ps, 1.03 ps
-  above the target, at `u_event_buffer.request_addr[5]`, whose request
-  clock arrives later since the four new flops load it. Own checks and
-  sign-off agree on it (11.03 ps); an earlier hold stage timed in the
-  router's own session and read 12.30 ps where sign-off found 10.01
-  (runs/release_2_2.rst).
+  layouts, 2 on both release 2.3 layouts and 3 on both release 2.4
+  layouts, while the check passes and the COMPONENTS sections of the base
+  and ECO DEFs are equal byte for byte. In release 2.4 the only cells that
+  had a net in the base DEF and now have none are the TIEHI of REVISION
+  bits 0 and 1, whose one-pin nets the move to the bit's net had removed
+  in releases 2.2 and 2.3, and the TIELO of bit 2; that these are the
+  cells counted is an inference, not read from the command.
+- Hold at FF on the derivative's release 2.2 and 2.3 layouts is 11.03 ps,
+  and 11.90 ps on release 2.4's, 1.03 and 1.90 ps above the target, at
+  `u_event_buffer.request_addr[5]`, whose request clock arrives later
+  since release 2.2's four new flops load it. Own checks and sign-off
+  agree on it; an earlier hold stage timed in the router's own session and
+  read 12.30 ps where sign-off found 10.01 (runs/release_2_2.rst).
 - Mutants of the patched copies: release 2.2's sign-off draw gives
   release 2.0's 29 of 30 and 20 of 20. A second draw with `--seed 2`, run
   twice, passed the bars but left four survivors outside the ECO's logic
@@ -445,12 +488,25 @@ Open, or checked only in part:
   better test yet (doc/verification.rst, Release 2.2). Release 2.3's draw
   gives 28 of 30 and 20 of 20: release 2.0's survivor and one in the new
   copy term, which the unit testbench's copy-edge check catches and which
-  is planted as a fault; the top-level bench cannot see it.
+  is planted as a fault; the top-level bench cannot see it. Release 2.4's
+  draw leaves the same two.
 - Release 2.3's tests (doc/verification.rst, Release 2.3): APB resets of 2
   and 5 ns did not fail on release 2.2's RTL in either testbench; the read
   checks allow one `pclk` period beyond 100 ns for the registered
   response; the configuration check has failed only on scratch variants of
   the crossing, never on a planted fault.
+- Release 2.4's tests (doc/verification.rst, Release 2.4): the ordering of
+  settling and the first snapshot after a core reset rests on a
+  derivation, since RTL simulation models no metastability and a variant
+  that ends settling with that snapshot passed both testbenches; the
+  top-level case caught release 2.3's RTL on about one reset in 37, with
+  stale reads of 110.3 to 115.3 ns against its 110 ns; the crossings'
+  unit testbench misses its requirement of a transfer cut by a core reset
+  before its copy on 16 of 200 seeds, and `test=status_reset` stops with
+  "bench error: two jet beats planned" on seeds 17, 23 and 31 (sign-off
+  runs seed 1 of each).
+- CORE_STATUS bit 0 can miss a core reset shorter than a `pclk` period,
+  as in every release (interface, APB registers).
 - The bx[7:0] assertions of release 2.2 fire only on bad inputs that other
   checks also catch: the unit one on a bad stimulus alone, the top-level
   one only after the readout check has rejected the same response (make
@@ -466,8 +522,8 @@ Open, or checked only in part:
 
 The test command is `make ci` (what `.ci/run` calls). It runs the testbench,
 coverage and mutant checks under the sign-off command, the same checks on
-release 2.3's patched copy (`make status-bench`, the design and bench
-checks of `signoff/kecapi_trg_status.toml`, which both release 2.3
+release 2.4's patched copy (`make shortreset-bench`, the design and bench
+checks of `signoff/kecapi_trg_shortreset.toml`, which both release 2.4
 configurations share), the unit testbenches and synthesis, and then for
 both layouts side by side the layout flow through placement, equivalence
 of the placed netlist with the RTL, the early sign-off run on the placed
@@ -476,7 +532,7 @@ design and the floorplan check.
 `LAYOUT=compact` on a make line selects the derivative for every layout,
 view, check and sign-off target below; without it they act on release
 2.0's layout. `make signoff` is the release target of both layouts. It
-synthesizes the RTL and release 2.3's patched copy once and then, for each
+synthesizes the RTL and release 2.4's patched copy once and then, for each
 layout (`make -j2 signoff` runs
 them side by side), builds the base layout (`make layout-final`), runs the
 ECO stages on the routed database (`make eco-final`), writes the views of
@@ -485,25 +541,22 @@ layout's configuration (`SIGNOFF_ARGS=--release` adds the release bars)
 and then the project's own checks on the release layout (`make
 eco-checks`: scan shift through every chain, reset from unknown, SLVT
 share, slice sites, the SRAM clock gates, and setup, hold and SRAM clock
-arrival at SS and FF), and then the same for release 2.3 on that layout:
+arrival at SS and FF), and then the same for release 2.4 on that layout:
 release 2.2's stages on the release layout's database (`make
-bxmatch-final`) and release 2.3's on theirs (`make status-final`), the
-views (`make status-views`), the whole sign-off of
-`signoff/kecapi_trg_status.toml` or
-`signoff/kecapi_trg_compact_status.toml` and the own checks on the
-release 2.3 layout (`make status-checks`). `make status-src` writes
-release 2.3's patched copy under build/status/src, `make unit-status` runs
-the unit testbenches on it, and `make status-spares-table`, `make
-status-wires` and `make status-picture` write its spare and tie tables,
-the routed lengths of its new nets and its picture. Release 2.2's targets
-run as before: `make eco-src` writes its
-patched copy under build/bxmatch/src, `make unit-bxmatch` runs the unit
-testbenches on it, `make bxmatch-paths` writes the new paths' slack at SS
-and FF (after `make bxmatch-checks`), and `make bxmatch-spares-table`,
-`make bxmatch-wires` and `make bxmatch-picture` write the spare and tie
-tables, the routed lengths of the changed nets and the picture of the
-release 2.2 layout; `make bxmatch-spares-bad` shows the REVISION table
-failing when a bit is driven by both or neither of its tie cells. `make
+bxmatch-final`), release 2.3's on theirs (`make status-final`) and
+release 2.4's on those (`make shortreset-final`), the views (`make
+shortreset-views`), the whole sign-off of
+`signoff/kecapi_trg_shortreset.toml` or
+`signoff/kecapi_trg_compact_shortreset.toml` and the own checks on the
+release 2.4 layout (`make shortreset-checks`). `make eco-src`, `make
+status-src` and `make shortreset-src` write the patched copies of
+releases 2.2, 2.3 and 2.4 under build/bxmatch/src, build/status/src and
+build/shortreset/src, each from the one before; `make unit-shortreset`
+runs the unit testbenches on release 2.4's copy and `make unit-bxmatch` on
+release 2.2's; `make shortreset-spares-table`, `make shortreset-wires`
+and `make shortreset-picture` write release 2.4's spare and tie tables,
+the routed lengths of its new nets and its picture. The views, checks,
+tables and benches of releases 2.2 and 2.3 run at `b971bc0`. `make
 layout-grt` stops after global routing and
 `make region-report` writes density, overflow and routing demand by
 region. `make eco-views-update` copies the committed views into views/ or
@@ -546,11 +599,11 @@ them runs each step.
 | tb/ | self-checking top-level testbench |
 | tests/ | unit testbenches, simulation models, scan and reset testbenches, the trial top of the views, hand-worked cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), the stages of releases 2.2 (flow/bxmatch) and 2.3 (flow/status), view scripts, layout picture |
-| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views`; release 2.2's in views/bxmatch/ and views/compact/bxmatch/ (`make bxmatch-views`), release 2.3's in views/status/ and views/compact/status/ (`make status-views`) |
-| eco/ | release 2.2's patch set (RTL, model, testbench, unit testbench), its design file, make include and the faults of `make bxmatch-assert-bad`; release 2.3's patch set and design file in eco/status/ and its make include eco/status.mk |
+| flow/ | layout settings and scripts, the derivative's settings (flow/compact), ECO stages (flow/eco), the stages of releases 2.2 (flow/bxmatch), 2.3 (flow/status) and 2.4 (flow/shortreset), view scripts, layout picture |
+| views/ | committed LEF and Liberty views of release 2.0 for integration, and of the derivative in views/compact/, generated by `make eco-views`; release 2.2's in views/bxmatch/ and views/compact/bxmatch/, release 2.3's in views/status/ and views/compact/status/ (both built at `b971bc0`), release 2.4's in views/shortreset/ and views/compact/shortreset/ (`make shortreset-views`) |
+| eco/ | release 2.2's patch set (RTL, model, testbench, unit testbench), its design file, make include and the faults of `make bxmatch-assert-bad`; the patch sets and design files of releases 2.3 and 2.4 in eco/status/ and eco/shortreset/, with their make includes eco/status.mk and eco/shortreset.mk |
 | scripts/ | the project's own checks, the testbench's source list, the power breakdown |
-| signoff/ | sign-off configurations of release 2.0, the derivative and releases 2.2 and 2.3 on each, the settings they share (kecapi_trg.common.toml) and those of the frozen design (kecapi_trg.base.toml), of release 2.2 (kecapi_trg.eco.toml) and of release 2.3 (kecapi_trg.status.toml), locked limits and open items |
+| signoff/ | sign-off configurations of release 2.0, the derivative and releases 2.2 to 2.4 on each, the settings they share (kecapi_trg.common.toml) and those of the frozen design (kecapi_trg.base.toml), of release 2.2 (kecapi_trg.eco.toml), release 2.3 (kecapi_trg.status.toml) and release 2.4 (kecapi_trg.shortreset.toml), locked limits and open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | table of runs and a record of each deciding run |
