@@ -9,6 +9,7 @@
 
 source [file join [file dirname [info script]] ../eco/eco_load.tcl]
 source [file join [file dirname [info script]] ../bxmatch/bxmatch_spares.tcl]
+source [file join [file dirname [info script]] ../status/hold_rounds.tcl]
 
 set start $::env(ECO_START)
 set out $::env(ECO_OUT)
@@ -48,50 +49,7 @@ foreach name {shortreset_settling_first shortreset_settling_apb_n} {
 lappend pins [$first getName]/SI
 puts "shortreset hold: [llength $pins] endpoints"
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-for {set round 1} {$round <= 5} {incr round} {
-  set slacks [openroad_hold $hold_enough $pins]
-  set short {}
-  dict for {name slack} $slacks {
-    if {![string is double -strict $slack]} {
-      error "shortreset hold: no hold path into $name"
-    }
-    if {$name in $pins} {
-      puts [format "shortreset hold check %d: %s %.2f ps at FF" $round $name $slack]
-    }
-    if {$slack >= $hold_enough} {
-      continue
-    }
-    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
-      error "shortreset hold: endpoint $name not understood"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "shortreset hold: endpoint $name not found in the database"
-    }
-    puts [format "shortreset hold check %d: %s %.2f ps at FF, short" $round $name $slack]
-    lappend short [$inst findITerm $pin_name]
-  }
-  if {[llength $short] == 0} {
-    puts "shortreset hold: every endpoint at least $hold_enough ps at FF"
-    break
-  }
-  if {$round == 5} {
-    error "shortreset hold: still short after four rounds"
-  }
-  global_route -start_incremental
-  foreach pin $short {
-    set inst [$pin getInst]
-    delay_insert $pin [delay_pick [inst_center $inst]] shortreset_hold_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    puts "shortreset hold round $round: a delay element in front of [$inst getName]/[[$pin getMTerm] getName]"
-  }
-  route_touched
-  eco_extract
-  puts [format "shortreset hold round %d: setup %.2f ps, hold %.2f ps" $round [eco_worst max] [eco_worst min]]
-}
+hold_rounds shortreset $pins $hold_enough
 
 eco_changes $before "shortreset hold"
 spare_report
