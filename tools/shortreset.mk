@@ -19,7 +19,7 @@ shortreset_common := flow/eco/eco_load.tcl flow/bxmatch/bxmatch_spares.tcl flow/
   scripts/timing_extract.tcl scripts/timing_load.tcl tools/shortreset.mk $(FUNC_SDC)
 
 shortreset_patch_inputs = $(call layout_stamp,shortreset_patch,$(shortreset_common) flow/shortreset/shortreset_patch.tcl,$(ECO_THREADS))
-shortreset_hold_inputs = $(call layout_stamp,shortreset_hold,$(shortreset_common) flow/shortreset/shortreset_hold.tcl,$(ECO_THREADS))
+shortreset_hold_inputs = $(call layout_stamp,shortreset_hold,$(shortreset_common) flow/status/hold_rounds.tcl flow/shortreset/shortreset_hold.tcl,$(ECO_THREADS))
 
 .PHONY: shortreset-final
 

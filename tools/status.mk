@@ -19,7 +19,7 @@ status_common := flow/eco/eco_load.tcl flow/bxmatch/bxmatch_spares.tcl flow/bxma
   scripts/timing_extract.tcl scripts/timing_load.tcl tools/status.mk $(FUNC_SDC)
 
 status_patch_inputs = $(call layout_stamp,status_patch,$(status_common) flow/status/status_patch.tcl,$(ECO_THREADS))
-status_hold_inputs = $(call layout_stamp,status_hold,$(status_common) flow/status/status_hold.tcl,$(ECO_THREADS))
+status_hold_inputs = $(call layout_stamp,status_hold,$(status_common) flow/status/hold_rounds.tcl flow/status/status_hold.tcl,$(ECO_THREADS))
 
 .PHONY: status-final
 
