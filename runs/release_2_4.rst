@@ -206,6 +206,11 @@ items passed`` in both release 2.4 runs, and the own checks passing on all
 four layouts. CI (``.ci/run``) passed on a clean clone of ``87ca4ad`` with
 an empty HOME in 676 s.
 
+At ``2297731`` the hold stages of releases 2.3 and 2.4 share their rounds
+as one procedure (``flow/status/hold_rounds.tcl``). Rebuilt in the work
+area, both stages of both releases ran again on both layouts, and the four
+final DEFs were the same bytes as before and the views unchanged.
+
 What failed or went unchecked
 -----------------------------
 

@@ -42,7 +42,10 @@ configurations it runs: `signoff/kecapi_trg.toml` and
 `signoff/kecapi_trg_compact_shortreset.toml` (32 checks each, lock, record
 and `[frozen]` included, all 21 fault entries caught), and the own checks
 (`make eco-checks`, `make shortreset-checks`) passed on all four layouts.
-CI passed on a clean clone of `87ca4ad` with an empty HOME in 676 s.
+CI passed on a clean clone of `87ca4ad` with an empty HOME in 676 s. At
+HEAD (`2297731` and later) the hold stages of releases 2.3 and 2.4 share
+one procedure, and the work area rebuilt the same release 2.3 and 2.4 DEFs
+and views with it.
 
 The figures below come from the whole runs with `--record` of
 `signoff/kecapi_trg_shortreset.toml` and
