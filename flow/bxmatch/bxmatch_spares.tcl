@@ -125,6 +125,29 @@ proc revision_set {bit} {
   puts "REVISION bit $bit net [$net getName] moved to [$high getName]"
 }
 
+# A bit that a later release returns to 0 moves its load back from the
+# TIEHI to its TIELO.
+proc revision_clear {bit} {
+  set block [ord::get_db_block]
+  set low [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_tie"]
+  set high [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_other"]
+  if {$low eq "NULL" || $high eq "NULL"} {
+    error "REVISION bit $bit is not a TIELO with its spare TIEHI"
+  }
+  set net [[$high findITerm H] getNet]
+  if {$net eq "NULL" || [[$low findITerm L] getNet] ne "NULL"} {
+    error "REVISION bit $bit is not on its TIEHI"
+  }
+  $low setDoNotTouch 0
+  $high setDoNotTouch 0
+  [$high findITerm H] disconnect
+  [$low findITerm L] connect $net
+  touch_net $net
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  puts "REVISION bit $bit net [$net getName] moved back to [$low getName]"
+}
+
 # The touched nets lose their wires and are routed again, on M2 to M7, after
 # an incremental global route that global_route -start_incremental opened.
 proc route_touched {} {

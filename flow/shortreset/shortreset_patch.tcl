@@ -27,28 +27,6 @@ bxmatch_read $start slow
 set block [ord::get_db_block]
 set before [eco_snapshot]
 
-# REVISION bit back to its own TIELO
-proc revision_clear {bit} {
-  set block [ord::get_db_block]
-  set low [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_tie"]
-  set high [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_other"]
-  if {$low eq "NULL" || $high eq "NULL"} {
-    error "REVISION bit $bit is not a TIELO with its spare TIEHI"
-  }
-  set net [[$high findITerm H] getNet]
-  if {$net eq "NULL" || [[$low findITerm L] getNet] ne "NULL"} {
-    error "REVISION bit $bit is not on its TIEHI"
-  }
-  $low setDoNotTouch 0
-  $high setDoNotTouch 0
-  [$high findITerm H] disconnect
-  [$low findITerm L] connect $net
-  touch_net $net
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
-  puts "REVISION bit $bit net [$net getName] moved back to [$low getName]"
-}
-
 # design objects
 set settle [$block findInst {u_status_cdc.settle_count\[4\]$_DFFE_PP_}]
 set core_reset_sync [$block findInst {u_config_cdc.u_core_reset_sync.sync_second$_DFF_P_}]
