@@ -210,6 +210,10 @@ At ``2297731`` the hold stages of releases 2.3 and 2.4 share their rounds
 as one procedure (``flow/status/hold_rounds.tcl``). Rebuilt in the work
 area, both stages of both releases ran again on both layouts, and the four
 final DEFs were the same bytes as before and the views unchanged.
+At ``139d63f`` ``revision_clear`` moved beside ``revision_set`` in
+``flow/bxmatch/bxmatch_spares.tcl``, which every ECO stage of releases 2.2
+to 2.4 reads; all of them ran again on both layouts and gave the same six
+final DEFs, with the views unchanged.
 
 What failed or went unchecked
 -----------------------------

@@ -44,8 +44,10 @@ and `[frozen]` included, all 21 fault entries caught), and the own checks
 (`make eco-checks`, `make shortreset-checks`) passed on all four layouts.
 CI passed on a clean clone of `87ca4ad` with an empty HOME in 676 s. At
 HEAD (`2297731` and later) the hold stages of releases 2.3 and 2.4 share
-one procedure, and the work area rebuilt the same release 2.3 and 2.4 DEFs
-and views with it; CI passed on a clean clone of `4b2c297` in 687 s.
+one procedure, and the REVISION moves of releases 2.2 to 2.4 stand
+together among the shared spare procedures; the work area rebuilt the same
+DEFs of releases 2.2 to 2.4 and the same views with them, and CI passed on
+a clean clone of `4b2c297` in 687 s.
 
 The figures below come from the whole runs with `--record` of
 `signoff/kecapi_trg_shortreset.toml` and
