@@ -88,3 +88,4 @@ clone_2_4,87ca4ad,signoff,43.00,0,12.83,,0,6895,63.7,"clean clone beside a copy 
 refactor_2_4,2297731,eco,,,,,0,,,"hold stages of releases 2.3 and 2.4 rebuilt in the work area with the shared hold_rounds procedure: the four final DEFs the same bytes as before (e9b1dd8f/2f260e09, d28c54b9/1c98ba82), committed views unchanged"
 ci_2_4_head,4b2c297,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 687 s, with the shared hold procedure"
 refactor_2_4b,139d63f,eco,,,,,0,,,"revision_clear beside revision_set in the shared spare procedures: stages of releases 2.2 to 2.4 rebuilt in the work area, the six final DEFs the same bytes as before, views unchanged"
+ci_2_4_head2,0ce176a,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 696 s, with revision_clear among the shared procedures"
