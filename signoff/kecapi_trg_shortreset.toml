@@ -1,10 +1,10 @@
 # Kecapi-TRG sign-off configuration of release 2.4 on release 2.0's layout
 # (make LAYOUT=frozen)
 #
-# Release 2.4 holds the core reset copy of the configuration crossing
-# through settling, on release 2.3's final database, by a metal-only ECO
-# (flow/shortreset) that wires a spare cell alone. The design is the patched
-# copy of the sources that make shortreset-src writes.
+# Release 2.4 gives the status crossing its own synchronizer of settling
+# after a core reset, on release 2.3's final database, by a metal-only ECO
+# (flow/shortreset) on two spare flops. The design is the patched copy of
+# the sources that make shortreset-src writes.
 
 include = ["signoff/kecapi_trg.limits.toml", "signoff/kecapi_trg.common.toml", "signoff/kecapi_trg.shortreset.toml"]
 

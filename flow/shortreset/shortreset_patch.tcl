@@ -2,10 +2,10 @@
 #
 # Release 2.3's final database gains the logic of eco/shortreset/rtl.patch in
 # metal alone. Settling is ~settle_count[4], high from a core reset until
-# 16 clk cycles after it. Two spare flops on the nearest pclk leaf take it
-# across, and the second one's QN, ~settling on the APB side, takes the
-# place of ~core_in_reset_apb at release 2.3's status clear NAND, so the
-# copies clear on prst | settling_apb:
+# 16 clk cycles after it. Two spare flops, each on the pclk leaf nearest
+# it, take it across, and the second one's QN, ~settling on the APB side,
+# takes the place of ~core_in_reset_apb at release 2.3's status clear NAND,
+# so the copies clear on prst | settling_apb:
 #
 #   settle_count[4] QN -> inverter (in place) -> flop 1 D
 #   flop 1 QN -> flop 2 D, flop 2 QN -> clear NAND pin B
