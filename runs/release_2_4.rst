@@ -213,7 +213,9 @@ final DEFs were the same bytes as before and the views unchanged.
 At ``139d63f`` ``revision_clear`` moved beside ``revision_set`` in
 ``flow/bxmatch/bxmatch_spares.tcl``, which every ECO stage of releases 2.2
 to 2.4 reads; all of them ran again on both layouts and gave the same six
-final DEFs, with the views unchanged.
+final DEFs, with the views unchanged. A change to the patch stage's
+opening comment alone made both release 2.4 stages run again on both
+layouts, which gave the same two final DEFs.
 
 What failed or went unchecked
 -----------------------------
