@@ -89,3 +89,4 @@ refactor_2_4,2297731,eco,,,,,0,,,"hold stages of releases 2.3 and 2.4 rebuilt in
 ci_2_4_head,4b2c297,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 687 s, with the shared hold procedure"
 refactor_2_4b,139d63f,eco,,,,,0,,,"revision_clear beside revision_set in the shared spare procedures: stages of releases 2.2 to 2.4 rebuilt in the work area, the six final DEFs the same bytes as before, views unchanged"
 ci_2_4_head2,0ce176a,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 696 s, with revision_clear among the shared procedures"
+ci_2_4_comments,47463de,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 590 s, after the comment fixes of the release 2.4 configurations"
