@@ -108,44 +108,44 @@ proc touched_nets {} {
 # A REVISION bit that reads 0 moves its one load from its TIELO to the
 # TIEHI beside it.
 proc revision_set {bit} {
-  set block [ord::get_db_block]
-  set low [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_tie"]
-  set high [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_other"]
-  if {$low eq "NULL" || $high eq "NULL"} {
-    error "REVISION bit $bit is not a TIELO with its spare TIEHI"
-  }
-  $low setDoNotTouch 0
-  $high setDoNotTouch 0
-  set net [[$low findITerm L] getNet]
-  [$low findITerm L] disconnect
-  [$high findITerm H] connect $net
-  touch_net $net
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
-  puts "REVISION bit $bit net [$net getName] moved to [$high getName]"
+  revision_move $bit high "moved to"
 }
 
 # A bit that a later release returns to 0 moves its load back from the
 # TIEHI to its TIELO.
 proc revision_clear {bit} {
+  revision_move $bit low "moved back to"
+}
+
+# The move itself: the load of REVISION bit bit goes to the tie cell that
+# side names (high: the spare TIEHI, low: the TIELO). A move back to the
+# TIELO needs the load on the TIEHI and the TIELO free.
+proc revision_move {bit side words} {
   set block [ord::get_db_block]
   set low [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_tie"]
   set high [$block findInst "u_apb_regs.g_revision\\\[$bit\\\].u_bit.g_zero.u_other"]
   if {$low eq "NULL" || $high eq "NULL"} {
     error "REVISION bit $bit is not a TIELO with its spare TIEHI"
   }
-  set net [[$high findITerm H] getNet]
-  if {$net eq "NULL" || [[$low findITerm L] getNet] ne "NULL"} {
+  if {$side eq "high"} {
+    set from [$low findITerm L]
+    set to [$high findITerm H]
+  } else {
+    set from [$high findITerm H]
+    set to [$low findITerm L]
+  }
+  set net [$from getNet]
+  if {$side eq "low" && ($net eq "NULL" || [$to getNet] ne "NULL")} {
     error "REVISION bit $bit is not on its TIEHI"
   }
   $low setDoNotTouch 0
   $high setDoNotTouch 0
-  [$high findITerm H] disconnect
-  [$low findITerm L] connect $net
+  $from disconnect
+  $to connect $net
   touch_net $net
   $low setDoNotTouch 1
   $high setDoNotTouch 1
-  puts "REVISION bit $bit net [$net getName] moved back to [$low getName]"
+  puts "REVISION bit $bit net [$net getName] $words [[$to getInst] getName]"
 }
 
 # The touched nets lose their wires and are routed again, on M2 to M7, after

@@ -20,15 +20,7 @@ eco_extract
 set block [ord::get_db_block]
 set before [eco_snapshot]
 
-set pins {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_status_cdc\.(record_count_apb|drop_count_apb)} [$inst getName]]} {
-    lappend pins [$inst getName]/D
-  }
-}
-if {[llength $pins] != 32} {
-  error "shortreset hold: [llength $pins] copy flops, 32 expected"
-}
+set pins [flop_d_pins shortreset {^u_status_cdc\.(record_count_apb|drop_count_apb)} 32 "copy flops"]
 foreach name {shortreset_settling_first shortreset_settling_apb_n} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {

@@ -7,6 +7,21 @@
 # to four, while an endpoint is short. Messages and cell names start with
 # the label.
 
+# The D pins of the flops whose names match pattern, which must be count
+# flops (what names them in the error).
+proc flop_d_pins {label pattern count what} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend pins [$inst getName]/D
+    }
+  }
+  if {[llength $pins] != $count} {
+    error "$label hold: [llength $pins] $what, $count expected"
+  }
+  return $pins
+}
+
 proc hold_rounds {label pins hold_enough} {
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7

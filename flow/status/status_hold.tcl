@@ -17,18 +17,10 @@ set hold_enough 11.0
 
 bxmatch_read $start fast
 eco_extract
-set block [ord::get_db_block]
 set before [eco_snapshot]
 
-set pins {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_status_cdc\.(acknowledge|record_count_apb|drop_count_apb)} [$inst getName]]} {
-    lappend pins [$inst getName]/D
-  }
-}
-if {[llength $pins] != 33} {
-  error "status hold: [llength $pins] acknowledge and copy flops, 33 expected"
-}
+set pins [flop_d_pins status {^u_status_cdc\.(acknowledge|record_count_apb|drop_count_apb)} 33 \
+  "acknowledge and copy flops"]
 
 hold_rounds status $pins $hold_enough
 
