@@ -215,7 +215,12 @@ At ``139d63f`` ``revision_clear`` moved beside ``revision_set`` in
 to 2.4 reads; all of them ran again on both layouts and gave the same six
 final DEFs, with the views unchanged. A change to the patch stage's
 opening comment alone made both release 2.4 stages run again on both
-layouts, which gave the same two final DEFs.
+layouts, which gave the same two final DEFs. At ``b010785`` the REVISION
+moves share one procedure (``revision_move``) and both hold stages collect
+their copy flops with one (``flop_d_pins``); all six ECO stages of releases
+2.2 to 2.4 ran again on both layouts and gave the same six final DEFs, and
+``make shortreset-views`` on both layouts wrote the committed views byte
+for byte.
 
 What failed or went unchecked
 -----------------------------
