@@ -91,3 +91,4 @@ refactor_2_4b,139d63f,eco,,,,,0,,,"revision_clear beside revision_set in the sha
 ci_2_4_head2,0ce176a,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 696 s, with revision_clear among the shared procedures"
 ci_2_4_comments,47463de,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 590 s, after the comment fixes of the release 2.4 configurations"
 refactor_2_4c,b010785,eco,,,,,0,,,"revision_move shared by revision_set and revision_clear, flop_d_pins shared by the hold stages of releases 2.3 and 2.4: stages of releases 2.2 to 2.4 rebuilt in the work area on both layouts, the six final DEFs the same bytes as before; make shortreset-views on both layouts equal to the committed views"
+ci_2_4_refactor,1e4db4e,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 587 s, with revision_move and flop_d_pins"

@@ -47,9 +47,11 @@ HEAD (`2297731` and later) the hold stages of releases 2.3 and 2.4 share
 one procedure, and the REVISION moves of releases 2.2 to 2.4 stand
 together among the shared spare procedures; the work area rebuilt the same
 DEFs of releases 2.2 to 2.4 and the same views with them, and CI passed on
-clean clones of `4b2c297` in 687 s, of `0ce176a` in 696 s and of
-`47463de`, whose changes to release 2.4's comments made both stages run
-again to the same DEFs, in 590 s.
+clean clones of `4b2c297` in 687 s, of `0ce176a` in 696 s, of `47463de`,
+whose changes to release 2.4's comments made both stages run again to the
+same DEFs, in 590 s, and of `1e4db4e`, at which the REVISION moves and the
+hold stages' copy pins are one procedure each and all six ECO DEFs and the
+release 2.4 views rebuilt the same, in 587 s.
 
 The figures below come from the whole runs with `--record` of
 `signoff/kecapi_trg_shortreset.toml` and
